@@ -31,10 +31,10 @@ lib = { slow = "$tile_views/scc_tile_SS.lib", typical = "$tile_views/scc_tile_TT
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the chains on the placed database"
+reason = "the flow swaps in scan flops and stitches the chains on the placed database, and drives the tiles' scan inputs, which the RTL ties low and which each tile reads only while scan_en is high"
 
 # Crossings in functional mode
 [[crossing]]
