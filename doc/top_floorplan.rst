@@ -45,16 +45,16 @@ tile W x H         the tile's abstract (2:1 at 52%)            110.16 x 55.08  1
 edge band          4 rows of port buffers, halo and margin     4.05            4.05
 spine              whole rows within the 12 um limit           11.88           11.88
 column channel     halos, taps and the power straps            4.00            4.00
-head               head cell area at 65% over the core height  23.98           23.98
+head               head cell area at 60% over the core height  30.02           30.02
 east margin        one edge band                               4.00            4.00
-die width          head + 4 W + 3 channels + east margin       480.6           522.1
+die width          head + 4 W + 3 channels + east margin       486.6           528.1
 die height         2 bands + 2 H + spine                       130.14          140.94
 core margin        two rows inside the die edge                0.54            0.54
 tile halo          two rows around each tile                   0.54            0.54
 =================  ==========================================  ==============  ==============
 
 The current tile is about 9% larger on each side than the plan's, so the
-die grows to about 522 x 141 um.
+die grows to about 528 x 141 um.
 
 Edge band
   Each tile has 1,026 chain pins along its 110 um outer edge, and every
@@ -79,13 +79,17 @@ Head
   signature selects and the tile reset pipeline) and their logic, about
   210 um2 after the scan swap, sit in the spine. The head's share is
   therefore about 4,010 flops, which the scan swap brings to 1,460 um2, and
-  340 um2 of logic. To this come the 645 west port buffers (47 um2) and an
-  allowance of 175 um2 for hold buffers, which is what the scan paths
-  between the FIFO entries took in the last run with clock trees (2,400
-  BUFx2). That is about 2,020 um2 in a core that is 139.9 um tall, so 65%
-  utilization needs 22.2 um, and the head is set to 24 um. The
-  specification's estimate of about 30 um is kept as an upper bound, since
-  a wider head only lengthens every spine wire.
+  340 um2 of logic. To this come the 645 west port buffers (47 um2) and the
+  hold buffers.
+
+  A head of 24 um, sized for 65% with an allowance of 175 um2 for hold
+  buffers, did not route. In run 13b the head held 2,554 um2 of cells
+  in its 24 um and the first 2 um of the channel east of it, 3,375 of them
+  HB4xp67 hold buffers (345 um2), and most 5 x 5 um bins of the head were
+  80 to 100% full. Detailed routing then stalled in the head. The head is
+  therefore 30 um wide, the specification's estimate, which puts the same
+  cells at 61%. The scan chains now stay on one clock branch as long as
+  they can (see Scan), which removes most of the hold buffers.
 
   Global placement alone does not keep the FIFO in the head. Every FIFO
   word is written from the R5 registers of all four columns, so the placer
@@ -161,7 +165,11 @@ chains      clock                   contents
 72          ``fab_clk``             the AHB registers and the fabric side
 ==========  ======================  =========================================
 
-The top's chains are ordered by nearest neighbour from the west edge. Each
+The top's chains are ordered by nearest neighbour from the west edge, and
+a chain finishes the flops on one clock net before it moves to the next.
+A scan path from one gated branch to another sees the skew between them,
+and in run 13b, whose chains took no account of the branches, hold repair
+put an HB4xp67 in front of 2,479 scan inputs of the FIFO. Each
 synchronizer's first stage is stitched directly ahead of its own second
 stage, so no chain ends on a first stage and no first stage feeds a third
 flop. Every scan port gets a buffer beside its pin like the other ports.
@@ -186,6 +194,11 @@ the top's ungated registers:
 * in front of each tile's clock pin, until the pin plus 183 ps (the middle
   of the tile's own insertion of 154 to 211 ps in its SS Liberty) meets
   that mean,
+* in front of the registers on port paths that arrive more than 20 ps
+  early, one chain for each such group on a leaf, because port budgets
+  count from the mean arrival and sign-off holds each of those registers
+  within 50 ps of it (the FIFO control flops were 87 ps early at SS in
+  run 13b),
 * at the ``fab_clk`` root, until ``fab_clk`` meets ``mem_clk`` within
   20 ps, because the shift clock drives both ports.
 

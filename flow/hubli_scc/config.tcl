@@ -39,7 +39,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # Floorplan
 set site asap7sc7p5t
-set head_width 24.0
+set head_width 30.0
 set spine_width 12.0
 set column_gap 4.0
 set edge_band 4.0

@@ -181,6 +181,44 @@ foreach name [lsort [dict keys $register_latency]] {
     }
 }
 
+# Delay the registers on port paths that arrive early
+# Port budgets count from the mean arrival, and sign-off holds every
+# register on a port path within 50 ps of it. In run 13b the FIFO control
+# flops on a short leaf came 87 ps early at SS. Each early group on a leaf
+# gets its own delay buffers, so that the leaf's other registers keep their
+# arrival.
+set port_cells [concat \
+    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -only_cells -trace_arcs enabled] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells -trace_arcs enabled]]
+set port_names {}
+foreach cell $port_cells {
+    dict set port_names [string map [list "\\" ""] [get_full_name $cell]] [sta::sta_to_db_inst $cell]
+}
+set target [group_latency $ungated slow]
+set early_groups {}
+foreach name [dict keys $port_names] {
+    if {[string match u_tile* $name] || ![dict exists $register_latency $name slow]} continue
+    set early [expr {$target - [group_latency [list $name] slow]}]
+    if {$early < 20.0} continue
+    set iterm [[dict get $port_names $name] findITerm CLK]
+    dict lappend early_groups [[$iterm getNet] getName] $name
+}
+set port_added 0
+dict for {net names} $early_groups {
+    set early [expr {$target - [group_latency $names slow]}]
+    set count [expr {int(round($early / 25.0))}]
+    puts [format "port registers on %s: %d, %.1f ps early at SS, %d delay buffers" $net [llength $names] $early $count]
+    if {$count > 0} {
+        set iterms {}
+        foreach name $names { lappend iterms [[dict get $port_names $name] findITerm CLK] }
+        set location [[[lindex $iterms 0] getInst] getLocation]
+        insert_delay $iterms $count [lindex $location 0] [lindex $location 1]
+        incr port_added $count
+    }
+}
+puts "port registers: [dict size $port_names], early groups [dict size $early_groups], $port_added delay buffers"
+estimate_parasitics -placement
+
 # Delay the fab_clk root until it arrives with mem_clk
 # The shift clock drives both ports, so the two trees must meet within the
 # skew limit, and fab_clk serves only the head and is much shorter. Each

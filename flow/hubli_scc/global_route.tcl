@@ -25,10 +25,18 @@ report_worst_slack -min -digits 1
 # Repair with the routed wires
 # The placement estimate gives every signal the average resistance of M2
 # and M3, while the long spine and scan wires are routed on M4 to M7, so the
-# buffers are sized again here, and holds are fixed on the same wires.
+# buffers are sized again here, and holds are fixed on the same wires. The
+# scan enable loses its case analysis for the slew repair, as in placement,
+# since routed SE nets went over the slew limit at SS in run 13.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $max_fanout [current_design]
 repair_design
-repair_timing -setup -skip_gate_cloning
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Leave a margin for detailed routing, which took 40 ps of setup in run 13
+repair_timing -setup -skip_gate_cloning -setup_margin 20
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 set_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]

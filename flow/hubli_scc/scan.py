@@ -23,11 +23,17 @@ buffer_master = db.findMaster(tcl("set port_buffer"))
 twins = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
 
+# Name new nets and cells after ports without brackets, because extraction
+# and power analysis read a name that ends in a bracket as a bus bit.
+def plain(name):
+    return name.replace("[", "_").replace("]", "")
+
+
 def port_net(name):
     bterm = block.findBTerm(name)
     net = bterm.getNet()
     if net is None:
-        net = odb.dbNet_create(block, f"{name}_port")
+        net = odb.dbNet_create(block, f"{plain(name)}_port")
         bterm.connect(net)
     return net
 
@@ -138,17 +144,24 @@ def centre(inst):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
+# Finish the flops of one clock net before moving to the next. A scan path
+# between two gated branches sees their skew, and in run 13 hold repair put
+# an HB4xp67 on 2,479 FIFO scan inputs, most of them such hops.
 def order(members):
     seconds = set(follower.values())
     units = [[flop, follower[flop]] if flop in follower else [flop] for flop in members if flop not in seconds]
     remaining = {id(unit): unit for unit in units}
     here = (0, 0)
+    branch = None
     chain = []
     while remaining:
-        unit = min(remaining.values(), key=lambda unit: abs(centre(unit[0])[0] - here[0]) + abs(centre(unit[0])[1] - here[1]))
+        same = [unit for unit in remaining.values() if unit[0].findITerm("CLK").getNet() == branch]
+        unit = min(same or remaining.values(),
+                   key=lambda unit: abs(centre(unit[0])[0] - here[0]) + abs(centre(unit[0])[1] - here[1]))
         del remaining[id(unit)]
         chain += unit
         here = centre(unit[-1])
+        branch = unit[-1].findITerm("CLK").getNet()
     return chain
 
 
@@ -186,12 +199,12 @@ def scan_port(name, direction):
         bterm.disconnect()
         net = None
     if net is None:
-        net = odb.dbNet_create(block, f"{name}_port")
+        net = odb.dbNet_create(block, f"{plain(name)}_port")
         bterm.connect(net)
 
     # Buffer the port beside its pin, for the legalizer to settle
-    inner = odb.dbNet_create(block, f"{name}_scan")
-    buffer = odb.dbInst_create(block, buffer_master, f"scan_port_{name}")
+    inner = odb.dbNet_create(block, f"{plain(name)}_scan")
+    buffer = odb.dbInst_create(block, buffer_master, f"scan_port_{plain(name)}")
     buffer.findITerm("A").connect(net if direction == "in" else inner)
     buffer.findITerm("Y").connect(inner if direction == "in" else net)
     pin = bterm.getBBox()
@@ -233,10 +246,10 @@ def pipelined_out(port):
     # Return the net that the chain's tail drives: a pipeline flop's input,
     # which in turn drives the port's buffer
     inner = scan_port(port, "out")
-    tail = odb.dbNet_create(block, f"{port}_tail")
+    tail = odb.dbNet_create(block, f"{plain(port)}_tail")
     buffer_input = next(iterm for iterm in inner.getITerms() if iterm.getMTerm().getName() == "A")
     buffer_input.disconnect()
-    buffer_input.connect(pipeline(tail, f"scan_pipe_{port.replace('[', '_').replace(']', '')}", port))
+    buffer_input.connect(pipeline(tail, f"scan_pipe_{plain(port)}", port))
     odb.dbNet_destroy(inner)
     return tail
 
