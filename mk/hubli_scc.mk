@@ -36,7 +36,7 @@ define top_stage
 		{ tail -30 $(basename $@).log; echo "hubli_scc: $(notdir $(basename $@)) failed, see $(basename $@).log"; exit 1; }
 	@! grep -E "WARNING STA-[0-9]+\].*(not found|no valid objects)" $(basename $@).log || \
 		{ echo "hubli_scc: $(notdir $(basename $@)) has a constraint that matches nothing"; exit 1; }
-	@grep -E "^(tns|wns|worst slack|Design area|tile |die |head |chain |west |mem_clk |VDD:|VSS:|scan|head pack|clock latency|clock gates: [0-9]|port buffers|port registers|final:|\[INFO GRT-0096\]|Total wire length|\[INFO DRT-0198\])" \
+	@grep -E "^(tns|wns|worst slack|Design area|tile |die |head |chain |west |mem_clk |VDD:|VSS:|scan|head pack|clock latency|port buffers|final:|\[INFO GRT-0096\]|Total wire length|\[INFO DRT-0198\])" \
 		$(basename $@).log | sed 's/^/hubli_scc:   /' || true
 endef
 
@@ -62,11 +62,8 @@ $(TOP_BUILD)/5_head_pack.odb: $(call top_stamp,$(TOP_FLOW)/head_pack.py $(TOP_BU
 $(TOP_BUILD)/5_scan.odb: $(call top_stamp,$(TOP_FLOW)/scan.py $(TOP_BUILD)/5_head_pack.odb $(TOP_TIMING))
 	$(call top_stage,$(TOP_PYTHON) $(TOP_FLOW)/scan.py,$(TOP_BUILD)/5_head_pack.odb)
 
-$(TOP_BUILD)/5_gates.odb: $(call top_stamp,$(TOP_FLOW)/clock_gates.py flow/scc_tile/clock_gates.py $(TOP_BUILD)/5_scan.odb $(TOP_SETUP))
-	$(call top_stage,$(TOP_PYTHON) $(TOP_FLOW)/clock_gates.py,$(TOP_BUILD)/5_scan.odb)
-
-$(TOP_BUILD)/5_place.odb: $(call top_stamp,$(TOP_FLOW)/place.tcl $(TOP_BUILD)/5_gates.odb $(TOP_TIMING))
-	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/place.tcl,$(TOP_BUILD)/5_gates.odb)
+$(TOP_BUILD)/5_place.odb: $(call top_stamp,$(TOP_FLOW)/place.tcl $(TOP_BUILD)/5_scan.odb $(TOP_TIMING))
+	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/place.tcl,$(TOP_BUILD)/5_scan.odb)
 
 $(TOP_BUILD)/6_1_tree.odb: $(call top_stamp,$(TOP_FLOW)/cts.tcl $(TOP_BUILD)/5_place.odb $(TOP_TIMING))
 	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/5_place.odb)

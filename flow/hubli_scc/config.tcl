@@ -77,9 +77,6 @@ set min_route_layer M2
 set max_route_layer M7
 
 # Clock tree
-set gate_cell ICGx3_ASAP7_75t_R
-set gate_fanout 32
-set gate_span 50
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set clock_balance_margin 20
