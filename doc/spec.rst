@@ -343,6 +343,11 @@ reach 100% of lines and branches, and CI runs coverage and mutants at every
 landing. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, and that reason goes into its commit message.
 
+One change followed the freeze. The FIFO entries' gate enables lost
+``resp_ready`` (commit message of that change, report of run top-14 at
+global route), so that an entry is clocked whenever a word arrives at its
+write pointer, as described in the top derivations (FIFO structure).
+
 One known weakness is left in the frozen tile. The reset gates the
 broadcast select decode, so ``rst_n`` lies on the path into the
 ``chain_si`` flops. The routed tile meets timing with it, and the worst

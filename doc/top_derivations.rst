@@ -99,9 +99,14 @@ FIFO structure
 ~~~~~~~~~~~~~~
 
 The FIFO, R6 and S1 hold their words with clock gates (``scc_clock_gate``)
-instead of hold multiplexers. The gate of entry i opens only at an edge at
-which a word misses the bypass and the write pointer is at entry i, so the
-entries are clocked only while ``resp_ready`` is low. The gate of R6 opens
+instead of hold multiplexers. The gate of entry i opens at every edge at
+which a word arrives from R5 and the write pointer is at entry i. A word
+that takes the bypass is written there as well, but the pointers do not
+move, so the entry still counts as empty and is written again before it
+can be read. The enable therefore does not depend on ``resp_ready``, whose
+450 ps budget left too little of the cycle to reach the gates (run top-14
+missed setup by 44 ps there at global route). While words stream, one
+entry is clocked in every cycle. The gate of R6 opens
 when R6 is free and a word is waiting in the FIFO or arriving at R5. The
 gate of S1 opens on every accepted beat, so ``stim_valid`` drives one gate
 enable instead of 256 multiplexers. In ``shift`` every gate is held open by

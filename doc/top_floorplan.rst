@@ -185,7 +185,7 @@ reason the tree builder repeats its long wires, and every clock wire still
 longer than 60 um is then repeated again. Unrepeated, a 127 um wire into
 one leaf took 137 ps at FF and 152 ps at SS, so the registers on it came
 110 ps late at FF against a tree balanced at SS. After that the flow adds
-root buffers in three places, each sized at SS from the mean arrival of
+root buffers in four places, each sized at SS from the mean arrival of
 the top's ungated registers:
 
 * in front of each clock gate whose registers arrive more than half a

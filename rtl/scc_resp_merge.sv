@@ -136,8 +136,11 @@ module scc_resp_merge (
     end
   end
 
-  // Clock each entry only when a word that misses the bypass is written to
-  // it. The entries stay still while resp_ready is high.
+  // Clock the entry at the write pointer whenever a word arrives. A word
+  // that takes the bypass is also written there, but the pointers stay, so
+  // the entry counts as empty and is written again before it is read. The
+  // enable leaves resp_ready out, since the port budget leaves it too
+  // little of the cycle to reach the gates.
   // The entries and R6 store their words inverted, because the kit's flop has
   // only an inverted output and true copies would cost an inverter per bit.
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
@@ -146,7 +149,7 @@ module scc_resp_merge (
 
     scc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (fifo_push & write_select[i]),
+      .enable      (word_valid & write_select[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
