@@ -29,3 +29,7 @@ top-13,hubli_scc,global route,-41.9,-474.4,-87.0,0,,3887,routed tile of run tile
 top-12,hubli_scc,detailed route (stopped after eight passes; 303 markers in the head),,,,0,303,3931,routed tile of run tile-7 (120.53 x 60.48),runs/top_11_route.rst
 top-13,hubli_scc,detailed route (stopped after twelve passes; 11 markers in the head),,,,0,11,3887,routed tile of run tile-7 (120.53 x 60.48),runs/top_11_route.rst
 top-13b,hubli_scc,routed with ROUTE_END_ITER=4 and signed off (open),-82.6,,-79.4,0,437,3731,routed tile of run tile-7 (120.53 x 60.48),runs/top_11_route.rst
+top-14,hubli_scc,placed (head 30 um; chains along clock branches),-26.9,-53.6,,,,3321,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
+top-14,hubli_scc,clock tree,-19.5,-104.3,-11.6,,,,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
+top-14,hubli_scc,global route,-44.4,-876.2,-32.7,0,,3701,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
+top-14,hubli_scc,detailed route (stopped after six passes; 16 markers),,,,0,16,3701,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst

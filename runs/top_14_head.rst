@@ -1,0 +1,97 @@
+Top runs 14 and 15: a wider head, chains along clock branches and cloned gates
+==============================================================================
+
+Both runs start from the routed tile of run tile-7 and the same
+synthesized top as runs 11 to 13b.
+
+Run 14: head of 30 um and chains along clock branches
+------------------------------------------------------
+
+Run 13b's head held 2,554 um2 of cells in its 24 um and the first 2 um of
+the channel east of it, and most 5 x 5 um bins were 80 to 100% full. Of
+those cells, 3,375 were HB4xp67 hold buffers, and 2,479 of them drove the
+scan input of an SDFHx1. The top's chains were ordered by position alone,
+so a chain hopped between the FIFO entries, whose gated branches differ by
+about 50 ps, and hold repair padded most of those hops.
+
+Run 14 changes four things:
+
+* The head is 30 um wide, the specification's estimate, and the die grows
+  to 528.12 x 140.94 um.
+* A chain finishes the flops of one clock net before it moves to the next.
+* The scan step names its nets and buffers without brackets
+  (``scan_in_48_scan``, ``scan_port_scan_in_18``), because sign-off's
+  extraction lost the 292 nets of the old names.
+* Global-route repair lifts the case analysis on ``scan_en`` for the slew
+  repair, and repairs setup with 20 ps of margin, which is about what
+  detailed routing took in run 13.
+
+==================================  ===========  ===========
+figure                              run 13       run 14
+==================================  ===========  ===========
+placed WNS at SS (ps)               -33.2 (11)   -26.9
+setup WNS after the tree (ps)       -36.5        -19.5
+hold WNS after the tree (ps)        -88.7        -11.6
+setup WNS at global route (ps)      -41.9        -44.4
+setup TNS at global route (ps)      -474.4       -876.2
+hold WNS at global route (ps)       -87.0        -32.7
+hold buffers in the head            3,375        980
+head cell area (um2)                2,554        2,334
+global-route overflow               0            0
+==================================  ===========  ===========
+
+The head now has 2,334 um2 of cells in 4,510 um2 (52%), and no 5 x 5 um bin
+is over 90%. The tree's mean arrival at SS rose from 561 to 644 ps, with
+the tiles' clock pins at 424 to 446 ps.
+
+At global route 85 endpoints missed setup. Fourteen of them, and the
+worst, were clock gate enables of the FIFO entries and of R6:
+
+.. code-block:: text
+
+   u_resp_merge.g_entry[6].u_gate.u_icg/ENA   required 1369.19  actual 1413.57  -44.38
+
+Each gate sat on the upper tree, with its CLK pin at 447 ps at SS against
+a mean of 664 ps, so the enable from ``resp_ready`` (450 ps of port budget,
+230 ps of logic) had about 200 ps less than a period. The rest were the
+FIFO control flops on the same input and a few tile inputs. The 934 hold
+misses were tile chain inputs, 422 on ``u_tile0`` and 512 on ``u_tile1``,
+by up to 32.7 ps at FF. Hold repair left them, because the delay that
+they need at FF costs about twice as much at SS, where the same inputs
+have 81 ps of setup slack.
+
+Run 14's detailed route, at eight threads, converged where run 13's had
+stalled. After its second pass, 2,771 of its 2,847 markers were in the
+head, most of them in the columns of the M5 supply pairs at x = 11.6 and
+17.0 um (M2 and M3 end-of-line and spacing):
+
+.. code-block:: text
+
+   markers after each pass
+   run 13:   16246 4591 3796 934 437 99 55 42 19 15 11 11    (stopped)
+   run 14:   14687 3096 2847 365 89 16                       (stopped)
+
+It was stopped after six passes (about 55 minutes), because run 16 carried
+the RTL change below and needed the cores.
+
+Run 15: clock gate clones, tried twice and dropped
+--------------------------------------------------
+
+Run 15 took run 14's flow and cloned each clock gate after the scan step,
+so that every compact group of its flops had an ICGx3 beside it, as the
+tile does. Both tries were stopped after the tree:
+
+* With groups of up to 32 flops within 50 um (123 gates), the tree
+  builder put every gate on the tiles' tree, which reaches 400 um, and
+  the mean arrival at SS rose from 644 to 768 ps.
+* With groups of up to 16 flops within 30 um (271 gates), taken off the
+  clock while the tree was built and hung on the nearest register leaf
+  afterwards, the gated groups came 96 to 156 ps late at SS, because few
+  register leaves are left in the head once the FIFO is gated. Setup TNS
+  after the tree went from -104.3 to -93,256.8 ps.
+
+Both tries also showed the other cost. Each entry's enable then reached
+8 to 18 gates spread over the head's height, and at placement the path
+from ``resp_ready`` took three repeaters more (-195.1 ps against -26.9 ps
+with ideal clocks). The clones were dropped, and the entries' enables lost
+``resp_ready`` in the RTL instead (next run).
