@@ -77,8 +77,15 @@ $(TOP_BUILD)/7_global_route.odb: $(call top_stamp,$(TOP_FLOW)/global_route.tcl $
 $(TOP_BUILD)/8_route.odb: $(call top_stamp,$(TOP_FLOW)/route.tcl $(TOP_BUILD)/7_global_route.odb $(TOP_TIMING))
 	$(call top_stage,$(TOP_ROUTE_TCL) $(TOP_FLOW)/route.tcl,$(TOP_BUILD)/7_global_route.odb)
 
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_route.odb $(TOP_SETUP))
-	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_route.odb)
+# Repair the last timing misses on the extracted routed wires
+$(TOP_BUILD)/8_1_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_route.odb $(TOP_SETUP))
+	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_route.odb)
+
+$(TOP_BUILD)/8_2_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco.tcl $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_1_parasitics.spef $(TOP_TIMING))
+	$(call top_stage,$(TOP_ROUTE_TCL) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/8_route.odb)
+
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_2_eco.odb $(TOP_SETUP))
+	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_2_eco.odb)
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS
 $(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/gds.py $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/scc_tile.lef)
@@ -88,12 +95,13 @@ $(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/gds.py $(TOP_BUILD)/final.o
 		{ tail -25 $(TOP_BUILD)/gds.log; echo "hubli_scc: gds failed, see $(TOP_BUILD)/gds.log"; rm -f $@; exit 1; }
 	@grep "^gds:" $(TOP_BUILD)/gds.log | sed 's/^/hubli_scc:   /'
 
-.PHONY: top-floorplan top-place top-cts top-global-route top-route top-final top-check top-check-negative top-picture ci-top
+.PHONY: top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-check top-check-negative top-picture ci-top
 top-floorplan: $(TOP_BUILD)/4_power_grid.odb
 top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-global-route: $(TOP_BUILD)/7_global_route.odb
 top-route: $(TOP_BUILD)/8_route.odb
+top-eco: $(TOP_BUILD)/8_2_eco.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 # Draw the placed top for the README and the run records

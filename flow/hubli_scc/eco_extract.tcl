@@ -1,0 +1,10 @@
+# hubli_scc routed parasitics for the timing ECO
+
+source flow/hubli_scc/load.tcl
+
+# Extract as sign-off does, and keep the database as it was
+# Extraction drops the router's patches, so this session writes no database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/8_1_parasitics.spef
+puts "eco: parasitics written"
