@@ -205,6 +205,18 @@ the top's ungated registers:
 The tree stage prints each group's arrival at SS and FF, so you can see
 the balance before timing repair.
 
+Routing and the timing ECO
+--------------------------
+
+Detailed routing runs on eight threads and stops after seven passes. In
+runs 13 and 16 the router came down to about ten markers within seven
+passes, all beside the head's M5 supply pairs, where the stacked vias to
+the rails take the M3 tracks, and then made no progress. The next stage
+extracts the routed wires with the kit's extraction rules, as sign-off
+does, and the ECO stage repairs hold and then setup on them. It routes
+afresh every net whose pins, places or cells the repair changed, and every
+net that kept a router marker, before the fill is placed.
+
 Checks
 ------
 

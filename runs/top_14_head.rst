@@ -95,3 +95,53 @@ Both tries also showed the other cost. Each entry's enable then reached
 from ``resp_ready`` took three repeaters more (-195.1 ps against -26.9 ps
 with ideal clocks). The clones were dropped, and the entries' enables lost
 ``resp_ready`` in the RTL instead (next run).
+
+Run 16: FIFO entry enables without resp_ready
+---------------------------------------------
+
+Run 16 takes run 14's flow with one RTL change, made after the freeze on
+run 14's global-route report: each FIFO entry's gate opens whenever a word
+arrives at the write pointer, so its enable comes from registers alone
+(see the top derivations, FIFO structure). The synthesized top has 7,331
+cells. The top bench passes, and coverage and mutants pass
+(``signoff --only bench`` and ``--only coverage,mutants`` on that commit).
+
+==================================  ===========  ===========
+figure                              run 14       run 16
+==================================  ===========  ===========
+placed WNS at SS, ideal (ps)        -26.9        -97.3
+``mem_clk`` mean arrival, SS (ps)   644          556
+setup WNS after the tree (ps)       -19.5        -0.3
+hold WNS after the tree (ps)        -11.6        -14.5
+setup WNS at global route (ps)      -44.4        -11.3
+setup TNS at global route (ps)      -876.2       -11.3
+hold WNS at global route (ps)       -32.7        -10.2
+hold endpoints at global route      934          59
+global-route overflow               0            0
+==================================  ===========  ===========
+
+The placed figure is worse because the entries' enables now come from the
+write pointer, whose ideal-clock paths repair takes care of after the tree.
+The one setup miss left at global route is a single endpoint, and the hold
+misses are three scan pipeline flops and the chain inputs of ``u_tile0``
+and ``u_tile4`` (at most 10.2 ps).
+
+A second checkout of the same commit, built from an empty ``build/`` with
+``make signoff``, gave the same tile views byte for byte, the same
+synthesized top and the same figures at every top stage through global
+route. It was stopped in detailed routing when the route stage changed
+(below), and was not run again.
+
+Run 16's detailed route, unbounded, went
+
+.. code-block:: text
+
+   14952 3146 2728 332 70 12 8 8
+
+and was stopped in its ninth pass. Six of the eight markers lay beside
+the M5 supply pairs at x = 11.6 to 11.9 and 22.4 um (four M3 spacings to
+VDD and VSS, one M2 short and one V3 cut spacing), and two were at one via
+of the root net of S1's gated clock (M5 spacing and V4 cut spacing). The
+route stage now stops after seven
+passes, and a new ECO stage routes the nets with markers afresh together
+with the nets that its timing repair touches.

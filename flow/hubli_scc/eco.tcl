@@ -28,11 +28,58 @@ proc net_pins {} {
 set before [net_pins]
 
 # Repair hold and then setup on the extracted wires
+# Buffer removal is left out, because its slew estimate crashed the
+# resizer on run 16's routed database (signal 11 in stitchTrees).
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-repair_timing -setup -skip_gate_cloning -setup_margin 5
+repair_timing -setup -skip_gate_cloning -skip_buffer_removal -setup_margin 5
+
+# Slow down the port buffers in front of the hold misses that repair leaves
+# A tile's chain input shares one budget between hold at FF and setup at
+# SS, and the resizer's hold cell with its margin costs more than the setup
+# slack, so it leaves those inputs (up to -20.7 ps on run 16). Each buffer
+# that drives only such a pin is swapped for a hold cell, the smallest
+# first, while hold misses, and a swap that breaks setup is taken back.
+set swapped {}
+foreach cell {HB2xp67 HB3xp67 HB4xp67} {
+    set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
+    set round {}
+    foreach pin [get_pins {u_tile*/chain_so* scan_pipe_*/SI scan_pipe_*/D}] {
+        if {[get_property $pin slack_min] >= 0} continue
+        set load [sta::sta_to_db_pin $pin]
+        set drivers {}
+        set others 0
+        foreach iterm [[$load getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            } elseif {[$iterm getInst] ne [$load getInst]} {
+                incr others
+            }
+        }
+        if {[llength $drivers] != 1 || $others > 0} continue
+        set driver [lindex $drivers 0]
+        set name [[$driver getMaster] getName]
+        if {![string match BUF* $name] && ![dict exists $swapped $driver]} continue
+        if {[dict exists $round $driver] || $name eq [$master getName]} continue
+        dict set round $driver [list [$driver getMaster] $pin]
+        $driver swapMaster $master
+    }
+    set restored 0
+    dict for {driver record} $round {
+        lassign $record previous pin
+        if {[get_property $pin slack_max] < 0} {
+            $driver swapMaster $previous
+            incr restored
+        } else {
+            dict set swapped $driver 1
+        }
+    }
+    puts "eco: [dict size $round] port buffers swapped to $cell, $restored taken back for setup"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 legalize
 
 # Remove the wires of every net whose pins changed or moved, and route again
