@@ -26,6 +26,10 @@ proc net_pins {} {
     return $pins
 }
 set before [net_pins]
+set cells_before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair hold and then setup on the extracted wires
 # Buffer removal is left out, because its slew estimate crashed the
@@ -80,7 +84,71 @@ foreach cell {HB2xp67 HB3xp67 HB4xp67} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-legalize
+
+# Legalize the new and resized cells alone
+# With every cell free, the legalizer moved cells far from the changes, and
+# the router then found pins without an access point (DRT-1231).
+set block [ord::get_db_block]
+set statuses {}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set statuses $inst [$inst getPlacementStatus]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
+        if {![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend touched $inst
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+dict for {inst status} $statuses {
+    $inst setPlacementStatus $status
+}
+puts "eco: [llength $touched] new or resized cells legalized"
+
+# Route the nets of their neighbours afresh as well, since a neighbour's
+# pin can lose its access points next to a new or wider cell
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {5 * $dbu}]
+set reach [expr {int(0.6 * $dbu)}]
+set bins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+set neighbour_nets {}
+foreach inst $touched {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} continue
+            foreach other [dict get $bins "$bx,$by"] {
+                set near [$other getBBox]
+                if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set neighbour_nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+}
+dict for {name net} $neighbour_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $neighbour_nets] nets of new, resized and neighbouring cells to route again"
 
 # Remove the wires of every net whose pins changed or moved, and route again
 set changed 0
@@ -114,7 +182,8 @@ foreach name $marked {
 }
 puts "eco: [llength $marked] nets with router markers to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $build_dir/8_2_eco_drc.rpt -verbose 1
+# Stop after seven passes, as the route stage does
+detailed_route -output_drc $build_dir/8_2_eco_drc.rpt -verbose 1 -droute_end_iter 6
 
 write_db $build_dir/8_2_eco.odb
 puts "eco: written"
