@@ -37,3 +37,4 @@ top-16,hubli_scc,placed (FIFO entry enables without resp_ready),-97.3,-1390.5,,,
 top-16,hubli_scc,clock tree,-0.3,-0.5,-14.5,,,,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
 top-16,hubli_scc,global route,-11.3,-11.3,-10.2,0,,3718,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
 top-16,hubli_scc,detailed route (unbounded; stopped after eight passes at 8 markers),,,,0,8,3718,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
+top-16,hubli_scc,ECO on the routed wires (seven passes; 10 markers) and signed off (open),-25.6,,-73.6,0,10,3560,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst

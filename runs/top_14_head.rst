@@ -145,3 +145,96 @@ of the root net of S1's gated clock (M5 spacing and V4 cut spacing). The
 route stage now stops after seven
 passes, and a new ECO stage routes the nets with markers afresh together
 with the nets that its timing repair touches.
+
+Run 16: timing ECO on the routed wires
+--------------------------------------
+
+Run 16 was routed again with the bound of seven passes, which gave the
+same eight markers as the unbounded run. The new extraction stage then
+read the routed wires with the kit's rules, and the ECO stage read its
+SPEF:
+
+.. code-block:: text
+
+   eco: before repair
+   worst slack max -99.0      sig_data[18] from u_tile0/sig_misr[18]
+   worst slack min -20.7      u_tile0/chain_so[15], FF
+
+Global route had shown -11.3 and -10.2 ps. The setup misses (82
+endpoints) are the signature paths into ``sig_data``, S2 inputs on the
+spine and R6 inputs in the head. The tile's ``sig_misr`` pins take 474 ps
+at SS to drive their wire, and the signature mux adds about 700 ps.
+
+Three tries were needed:
+
+* Setup repair with buffer removal crashed the resizer (signal 11 in
+  ``stitchTrees``). The stage now leaves buffer removal out.
+* Hold repair left the tile chain inputs, because the hold cell it would
+  need, with its 5 ps margin, costs more than the setup slack at SS. The
+  stage now swaps the buffer in front of each such input for HB2xp67,
+  HB3xp67 or HB4xp67 while hold misses, and takes back any swap that
+  breaks setup (2,085 swaps, none taken back). With every cell free, the
+  legalizer then moved cells far from the changes, and the router stopped
+  three minutes into its first pass on DRT-1231 (a FIFO scan input without
+  an access point).
+* The stage now locks every unchanged cell while the new and resized ones
+  are placed, and routes afresh the nets of every cell within 0.6 um of
+  them (15,709 nets) as well as the 4,169 nets whose pins changed and the
+  8 with markers. Before routing, its own timing read -6.9 ps setup and
+  -2.9 ps hold.
+
+Its route went
+
+.. code-block:: text
+
+   13429 1964 1402 197 66 21 10
+
+in seven passes, a first count like the main route's because almost half
+of the nets were routed again. The unbounded try was stopped in its eighth
+pass, and the stage, now bounded to seven passes, was run again on the same
+inputs and ended with the same ten markers: nine on M2 in one spot of the
+head at (16.4 to 17.6, 99.3) um and one M3 spacing to VSS beside the
+supply pair at x = 11.7 um. The final database has 87,273 instances and
+the GDS 152 cells.
+
+Sign-off of run 16
+------------------
+
+``signoff run signoff/hubli_scc.toml -D top_build=build/hubli_scc16b
+--record`` (commit c72e485, 21 minutes, ``runs/hubli_scc_signoff.txt``):
+
+.. code-block:: text
+
+   PASS  lock placement size structure design grid crossings equiv macros
+         corners bench coverage gatesim rtl mutants exceptions constrained
+         sdc levels goals
+   OPEN  routing     10 markers, one of them an M2 short
+   OPEN  lvs         1 short: _4457_ to _4546_
+   OPEN  slack       setup/func/SS -25.6 ps, expect_word[10] to g_entry[4] ENA (19 endpoints)
+                     hold/shift/FF -73.6 ps, ctrl_request to its synchronizer's first stage
+                     hold/func/FF -0.7 ps, scan_in[21] to scan_pipe_scan_in_21/SI
+   OPEN  clocks      port_skew/func/SS/mem_clk 181.7 ps, scan_pipe_scan_out_14 late
+   OPEN  electrical  39 pins over slew at SS, worst 446 ps on S2 scan connections
+   OPEN  ir          VDD 24.35% at one spine repeater, wire20405 (213.4, 75.9) um
+   FAIL  parasitics, power, drc: their pending rows, which this run no longer needed
+
+Against run 13b, the parasitics (no net lost), power, DRC (in the deck's
+sampled windows), equivalence and RTL checks now pass, setup went from
+-82.6 to -25.6 ps and routing from 437 markers to 10. The three failures
+were rows of ``signoff/pending`` that nothing failed under any more. They
+were removed after the run, which was not repeated.
+
+Causes still open:
+
+* Setup: the entry gates' enables now come from ``expect_word`` and
+  ``write_select``, but each gate still sits high in the tree, so its
+  clock pin arrives early, as before.
+* Hold in shift: ``ctrl_request`` (``fab_clk``) to its synchronizer in the
+  ``mem_clk`` domain, timed in shift where one clock drives both trees.
+* Port skew: the scan-out pipeline flops at the west edge arrive 182 ps
+  after the mean at SS. The tree stage delays early port registers only.
+* The 24% drop is at a single repeater in the spine, which points at a
+  supply connection of that cell or its row rather than at the grid. It
+  was not traced in this session.
+* Slew: the ECO stage does not run a slew repair, and the S2 flops' scan
+  connections along the spine went over the limit.

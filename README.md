@@ -13,10 +13,11 @@ port on the fabric clock for the MISR enables and the signatures.
 ![Routed scc_tile, cells by class (north edge: chain-side band)](runs/scc_tile_routed.png)
 
 **Status: not signed off.** The tile gives SIGNOFF PASS at its own level
-(`runs/scc_tile_signoff.txt`). The top is routed and streamed to GDS
-(run top-13b), but its detailed route was bounded and leaves 437 markers
-in the head, and its sign-off misses are listed in `signoff/pending`
-(`runs/hubli_scc_signoff.txt`).
+(`runs/scc_tile_signoff.txt`). The top is routed, repaired on its
+extracted wires and streamed to GDS (run top-16). Twenty of its sign-off
+checks pass, and its misses (10 router markers with one short, setup
+-25.6 ps, hold -73.6 ps in shift, port skew, 39 slew pins and one IR hot
+spot) are listed in `signoff/pending` (`runs/hubli_scc_signoff.txt`).
 
 ## Targets and results
 
@@ -24,19 +25,21 @@ Figures name the run that made them. "tile sign-off" is
 `signoff run signoff/scc_tile.toml --record` on commit 547d4c4 (the routed
 tile of run tile-7 in `runs/table.csv`), which gave SIGNOFF PASS; the tile
 rebuilt on commit eb31cbe gave the same figures. "top sign-off" is
-`signoff run signoff/hubli_scc.toml -D top_build=build/hubli_scc13b --record`
-on commit 8b6fca7 (run top-13b, `runs/hubli_scc_signoff.txt`), whose only
-failure was the pending row for the record that it wrote itself, since
-removed. Runs top-11 to top-13b are recorded in `runs/top_11_route.rst`, and
+`signoff run signoff/hubli_scc.toml -D top_build=build/hubli_scc16b --record`
+on commit c72e485 (run top-16 after its ECO, `runs/hubli_scc_signoff.txt`),
+whose only failures were three pending rows that it no longer needed, since
+removed. Runs top-11 to top-13b are recorded in `runs/top_11_route.rst`,
+runs top-14 to top-16 in `runs/top_14_head.rst`, and
 hierarchy run 3, on the routed tile under the top after global route, in
 commit 5b96f59. The latency, scan and four-state checks were run again on
-commit 0c946f8, and the top's scan check on run top-13b.
+commit 0c946f8, and the top's scan check, Vt mix and channels on run
+top-16.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 100% of cycles take a beat | 100.00% (`bench_stim_accept_pct`), both levels | tile sign-off; top sign-off |
 | latency | 5 stim to scan-in, 6 scan-out to response, equal on all tiles | 5 and 6 on all eight tiles, RTL and tile netlist | `make latency`, runs/latency.rst |
-| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 562 flops on the routed top | `make scan-check`, `make scan-check-top` (top-13b), runs/scan_shift.rst |
+| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 562 flops on the routed top | `make scan-check`, `make scan-check-top` (top-16, 511 s), runs/scan_shift.rst |
 | reset | no unknown control output after reset | 5 tile and 28 top outputs known | `make xcheck`, runs/xcheck.rst |
 | tile size | about 20,000 cells | 20,315 cells at `MAPPINGS` = 10 | runs/mappings.rst |
 | tile setup, SS, 5% OCV | 0 ps or better | +8.4 ps | tile sign-off |
@@ -47,18 +50,18 @@ commit 0c946f8, and the top's scan check on run top-13b.
 | tile DRC, LVS | no error class beyond a stock block's | pass | tile sign-off |
 | coverage | 90% of lines and branches | 100% and 100%, both benches | tile sign-off; top sign-off |
 | mutants | the sign-off tool's bars | pass, both levels | tile sign-off; top sign-off |
-| top cells of its own | about 10,000 | 7,313 after clock-gating the FIFO | runs/top_cells.rst |
-| top layout | routed, signals to M7 | routed with 437 markers left in the head after five passes; GDS written | top-13b, runs/top_11_route.rst |
-| top setup, SS | 0 ps or better | -82.6 ps (72 endpoints) | top sign-off, top-13b |
-| top hold, SS and FF | 0 ps or better | -79.4 ps at SS, -53.9 ps at FF (one FIFO scan input) | top sign-off, top-13b |
+| top cells of its own | about 10,000 | 7,323 synthesized (sign-off's count) after clock-gating the FIFO | top sign-off; runs/top_cells.rst |
+| top layout | routed, signals to M7 | routed and repaired, 10 markers left in the head (one M2 short); GDS written | top-16, runs/top_14_head.rst |
+| top setup, SS | 0 ps or better | -25.6 ps (19 FIFO gate enables) | top sign-off, top-16 |
+| top hold, SS and FF | 0 ps or better | -0.7 ps in func at FF; -73.6 ps in shift at FF (one synchronizer input) | top sign-off, top-16 |
 | clock skew across the hierarchy | 100 ps | 120.0 ps at SS, top after global route, not rerun on the routed top | `make skew`, hierarchy run 3, runs/hier_skew.rst |
-| top port clock skew | 50 ps | 86.9 ps at SS (FIFO control flops) | top sign-off, top-13b |
-| static IR drop, top share | 1.8% at power-virus power | 1.78% to 3.72% at the tiles, before the grid was doubled; not solved on the routed top (extraction loses the bracketed nets) | `make ir-maps`, hierarchy run 3, runs/hier_ir_maps.rst |
-| top DRC, LVS | no error class beyond a stock block's | open: spacing markers and 25 shorts in the head | top sign-off, top-13b |
-| Vt mix | SLVT at most 35% | 0% of 208,506 cells | `make vt-mix`, top-13b |
-| top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um | `make channels`, top-13b |
+| top port clock skew | 50 ps | 181.7 ps at SS (scan-out pipeline flops late) | top sign-off, top-16 |
+| static IR drop, top share | 1.8% at power-virus power | 24.35% at one spine repeater (supply connection not traced); 1.78% to 3.72% at the tiles in hierarchy run 3, before the grid was doubled | top sign-off, top-16; `make ir-maps`, runs/hier_ir_maps.rst |
+| top DRC, LVS | no error class beyond a stock block's | DRC passes in the sampled windows; LVS open on one short | top sign-off, top-16 |
+| Vt mix | SLVT at most 35% | 0% of 206,725 cells | `make vt-mix`, top-16 |
+| top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, top-16 |
 
-![Routed top, run top-13b: head at the west, eight tiles, spine between the rows](runs/hubli_scc_routed.png)
+![Routed top, run top-16: head at the west, eight tiles, spine between the rows](runs/hubli_scc_routed.png)
 
 ## RTL freeze
 
@@ -67,37 +70,38 @@ it an RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-* The top's detailed route does not finish. Runs 12 and 13 slowed to about
-  ten minutes a pass on one 10 x 10 um spot of the head, and run 13 stalled
-  at 11 markers beside a supply column at x = 11.6 um. Run 13b was routed
-  with `ROUTE_END_ITER=4` and keeps 437 markers there, which the routing,
-  DRC and LVS rows of `signoff/pending` list. Without that variable
-  `make top-final` (and so `make signoff`) routes until the router's own
-  limit of 64 passes. The next run must spread the head's scan pipeline
-  flops, port buffers and hold buffers (1,923 pins in 100 um2).
-* The scan step names the nets it adds after their ports, brackets and
-  all (`scan_in[48]_scan`, `scan_port_scan_in[18]`), and the sign-off
-  extraction loses them, so the parasitics, power and IR checks cannot run
-  on the top.
-* The RTL ties each tile's `scan_in` low, and the layout drives it from
-  the chains, so 64 tile inputs differ in the equivalence and RTL checks.
-  The fix is to wire the tile chains to the scan ports in the RTL, which
-  the freeze allows on this report.
-* Timing of run 13b at sign-off: setup -82.6 ps at SS on the signature
-  path from `u_tile4`, hold -79.4 ps at SS on one FIFO scan input, 275
-  scan-enable pins over the slew limit at SS, and `mem_clk` port skew of
-  86.9 ps against 50 ps on the FIFO control flops.
-* The FIFO entries' clock gates miss setup from `resp_ready` by about
-  35 ps at global route (run 13), because each gate sits high in the tree.
-  Cloning the gates next to their registers, as the tile does, is the
-  planned fix.
-* The hierarchy checks (flat timing, skew, IR maps) were last run on the
-  top after global route (hierarchy run 3), before the grid was doubled,
-  and their misses stand in `signoff/pending`.
+* Routing: the route and ECO stages stop after seven passes each, because
+  the router makes no progress on its last markers beside the head's M5
+  supply pairs (runs 13 and 16). Run 16 keeps 10 markers, one of them an
+  M2 short, which LVS reports.
+* Setup: the FIFO entries' gate enables miss by up to 25.6 ps at SS. The
+  enables now come from registers only (the one RTL change after the
+  freeze), but each gate still sits high in the tree. Cloning the gates
+  beside their flops was tried in run 15 and made things worse.
+* Hold in shift: the CTRL request synchronizer's first stage misses by
+  73.6 ps at FF, with one clock driving both trees.
+* Port skew: the scan-out pipeline flops at the west edge arrive 182 ps
+  after the mean at SS. The tree stage delays early port registers only.
+* Slew: 39 pins over the limit at SS on the spine's scan connections. The
+  ECO stage runs no slew repair.
+* IR: sign-off reads a 24.35% drop at one spine repeater, which points at
+  that cell's supply connection. It was not traced.
+* The hierarchy checks (flat timing, skew, IR maps) on run 16 are listed
+  in `runs/top_14_head.rst` where they ran; their rows in
+  `signoff/pending` give the latest figures.
+* `make signoff` from an empty `build/` reproduced the tile views byte for
+  byte and the top through global route with the same figures, and was
+  stopped in detailed routing when the route stage changed. It has not run
+  end to end.
 * The tile's limits file gives a planned size of 40,000 cells, where the
   specification plans 20,000. The sign-off size check passes at either
   figure, so no row is pending for it, but the planned figure is wrong.
-* One mutant in the compactor's run-start marker survives the default draw.
+* In the top's sign-off run on run 16, mutant 102 survived: `rst_n`
+  stuck at 1 in the reset term of an X-mask group's gate enable
+  (`rtl/scc_xmask.sv` line 29), so that the group's flops are not clocked
+  during reset. No bench checks those flops right after reset. The bars
+  are met, and a better test is open.
+* In the tile's run, one mutant in the compactor's run-start marker survives the default draw.
   The marker only times a copy of a register that is reloaded before every
   use, so no test at the ports can see it. The bars are met.
 
