@@ -1,5 +1,5 @@
-Flat timing across the hierarchy, runs 1 to 3
-=============================================
+Flat timing across the hierarchy, runs 1 to 4
+============================================
 
 ``make flat-timing`` reads the tile's and the top's netlists into one
 OpenSTA session, links the top, reads the top's SPEF and the tile's SPEF
@@ -183,3 +183,33 @@ keep 28.2 ps of setup at SS or more. The scan input paths in func reach
 -925.8 ps (``scan_in[30] -> u_tile3/group_channels[815]$_DFF_P_/SI``).
 In shift every ``chain_so`` path but those of tile 1 misses hold, by up to
 45.9 ps at FF.
+
+Run 4: routed top of run top-16 after its ECO
+---------------------------------------------
+
+Run 4 reads the routed tile and the routed top of run top-16 with the
+SPEFs that their sign-off runs extracted (``make flat-timing``, commit
+81e7c73 with ``HIER_TOP_DB`` on that build). Every mode and corner still
+fails, by far less than in run 3:
+
+.. code-block:: text
+
+   func SS   whole design: setup -25.6 ps (expect_word[10] to g_entry[4] ENA)
+             u_tile0: setup -18.7 ps (u_tile0 sig_misr[6] to sig_data[6])
+             chain_so_2: setup -11.9 ps, chain_so_6 -4.8 ps, chain_so_3 -0.8 ps
+   func FF   whole design: hold -5.9 ps (chain_so_0[193] to u_tile0 capture[193])
+   shift SS  whole design: hold -54.1 ps (ctrl_request to its synchronizer)
+   shift FF  whole design: hold -73.6 ps (the same path);
+             chain_so_0 hold -11.5 ps, and a hold miss at every tile's chain_so
+
+==================================  ===========  ===========
+figure                              run 3        run 4
+==================================  ===========  ===========
+worst chain_so setup, func SS (ps)  -96.0        -11.9
+worst chain_so hold, FF (ps)        -44.7        -11.5
+==================================  ===========  ===========
+
+The chain inputs meet hold in func in the top's sign-off, which times
+the tile by its Liberty view, and miss by up to 5.9 ps here, where the
+tile's own wires and clock tree are timed. The tile's own hold margin is
+1.35 ps, so the margin belongs in the tile's chain input budget.

@@ -1,4 +1,4 @@
-Clock skew across the hierarchy, runs 1 to 3
+Clock skew across the hierarchy, runs 1 to 4
 ============================================
 
 ``make skew`` loads the same flat session as ``make flat-timing`` and reads
@@ -124,3 +124,21 @@ shift  FF      scan_clk  121.1 ps    84.1 ps     95.4 ps
 Tile 1 now arrives 58 ps before tile 0 at SS, and each tile's own tree
 spreads its registers over 62 ps, so the columns must agree within about
 38 ps for the limit to hold.
+
+Run 4: routed top of run top-16 after its ECO
+---------------------------------------------
+
+``make skew`` on the routed tile and the routed top of run top-16, with
+the SPEFs of their sign-off runs (commit 81e7c73), fails on ``mem_clk`` in
+func:
+
+.. code-block:: text
+
+   skew: func SS FAIL mem_clk skew 327.0 ps over 34780 registers, at most 100 (earliest u_stim_split.spine_data_inverted[253]$_DFF_P_/CLK 434.1, latest scan_pipe_scan_out_14/CLK 761.1)
+   skew: func FF FAIL mem_clk skew 199.6 ps over 34780 registers, at most 100 (earliest u_stim_split.spine_data_inverted[253]$_DFF_P_/CLK 252.3, latest scan_pipe_scan_out_14/CLK 451.9)
+   skew: func SS ok fab_clk skew 7.5 ps over 62 registers
+
+The latest register is the same scan-out pipeline flop that sets the port
+skew in the top's sign-off (181.7 ps against the mean), so one late branch
+at the south end of the west edge, and the early S2 flops of the spine,
+set the spread. Its cause was not traced in this session.

@@ -232,7 +232,12 @@ On the routed top of run 13b all three cases failed for their own reasons
 again, with the held flop's case made by ``hold_scan_flop.py``, and the
 tile's failing cases passed as before.
 
-On the placed top the first two cases are caught as well, but the broken
+On the routed top of run 16, whose chains finish one clock net before
+they move to the next, the target passes as well::
+
+   scan-check-top: PASS 73 chains of 62 to 562 flops (1 on fab_clk, 72 on mem_clk), 34842 flops, 34842 scan enables and 2679 clock gate enables on scan_en, 511 s
+
+On the placed top of run 11 the first two cases are caught as well, but the broken
 chains 68 and 69 stop every run before the shift, so the target fails at
 the held flop::
 
@@ -253,5 +258,4 @@ Not covered
 The simulation has no delays, so it shows the order and polarity of the
 chains, not their hold margins, which the sign-off timing covers in
 ``shift``. The clock domain of a chain is judged from the netlist alone.
-The top's routed database (``final.odb``) has not been checked yet, and the
-placed top fails until the stitch is fixed.
+The negative cases were not run again on run 16.

@@ -54,7 +54,7 @@ top-16.
 | top layout | routed, signals to M7 | routed and repaired, 10 markers left in the head (one M2 short); GDS written | top-16, runs/top_14_head.rst |
 | top setup, SS | 0 ps or better | -25.6 ps (19 FIFO gate enables) | top sign-off, top-16 |
 | top hold, SS and FF | 0 ps or better | -0.7 ps in func at FF; -73.6 ps in shift at FF (one synchronizer input) | top sign-off, top-16 |
-| clock skew across the hierarchy | 100 ps | 120.0 ps at SS, top after global route, not rerun on the routed top | `make skew`, hierarchy run 3, runs/hier_skew.rst |
+| clock skew across the hierarchy | 100 ps | 327.0 ps at SS in func, one late scan-out pipeline flop and the early S2 flops (shift not finished at landing) | `make skew`, hierarchy run 4 (top-16), runs/hier_skew.rst |
 | top port clock skew | 50 ps | 181.7 ps at SS (scan-out pipeline flops late) | top sign-off, top-16 |
 | static IR drop, top share | 1.8% at power-virus power | 24.35% at one spine repeater (supply connection not traced); 1.78% to 3.72% at the tiles in hierarchy run 3, before the grid was doubled | top sign-off, top-16; `make ir-maps`, runs/hier_ir_maps.rst |
 | top DRC, LVS | no error class beyond a stock block's | DRC passes in the sampled windows; LVS open on one short | top sign-off, top-16 |
@@ -86,9 +86,12 @@ it an RTL change needs a reason from a report, a review or a failing test.
   ECO stage runs no slew repair.
 * IR: sign-off reads a 24.35% drop at one spine repeater, which points at
   that cell's supply connection. It was not traced.
-* The hierarchy checks (flat timing, skew, IR maps) on run 16 are listed
-  in `runs/top_14_head.rst` where they ran; their rows in
-  `signoff/pending` give the latest figures.
+* Flat timing on run 16 (hierarchy run 4, `runs/hier_flat_timing.rst`)
+  fails by far less than run 3: func setup -25.6 ps, chain input hold
+  -5.9 ps in func and -11.5 ps in shift at FF, 5 to 6 ps worse than the
+  top's sign-off reads with the tile's Liberty view. Skew across the
+  hierarchy is 327.0 ps at SS in func (`runs/hier_skew.rst`, run 4). The IR
+  maps were not rerun on run 16; their row still gives hierarchy run 3.
 * `make signoff` from an empty `build/` reproduced the tile views byte for
   byte and the top through global route with the same figures, and was
   stopped in detailed routing when the route stage changed. It has not run
