@@ -130,13 +130,15 @@ Run 4: routed top of run top-16 after its ECO
 
 ``make skew`` on the routed tile and the routed top of run top-16, with
 the SPEFs of their sign-off runs (commit 81e7c73), fails on ``mem_clk`` in
-func:
+func and on the shift clock:
 
 .. code-block:: text
 
    skew: func SS FAIL mem_clk skew 327.0 ps over 34780 registers, at most 100 (earliest u_stim_split.spine_data_inverted[253]$_DFF_P_/CLK 434.1, latest scan_pipe_scan_out_14/CLK 761.1)
    skew: func FF FAIL mem_clk skew 199.6 ps over 34780 registers, at most 100 (earliest u_stim_split.spine_data_inverted[253]$_DFF_P_/CLK 252.3, latest scan_pipe_scan_out_14/CLK 451.9)
    skew: func SS ok fab_clk skew 7.5 ps over 62 registers
+   skew: shift SS FAIL scan_clk skew 327.0 ps over 34842 registers, at most 100 (same two registers)
+   skew: shift FF FAIL scan_clk skew 199.6 ps over 34842 registers, at most 100 (same two registers)
 
 The latest register is the same scan-out pipeline flop that sets the port
 skew in the top's sign-off (181.7 ps against the mean), so one late branch

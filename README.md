@@ -54,7 +54,7 @@ top-16.
 | top layout | routed, signals to M7 | routed and repaired, 10 markers left in the head (one M2 short); GDS written | top-16, runs/top_14_head.rst |
 | top setup, SS | 0 ps or better | -25.6 ps (19 FIFO gate enables) | top sign-off, top-16 |
 | top hold, SS and FF | 0 ps or better | -0.7 ps in func at FF; -73.6 ps in shift at FF (one synchronizer input) | top sign-off, top-16 |
-| clock skew across the hierarchy | 100 ps | 327.0 ps at SS in func, one late scan-out pipeline flop and the early S2 flops (shift not finished at landing) | `make skew`, hierarchy run 4 (top-16), runs/hier_skew.rst |
+| clock skew across the hierarchy | 100 ps | 327.0 ps at SS in func and in shift, one late scan-out pipeline flop and the early S2 flops | `make skew`, hierarchy run 4 (top-16), runs/hier_skew.rst |
 | top port clock skew | 50 ps | 181.7 ps at SS (scan-out pipeline flops late) | top sign-off, top-16 |
 | static IR drop, top share | 1.8% at power-virus power | 24.35% at one spine repeater (supply connection not traced); 1.78% to 3.72% at the tiles in hierarchy run 3, before the grid was doubled | top sign-off, top-16; `make ir-maps`, runs/hier_ir_maps.rst |
 | top DRC, LVS | no error class beyond a stock block's | DRC passes in the sampled windows; LVS open on one short | top sign-off, top-16 |
