@@ -151,6 +151,8 @@ dict for {name net} $neighbour_nets {
 puts "eco: [dict size $neighbour_nets] nets of new, resized and neighbouring cells to route again"
 
 # Remove the wires of every net whose pins changed or moved, and route again
+# Most are nets of the cells above already, but a pin swap changes nets on
+# cells that keep their master and place.
 set changed 0
 dict for {name pins} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
@@ -166,10 +168,9 @@ puts "eco: $changed nets to route again"
 set marked {}
 set report [open $build_dir/8_route_drc.rpt]
 foreach line [split [read $report] "\n"] {
-    foreach source [regexp -all -inline {net:(\S+)} $line] {
-        if {[string match net:* $source]} continue
-        if {$source ni {VDD VSS} && $source ni $marked} {
-            lappend marked $source
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name ni {VDD VSS} && $name ni $marked} {
+            lappend marked $name
         }
     }
 }
