@@ -33,6 +33,10 @@ top-14,hubli_scc,placed (head 30 um; chains along clock branches),-26.9,-53.6,,,
 top-14,hubli_scc,clock tree,-19.5,-104.3,-11.6,,,,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
 top-14,hubli_scc,global route,-44.4,-876.2,-32.7,0,,3701,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
 top-14,hubli_scc,detailed route (stopped after six passes; 16 markers),,,,0,16,3701,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
+top-15,hubli_scc,placed (123 clock gate clones of up to 32 flops),-37.1,,,,,,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
+top-15,hubli_scc,clock tree (clones on the tiles' tree; mean arrival 768 ps; stopped),,,,,,,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
+top-15,hubli_scc,placed (271 clones of up to 16 flops),-195.1,-21243.7,,,,,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
+top-15,hubli_scc,clock tree (clones hung on register leaves; stopped),-65.5,-93256.8,6.5,,,,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
 top-16,hubli_scc,placed (FIFO entry enables without resp_ready),-97.3,-1390.5,,,,3321,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
 top-16,hubli_scc,clock tree,-0.3,-0.5,-14.5,,,,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst
 top-16,hubli_scc,global route,-11.3,-11.3,-10.2,0,,3718,routed tile of run tile-7 (120.53 x 60.48),runs/top_14_head.rst

@@ -91,9 +91,9 @@ tile does. Both tries were stopped after the tree:
   after the tree went from -104.3 to -93,256.8 ps.
 
 Both tries also showed the other cost. Each entry's enable then reached
-8 to 18 gates spread over the head's height, and at placement the path
-from ``resp_ready`` took three repeaters more (-195.1 ps against -26.9 ps
-with ideal clocks). The clones were dropped, and the entries' enables lost
+8 to 18 gates spread over the head's height, and placement with ideal
+clocks read -37.1 and -195.1 ps against run 14's -26.9 ps. In the second
+try the path from ``resp_ready`` took three repeaters more. The clones were dropped, and the entries' enables lost
 ``resp_ready`` in the RTL instead (next run).
 
 Run 16: FIFO entry enables without resp_ready

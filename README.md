@@ -31,16 +31,16 @@ whose only failures were three pending rows that it no longer needed, since
 removed. Runs top-11 to top-13b are recorded in `runs/top_11_route.rst`,
 runs top-14 to top-16 in `runs/top_14_head.rst`, and
 hierarchy run 3, on the routed tile under the top after global route, in
-commit 5b96f59. The latency, scan and four-state checks were run again on
-commit 0c946f8, and the top's scan check, Vt mix and channels on run
-top-16.
+commit 5b96f59. The latency and four-state checks last ran in `make ci` on
+commit 1d474c9 in a clean clone, after the FIFO enable change, and the
+top's scan check, Vt mix and channels on run top-16.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 100% of cycles take a beat | 100.00% (`bench_stim_accept_pct`), both levels | tile sign-off; top sign-off |
-| latency | 5 stim to scan-in, 6 scan-out to response, equal on all tiles | 5 and 6 on all eight tiles, RTL and tile netlist | `make latency`, runs/latency.rst |
+| latency | 5 stim to scan-in, 6 scan-out to response, equal on all tiles | 5 and 6 on all eight tiles, RTL and tile netlist | `make latency` (in `make ci`, commit 1d474c9), runs/latency.rst |
 | scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 562 flops on the routed top | `make scan-check`, `make scan-check-top` (top-16, 511 s), runs/scan_shift.rst |
-| reset | no unknown control output after reset | 5 tile and 28 top outputs known | `make xcheck`, runs/xcheck.rst |
+| reset | no unknown control output after reset | 5 tile and 28 top outputs known | `make xcheck` (in `make ci`, commit 1d474c9), runs/xcheck.rst |
 | tile size | about 20,000 cells | 20,315 cells at `MAPPINGS` = 10 | runs/mappings.rst |
 | tile setup, SS, 5% OCV | 0 ps or better | +8.4 ps | tile sign-off |
 | tile hold, SS and FF | 0 ps or better | +1.35 ps | tile sign-off |
@@ -84,6 +84,11 @@ it an RTL change needs a reason from a report, a review or a failing test.
   after the mean at SS. The tree stage delays early port registers only.
 * Slew: 39 pins over the limit at SS on the spine's scan connections. The
   ECO stage runs no slew repair.
+* Tile chain input hold is mended late. The ECO stage swaps the buffer in
+  front of each failing `chain_so` pin for a hold cell (2,085 swaps on run
+  16), which treats the symptom. The cause is the tile's chain input hold
+  budget against the top's mean arrival across corners, and flat timing
+  still reads up to 11.5 ps of hold miss there.
 * IR: sign-off reads a 24.35% drop at one spine repeater, which points at
   that cell's supply connection. It was not traced.
 * Flat timing on run 16 (hierarchy run 4, `runs/hier_flat_timing.rst`)
