@@ -1,4 +1,4 @@
-Static drop per tile instance, runs 1 to 3
+Static drop per tile instance, runs 1 to 4
 =========================================
 
 ``make ir-maps`` solves each level's grid at power-virus power at SS
@@ -190,3 +190,33 @@ u_tile7     VSS   0.530   3.216   4.450    438.9, 9.6
 The tile keeps its share (0.507% and 0.530%). The top's share is 1.78 to
 3.72%, and only VSS of tiles 1 and 5 meets the 3% total. These maps are
 in ``runs/ir_maps``.
+
+Run 4: routed top of run top-16, grid up to M9 doubled
+------------------------------------------------------
+
+``make ir-maps`` on the routed tile and the routed top of run top-16 with
+the SPEFs of their sign-off runs (commit 0df3f80 with ``HIER_TOP_DB`` on
+that build). With M7 to M9 at twice the density of run 3, every instance
+now meets its split:
+
+==========  ==========  ===========  ===================
+rail        tile %      top %        sum x1.25 %
+==========  ==========  ===========  ===================
+VDD         0.507       0.711-1.353  1.110-2.053
+VSS         0.530       0.848-1.500  1.368-2.306
+limit       0.6         1.8          3.0
+==========  ==========  ===========  ===================
+
+The check still fails on the top's own cells and on its self-check:
+
+.. code-block:: text
+
+   ir-maps: FAIL top VDD own cells: 24.871% at (213.4, 75.9) um (wire20405), at most 1.8%
+   ir-maps: FAIL top VDD rebuilt: 348574 grid nodes, within 0.1694% of the solver at 87265 top cells
+   ir-maps: ok   top VSS own cells: 1.442% at (209.1, 75.6) um (clkbuf_0_mem_clk), at most 1.8%
+
+The hot spot is the same spine repeater that sign-off reports (24.35%).
+On VSS the top's own cells stay under 1.8%, so the fault is on that
+cell's VDD connection, not in the grid. The rebuilt VDD grid differs from
+the solver by 0.17% against the 0.05% that the check allows, which the
+same isolated spot is the likely cause of; this was not confirmed.

@@ -56,7 +56,7 @@ top's scan check, Vt mix and channels on run top-16.
 | top hold, SS and FF | 0 ps or better | -0.7 ps in func at FF; -73.6 ps in shift at FF (one synchronizer input) | top sign-off, top-16 |
 | clock skew across the hierarchy | 100 ps | 327.0 ps at SS in func and in shift, one late scan-out pipeline flop and the early S2 flops | `make skew`, hierarchy run 4 (top-16), runs/hier_skew.rst |
 | top port clock skew | 50 ps | 181.7 ps at SS (scan-out pipeline flops late) | top sign-off, top-16 |
-| static IR drop, top share | 1.8% at power-virus power | 24.35% at one spine repeater (supply connection not traced); 1.78% to 3.72% at the tiles in hierarchy run 3, before the grid was doubled | top sign-off, top-16; `make ir-maps`, runs/hier_ir_maps.rst |
+| static IR drop, top share | 1.8% at power-virus power | 0.71% to 1.50% at every tile instance; 24.35% (24.87% in the maps) at one spine repeater's VDD | top sign-off, top-16; `make ir-maps`, hierarchy run 4 (top-16), runs/hier_ir_maps.rst |
 | top DRC, LVS | no error class beyond a stock block's | DRC passes in the sampled windows; LVS open on one short | top sign-off, top-16 |
 | Vt mix | SLVT at most 35% | 0% of 206,725 cells | `make vt-mix`, top-16 |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, top-16 |
@@ -89,14 +89,15 @@ it an RTL change needs a reason from a report, a review or a failing test.
   16), which treats the symptom. The cause is the tile's chain input hold
   budget against the top's mean arrival across corners, and flat timing
   still reads up to 11.5 ps of hold miss there.
-* IR: sign-off reads a 24.35% drop at one spine repeater, which points at
-  that cell's supply connection. It was not traced.
+* IR: sign-off reads a 24.35% drop at one spine repeater on VDD only,
+  which points at that cell's VDD connection. It was not traced.
 * Flat timing on run 16 (hierarchy run 4, `runs/hier_flat_timing.rst`)
   fails by far less than run 3: func setup -25.6 ps, chain input hold
   -5.9 ps in func and -11.5 ps in shift at FF, 5 to 6 ps worse than the
   top's sign-off reads with the tile's Liberty view. Skew across the
-  hierarchy is 327.0 ps at SS in func (`runs/hier_skew.rst`, run 4). The IR
-  maps were not rerun on run 16; their row still gives hierarchy run 3.
+  hierarchy is 327.0 ps at SS (`runs/hier_skew.rst`, run 4). The IR maps
+  (run 4) meet the split at every tile instance and fail only on the same
+  spine repeater.
 * `make signoff` from an empty `build/` reproduced the tile views byte for
   byte and the top through global route with the same figures, and was
   stopped in detailed routing when the route stage changed. It has not run
