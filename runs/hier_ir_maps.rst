@@ -221,5 +221,6 @@ cell's VDD connection, not in the grid. The rebuilt VDD grid differs from
 the solver by 0.17% against the 0.05% that the check allows, which the
 same isolated spot is the likely cause of; this was not confirmed.
 
-The map of each instance (tile and top drop added, worst spot marked) is
-in ``runs/ir_maps/u_tile0.png`` to ``u_tile7.png``, from this run.
+The map of each instance, the tile's own drop plus the top's share over
+it with VDD above VSS and one colour scale for all eight, is in
+``runs/ir_maps/u_tile0.png`` to ``u_tile7.png``, from this run.
