@@ -1,3 +1,168 @@
+Hand-off views, run 2
+=====================
+
+Run 2 made the views of the signed-off tile of tile run 20
+(``build/scc_tile20``, ``runs/scc_tile_signoff.txt``) and of the routed top
+of top run 20 (``build/hubli_scc20``), which is built on that tile and is
+not signed off (``runs/hubli_scc_signoff.txt``, ``signoff/pending``). The
+command was::
+
+   make views TILE_BUILD=build/scc_tile20 TOP_BUILD=build/hubli_scc20 VIEWS_OUT=build/views20 > build/views20.log 2>&1
+
+It ran with ``mk/views.mk``, the ``scripts/views_*.tcl`` sessions and the
+SDCs as committed at a1ebf2b, on two threads, and ended without error in
+6 min 1 s. The tile's 13 files were already in ``build/views20`` from an
+earlier ``make views`` into the same folder (10:53:54 to 10:58:22 by their
+file times, so about 4 min 28 s), made from the same database and
+scripts. Their stamps kept their contents, so make rebuilt none of them,
+and the 6 min 1 s are the top's 13 sessions with the four stamp checks.
+Run 1 took 6 min 57 s for the top's sessions.
+
+The earlier section headed "Views run 2: tile run 19 and top run top-17",
+under run 1 below, records a rebuild into ``build/views`` on that pair. The
+integration notes mean this run when they say views run 2.
+
+Files
+-----
+
+=========================  ==============  ==============  ==========================
+file                       tile (MB)       top (MB)        session, tile and top
+=========================  ==============  ==============  ==========================
+``LEVEL.gds``              32.5            84.2            copy
+``LEVEL.lef``              0.18            1.42            abstract, 3 s and 4 s
+``LEVEL.v``                2.69            2.93            extraction, 17 s each
+``LEVEL_SS.spef``,         40.1 each       57.8 each
+``LEVEL_TT.spef``,
+``LEVEL_FF.spef``
+``LEVEL_SS.lib``           0.95            7.49            23 to 25 s and 36 to 38 s
+``LEVEL_TT.lib``           0.95            7.47
+``LEVEL_FF.lib``           0.95            7.46
+``LEVEL_func.sdc``         0.46            4.07            50 s each
+``LEVEL_shift.sdc``        0.48            4.10            44 s and 43 s
+``reports/LEVEL_MODE_``    6 files         6 files         12 to 16 s and 21 to 25 s
+``CORNER.tsv``
+=========================  ==============  ==============  ==========================
+
+The session times are the gaps between the logs' file times. With their
+logs the two folders take 159 MB and 292 MB. No log holds a warning other
+than ORD-2056, for the SLVT cells that have no LEF master. Every session
+ran on two threads but the tile's abstract, which sources the tile flow's
+settings and so ran on four (``Using 4 thread(s)`` in its log).
+
+Sessions
+--------
+
+.. code-block:: text
+
+   abstract: build/views20/scc_tile/scc_tile.lef, 120.528 x 60.480 um, M6 open between the straps
+   views: scc_tile func SDC in build/views20/scc_tile/scc_tile_func.sdc, port delays from chain_si[86]$_DFF_P_/CLK
+   views: scc_tile shift SDC in build/views20/scc_tile/scc_tile_shift.sdc, port delays from group_channels[457]$_DFF_P_/CLK
+   views: func SS mem_clk  clk  registers  3771  179.4  224.5  248.2  u_mode_regs.group[3].code[1]$_DFF_P_/CLK  u_xmask.group[27].shadow[0]$_SDFF_PN0_/CLK
+   abstract: build/views20/hubli_scc/hubli_scc.lef, 528.120 x 140.940 um
+   abstract: open strips on M3 south, M3 north, M4 west, M5 south, M5 north, M6 west, 75 supply pads open on M9
+   views: hubli_scc func SDC in build/views20/hubli_scc/hubli_scc_func.sdc, port delays from ahb_hrdata[11]$_DFFE_PP_/CLK, u_resp_merge.resp_data_inverted[133]$_DFF_P_/CLK
+   views: hubli_scc shift SDC in build/views20/hubli_scc/hubli_scc_shift.sdc, port delays from u_stim_split.spine_data_inverted[70]$_DFF_P_/CLK
+   views: func SS mem_clk  mem_clk  registers  4612  653.7  704.4  723.0  u_resp_merge.fifo_word_inverted[92]$_DFF_P_/CLK  u_resp_merge.fifo_word_inverted[3319]$_DFF_P_/CLK
+   views: func SS mem_clk  mem_clk  u_tile0/clk  1  489.2  523.3  557.4
+   views: func SS mem_clk  mem_clk  u_tile5/clk  1  471.8  504.9  537.9
+   views: func SS fab_clk  fab_clk  registers  62  716.2  717.2  718.9  u_cdc.ctrl_send_en$_DFFE_PP_/CLK  u_reset_sync.u_fab_sync.stage1$_DFF_P_/CLK
+
+What the reports give
+---------------------
+
+Each ``reports/`` file holds the clock arrival of one mode at one corner,
+taken midway between the early and the late arrival with the 5% derates,
+and with the SDC's BUFx2 driver on each clock port, as sign-off times the
+level. It gives the earliest, mean and latest arrival at the level's own
+registers and, at the top, the early, midway and late arrival at each
+tile's ``clk`` pin. The files give no slack, and this run did not time the
+views themselves. The worst setup and hold of both databases in each mode
+and corner are in ``runs/timing_summary.rst`` (``make timing-excerpts`` on
+the sign-off netlists and SPEFs of the same two runs).
+
+Earliest, mean and latest arrival in ps, from the ``func`` reports:
+
+=====================================  =======================  =======================  =======================
+clock and registers                    SS                       TT                       FF
+=====================================  =======================  =======================  =======================
+tile ``clk``, 3,771 registers          179.4 / 224.5 / 248.2    126.3 / 156.7 / 172.4    96.5 / 118.6 / 130.0
+top ``mem_clk``, 4,612 own registers   653.7 / 704.4 / 723.0    470.7 / 508.7 / 530.0    367.9 / 398.0 / 432.0
+top ``mem_clk``, 8 tile ``clk`` pins   504.9 to 523.3           370.4 to 381.4           294.1 to 302.7
+top ``fab_clk``, 62 registers          716.2 / 717.2 / 718.9    508.0 / 509.0 / 510.4    389.9 / 390.9 / 392.2
+=====================================  =======================  =======================  =======================
+
+For the tile ``clk`` pins the table gives the lowest and the highest
+midway arrival of the eight. The ``shift`` reports give the tile and the
+tile pins the same figures. At the top they count the ``fab_clk``
+registers with the ``mem_clk`` ones, 4,674 registers at 653.7 / 704.6 /
+723.0 ps at SS, 470.7 / 508.7 / 530.0 ps at TT and 367.9 / 397.9 /
+432.0 ps at FF. Hierarchy run 6 (``runs/hier_skew.rst``) reads the top's
+own registers at the same earliest and latest arrival in its flat
+sessions at SS and FF.
+
+What differs from run 1
+-----------------------
+
+===========================================  ========================  ========================
+item                                         run 1 (tile-7, top 16)    run 2 (tile 20, top 20)
+===========================================  ========================  ========================
+tile ``clk`` at SS, earliest / mean /        181.2 / 222.5 / 243.4 ps  179.4 / 224.5 / 248.2 ps
+latest
+top ``mem_clk`` registers at SS, earliest    434.1 to 761.1 ps         653.7 to 723.0 ps
+to latest
+tile ``clk`` pins at SS, midway              364.7 to 406.6 ps         504.9 to 523.3 ps
+top ``fab_clk`` mean against ``mem_clk``     -13.9 ps                  +12.8 ps
+mean at SS
+tile SS view pins that differ from the       32 of 1,147               none
+tile flow's own view
+top SS view, ``mem_clk`` clock tree path     389.8 to 736.4 ps         467.0 to 497.9 ps
+                                                                       (see below)
+===========================================  ========================  ========================
+
+The tile's Liberty views are now written without the SDC's output loads as
+well as without its drivers (commit 4bd18b1). All three are identical, line
+for line, to the views that the tile flow wrote for run 20
+(``build/tile20_views``), which top run 20 and its sign-off read. The
+abstract and the GDS are byte-identical to that folder's, and the SPEF is
+the tile flow's ``final.spef`` but for its date line. The top's tree now
+balances every register group and both clocks to one target, which took
+the spread of the top's own ``mem_clk`` registers at SS from 327.0 to
+69.3 ps.
+
+The top's SS view
+-----------------
+
+The top's SS Liberty view gives ``mem_clk`` a clock tree path of 467.0 to
+497.9 ps, below its own TT view (440.5 to 520.1 ps) at the upper end and
+far below the 653.7 to 723.0 ps at which the SS report finds the top's
+registers. A read-only session set up as the SS Liberty session (the kit
+and the tile's views at SS, the SPEF, the ``func`` SDC with
+``::writing_views`` set) and then cleared of its derates read the eight
+tile ``clk`` pins from 467.1 ps (``u_tile5``, early arrival) to 497.9 ps
+(``u_tile0``, late arrival). The view's range is therefore the span of the
+tile clock pins, without the tiles' own insertion and without the top's
+registers.
+
+In the same kind of session, ``report_clock_latency`` gave the ``fab_clk``
+range of the SS view to 0.01 ps (693.7 to 726.2 ps), and at TT and FF it
+gave each view's ``mem_clk`` range to 0.01 ps over the top's own
+registers, so the views are written without derates and are right there.
+At SS its ``mem_clk`` range was irregular as well (earliest 472.1 ps at
+``u_tile4/clk``, although ``u_tile5/clk`` arrives earlier). The cause
+inside the timer was not traced. Until it is, the top's insertion at SS
+must be taken from ``reports/hubli_scc_func_SS.tsv``, and
+*Integration notes* says so.
+
+Not checked
+-----------
+
+The abstracts were read back in OpenROAD with the kit's technology LEF
+(1,147 terms and 5 obstruction rectangles for the tile, 8,970 terms and 90
+obstruction rectangles for the top), and the three Liberty views of each
+level were read back without error. The views were not read into the top's
+flow or into a sign-off run, and the top's Liberty views were not compared
+with a flat timing session beyond the clock tree paths above.
+
 Hand-off views, run 1
 =====================
 
