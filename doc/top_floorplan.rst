@@ -98,10 +98,23 @@ Head
   and global routing overflowed there by about 66,000 track crossings on
   M2, M4 and M6. The flow therefore packs S1, R6, the FIFO entries, their
   select flops and their clock gates into the head after the first
-  placement, spread evenly over the free scan-flop slots of the head rows in
-  the order in which the placer stacked them from north to south. It then
-  places the rest of the logic again around them. The head then holds about
-  1,630 um2 of cells (50%) and the spine about 200 um2.
+  placement and then places the rest of the logic again around them. The
+  head then holds about 1,630 um2 of cells (50%) and the spine about
+  200 um2.
+
+  The pack keeps each FIFO bit together: the 13 entry flops of bit b and
+  the R6 flop of bit b form one group, each S1 bit another, and the groups
+  go from north to south in the order of their mean height in the first
+  placement. The head rows are cut into bands of twelve rows (3.24 um),
+  and within a band the free scan-flop slots are taken column by column,
+  so that a FIFO bit fills about 4 x 3 um with a free slot or two between
+  its flops. Each bit's read multiplexer then lands among its own flops.
+  Up to top run 20 the pack took the slots row by row over the whole head
+  width, which spread each bit's flops over a median of 24.3 x 10.0 um;
+  the placer put every bit's multiplexer near the head's centre line, so
+  that the cells at x = 12 to 18 um stood at 70 to 113% of the row area
+  with up to 22 signal pins per um2 on the routed top, and the router's
+  markers stayed there (runs/top_21_head_bits.rst).
 
 Pins
 ----

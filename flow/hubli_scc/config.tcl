@@ -45,6 +45,9 @@ set column_gap 4.0
 set edge_band 4.0
 set core_margin 0.54
 set tile_halo 0.54
+# Rows in each band of the head pack (head_pack.py): twelve rows are 3.24 um,
+# so that the 14 flops of one FIFO bit fill about 3 x 3 um
+set head_pack_band_rows 12
 
 # Pins
 set chain_pin_layers {M3 M5}

@@ -39,19 +39,65 @@ for inst in block.getInsts():
         box = inst.getBBox()
         fixed.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
 
-# Spread the cells over the head rows, in the order in which the placer
-# stacked them from north to south, at the pitch of a scan flop
-# The gaps take the read multiplexers, which the placer puts back around
-# the packed cells in its second pass.
-packed.sort(key=lambda inst: (-inst.getLocation()[1], inst.getLocation()[0]))
+# Gather the cells of one bit into one group
+# The read multiplexer of FIFO bit b takes the 13 entry flops of bit b and
+# feeds the R6 flop of bit b. In run 20 the pack spread each bit's flops
+# over the whole head width (median 24.3 x 10.0 um), so the placer put
+# every bit's multiplexer near the head's centre line: the cells at x = 12
+# to 18 um stood at 70 to 113% of the row area with up to 22 pins per um2,
+# and the router's markers stayed there. Each bit's entry flops and its R6
+# flop form one group here, and each S1 bit one group of its own.
+def group_key(inst):
+    name = inst.getName().replace("\\", "")
+    match = re.match(r"u_resp_merge\.fifo_word_inverted\[(\d+)\]", name)
+    if match:
+        return ("response", int(match.group(1)) % 256)
+    match = re.match(r"u_resp_merge\.resp_data_inverted\[(\d+)\]", name)
+    if match:
+        return ("response", int(match.group(1)))
+    match = re.match(r"u_stim_split\.head_data\[(\d+)\]", name)
+    if match:
+        return ("stimulus", int(match.group(1)))
+    return ("single", name)
+
+
+groups = {}
+for inst in packed:
+    groups.setdefault(group_key(inst), []).append(inst)
+response_groups = sum(1 for key in groups if key[0] == "response")
+print(f"head pack: {len(groups)} groups, {response_groups} FIFO bits")
+
+
+# Order the groups from north to south as the placer stacked them
+def mean(values):
+    return sum(values) / len(values)
+
+
+ordered = sorted(groups.values(),
+                 key=lambda members: (-mean([inst.getLocation()[1] for inst in members]),
+                                      mean([inst.getLocation()[0] for inst in members])))
+for members in ordered:
+    members.sort(key=lambda inst: inst.getName())
+packed = [inst for members in ordered for inst in members]
+
+# Spread the cells over the head rows in bands of rows
+# Within a band the slots run column by column, so that the 14 flops of a
+# FIFO bit, taking every second or third slot, fill about 3 x 3 um. The
+# gaps take the read multiplexers, which the placer puts back around the
+# packed cells in its second pass. The bands run from north to south.
+band_rows = int(tcl("set head_pack_band_rows"))
 pitch = block.getDataBase().findMaster("SDFHx1_ASAP7_75t_R").getWidth()
 slots = []
-for row in rows:
-    box = row.getBBox()
-    taken = fixed.get(box.yMin(), [])
-    for x in range(box.xMin(), min(box.xMax(), head_east) - pitch + 1, pitch):
-        if not any(start < x + pitch and x < end for start, end in taken):
-            slots.append((row, x))
+for first in range(0, len(rows), band_rows):
+    band = []
+    for row in rows[first:first + band_rows]:
+        box = row.getBBox()
+        taken = fixed.get(box.yMin(), [])
+        for x in range(box.xMin(), min(box.xMax(), head_east) - pitch + 1, pitch):
+            if not any(start < x + pitch and x < end for start, end in taken):
+                band.append((row, x))
+    band.sort(key=lambda slot: (slot[1], -slot[0].getBBox().yMin()))
+    slots.extend(band)
 if len(slots) < len(packed):
     raise SystemExit(f"head pack: {len(slots)} slots for {len(packed)} cells")
 step = len(slots) / len(packed)
