@@ -94,10 +94,16 @@ $(TOP_BUILD)/8_2_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock
 $(TOP_BUILD)/8_3_shift.odb: $(call top_stamp,$(TOP_FLOW)/eco_shift.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_2_eco.odb $(TOP_BUILD)/8_1_parasitics.spef $(TOP_TIMING))
 	$(call top_stage,$(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_shift.tcl,$(TOP_BUILD)/8_2_eco.odb)
 
-# TOP_SHIFT_ECO = 0 takes the final database from the func ECO alone
+# TOP_SHIFT_ECO = 1 takes the final database from the shift ECO
 # On run 17 the shift repair changed 5,985 cells, and its reroute of 21,482
-# nets did not fit the session, so that run was finished without it.
-TOP_SHIFT_ECO ?= 1
+# nets did not fit the session, so that run was finished without it. Hold
+# in shift is now repaired at global route (shift_hold.tcl), and on run 20
+# the shift misses after routing were the stim_valid inputs and the tiles'
+# chain_so inputs: the shift ECO leaves the chain_so nets alone, and hold
+# cells on stim_valid would take its func setup at SS, which a shift
+# session does not see. The default is therefore the func ECO alone, as
+# runs 17, 20 and 21 were finished.
+TOP_SHIFT_ECO ?= 0
 TOP_ECO_OUT := $(if $(filter 1,$(TOP_SHIFT_ECO)),$(TOP_BUILD)/8_3_shift.odb,$(TOP_BUILD)/8_2_eco.odb)
 
 $(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_ECO_OUT) $(TOP_SETUP))

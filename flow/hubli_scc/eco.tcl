@@ -30,41 +30,60 @@ foreach inst [[ord::get_db_block] getInsts] {
         $tile $setup $hold $trim_setup $trim_hold]
 }
 
-# Repair hold and then setup on the extracted wires
-# Buffer removal is left out, because its slew estimate crashed the
-# resizer on run 16's routed database (signal 11 in stitchTrees), and so is
-# repair_design, which stopped on run 17's routed database (RSZ-0074). Hold
-# in shift is repaired in the next stage, in a session of its own, because
-# a second SDC read over the first crashed the timer (ORD-2018, run 17).
-
 # Clear the wires of the nets that kept router markers
 # Their wires can reach only some of their pins, and the resizer stops on
 # such a net (RSZ-0074, run 20). They are routed again below in any case.
 puts "eco: wires of [clear_marked_nets $build_dir/8_route_drc.rpt] nets with router markers cleared"
 
+# Run one repair, clearing the wires of a net that the resizer cannot follow
+# A net whose wires reach only some of its pins stops the resizer
+# (RSZ-0074, runs 17 and 20). Its wires are cleared, so that it is routed
+# again below, and the repair runs again.
+proc repair_clearing {args} {
+    global build_dir
+    set cleared_nets {}
+    for {set attempt 0} {$attempt < 10} {incr attempt} {
+        if {![catch {{*}$args} error]} return
+        set log [open $build_dir/8_2_eco.log]
+        set found [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} [read $log]]
+        close $log
+        set name [lindex $found end]
+        if {$attempt == 9 || ![string match *RSZ-0074* $error] || $name eq "" || $name in $cleared_nets} {
+            error $error
+        }
+        lappend cleared_nets $name
+        clear_wires $name
+        puts "eco: [lindex $args 0] stopped on $name, its wires cleared"
+    }
+}
+
+# Repair slew and capacitance, then hold, then setup, on the extracted wires
+# Buffer removal is left out, because its slew estimate crashed the
+# resizer on run 16's routed database (signal 11 in stitchTrees). The slew
+# repair stopped on run 17's routed database (RSZ-0074) and was left out
+# until the marked nets' wires were cleared first; sign-off then read 5
+# pins over the 320 ps limit at SS on run 20, the worst 353.5 ps on an S2
+# spine flop's scan connection. The scan enable loses its case analysis for
+# it, as in placement and global route. Hold in shift is repaired in the
+# next stage, in a session of its own, because a second SDC read over the
+# first crashed the timer (ORD-2018, run 17).
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $max_fanout [current_design]
+# A stop for any other reason is reported and the ECO goes on to hold and
+# setup, whose misses sign-off would count in any case.
+if {[catch {repair_clearing repair_design -slew_margin 5} error]} {
+    puts "eco: slew repair stopped: $error"
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: after slew repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-
-# Repair setup, clearing the wires of a net that the resizer cannot follow
-# A net that kept a router marker can have wires that reach only some of
-# its pins, and the resizer then stops on it (RSZ-0074, run 20). Its wires
-# are cleared, so that it is routed again below, and the repair goes on.
-set cleared_nets {}
-for {set attempt 0} {$attempt < 10} {incr attempt} {
-    if {![catch {repair_timing -setup -skip_gate_cloning -skip_buffer_removal -setup_margin 5} error]} break
-    set log [open $build_dir/8_2_eco.log]
-    set found [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} [read $log]]
-    close $log
-    set name [lindex $found end]
-    if {$attempt == 9 || ![string match *RSZ-0074* $error] || $name eq "" || $name in $cleared_nets} {
-        error $error
-    }
-    lappend cleared_nets $name
-    clear_wires $name
-    puts "eco: setup repair stopped on $name, its wires cleared"
-}
+repair_clearing repair_timing -setup -skip_gate_cloning -skip_buffer_removal -setup_margin 5
 puts "eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
