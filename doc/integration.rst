@@ -11,14 +11,20 @@ behind the sizes are in *Hubli-SCC specification*.
 
 Every figure below names the run that made it. Tile run 20 is the routed
 tile in ``build/scc_tile20``, which gives SIGNOFF PASS
-(``runs/scc_tile_signoff.txt``). Top run 20 is the routed top in
-``build/hubli_scc20``, after its ECO, built on tile run 20. It is not
-signed off, and its open items are listed under Known limits of the top's
-views. The views of both were made by ``make views`` as recorded in
-``runs/views.rst`` (views run 2). Hierarchy run 6 is the flat timing, skew,
-IR maps and layout checks of these two runs (``runs/hier_*.rst``). Where a
-figure was read directly from a run's ``final.odb``, the text says so.
-Later builds of either level are not described here.
+(``runs/scc_tile_signoff.txt``). Top run 21 is the routed top in
+``build/hubli_scc21``, after its ECO, built on tile run 20
+(``runs/top_21_head_bits.rst``). It is not signed off. The views of both
+were made by ``make views`` as recorded in ``runs/views.rst`` (views run
+3, whose tile part is that of views run 2). The pins, clock insertion,
+scan chains, port buffers, bumps and Vt mix below are those of top run 21.
+The sign-off of top run 21 and hierarchy run 7 on it are not recorded yet,
+so the timing, IR drop, skew and flat timing figures and the open items
+under Known limits of the top's views are still those of top run 20, its
+sign-off, and hierarchy run 6, the flat timing, skew, IR maps and layout
+checks of top run 20 with tile run 20 (``runs/hier_*.rst``). Each of them
+names its run. Where a figure was read directly from a run's
+``final.odb``, the text says so. Later builds of either level are not
+described here.
 
 Views
 -----
@@ -39,7 +45,7 @@ variable                  default                                 what it names
 
 To write the views of the runs named above elsewhere, for example::
 
-   make views TILE_BUILD=build/scc_tile20 TOP_BUILD=build/hubli_scc20 VIEWS_OUT=build/views20
+   make views TILE_BUILD=build/scc_tile20 TOP_BUILD=build/hubli_scc21 VIEWS_OUT=build/views21
 
 ``make views-tile`` and ``make views-top`` make one level each. The top's
 Liberty and SDC sessions read the tile's Liberty views from the same
@@ -97,14 +103,14 @@ Each port delay there has a ``-reference_pin`` on one register's clock pin,
 the one nearest the mean arrival at every corner:
 
 =====  =====  ==============================================================
-level  mode   reference registers (views run 2)
+level  mode   reference registers (views run 3)
 =====  =====  ==============================================================
 tile   func   ``chain_si[86]$_DFF_P_/CLK``
 tile   shift  ``group_channels[457]$_DFF_P_/CLK``
-top    func   ``u_resp_merge.resp_data_inverted[133]$_DFF_P_/CLK``
-              (``mem_clk``), ``ahb_hrdata[11]$_DFFE_PP_/CLK``
+top    func   ``u_resp_merge.fifo_word_inverted[1137]$_DFF_P_/CLK``
+              (``mem_clk``), ``ahb_hrdata[14]$_SDFFCE_PP0P_/CLK``
               (``fab_clk``)
-top    shift  ``u_stim_split.spine_data_inverted[70]$_DFF_P_/CLK``
+top    shift  ``u_stim_split.spine_data_inverted[208]$_DFF_P_/CLK``
 =====  =====  ==============================================================
 
 In ``shift`` the SDC holds ``scan_en`` at 1, and OpenSTA passes no clock
@@ -117,8 +123,8 @@ Parasitics
 Both levels are extracted as their flows extract them, with
 ``extract_parasitics`` and ``rcx_patterns.rules``. The kit has one rule set,
 so the three SPEF files of a level are the same file under three names. The
-tile's SPEF of views run 2 is the tile flow's ``final.spef`` of run 20 but
-for its date line.
+tile's SPEF of views run 3, copied from views run 2, is the tile flow's
+``final.spef`` of run 20 but for its date line.
 
 The tile
 --------
@@ -161,7 +167,7 @@ same figures as the ``func`` ones. The figures are the arrival at the
 tile's 3,771 registers, midway between the early and the late arrival with
 the 5% derates, from ``clk`` driven by the SDC's BUFx2, as sign-off times
 the tile alone (``reports/scc_tile_MODE_CORNER.tsv``, tile run 20, views
-run 2):
+run 3, copied from views run 2):
 
 ======  ============  ==========  ==========  ===============================
 corner  earliest      mean        latest      Liberty view's clock tree path
@@ -177,10 +183,14 @@ and ``u_xmask.group[1].shadow[11]`` at FF. The last column is the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in the
 Liberty views, rising edge, which is what the top's tree sees of the tile.
 It has neither the driver nor the derates, so at SS it lies 33 to 47 ps
-below the reports. In place under top run 20, the tiles' registers arrive
-at 647.8 to 733.3 ps at SS and 375.8 to 418.0 ps at FF (``make skew``,
-hierarchy run 6). The tile ``clk`` pin arrivals given under The top, plus
-this column, come within about 10 ps of these.
+below the reports.
+
+.. run 21: to renew from hierarchy run 7 and top sign-off 21
+
+In place under top run 20, the tiles' registers arrive at 647.8 to
+733.3 ps at SS and 375.8 to 418.0 ps at FF (``make skew``, hierarchy run
+6). The tile ``clk`` pin arrivals of top run 20 (views run 2), plus this
+column, came within about 10 ps of these.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -231,14 +241,19 @@ Scan
 The tile has eight chains, ``scan_in[i]`` to ``scan_out[i]``, all on
 ``clk``. In tile run 20, chains 0 to 6 hold 472 flops and chain 7 holds
 467, 3,771 in all, with no inverter on any scan path, so each chain
-inverts once for each flop. These figures come from ``make
-scan-check-top`` on top run 20 with tile run 20's netlist
-(``runs/scan_shift.rst``), which traces each tile chain whole through the
-top. ``make scan-check`` on the tile alone was not run on tile run 20.
+inverts once for each flop. These figures come from a read-only trace of
+each chain through the SI pins of ``build/scc_tile20/final.odb``.
 ``scan_en`` selects the scan input of every scan flop and opens the test
 enable of every clock gate, 341 of them (the ICG cells in
 ``build/scc_tile20/final.odb``). Hold it high for the whole shift, and
 change it only while the clock is stopped.
+
+.. run 21: to renew from hierarchy run 7 and top sign-off 21
+
+``make scan-check-top`` on top run 20 with tile run 20's netlist
+(``runs/scan_shift.rst``) traced each tile chain whole through the top and
+gave the same lengths. ``make scan-check`` on the tile alone was not run
+on tile run 20.
 
 Power
 ~~~~~
@@ -250,16 +265,20 @@ Its supply pins are the 13 VDD and 13 VSS straps on M6. The top joins them
 from M7. The tile's share of the static IR drop limit is 0.6% of the supply
 at power-virus power. Tile run 20 drops 0.340% on VDD and 0.450% on VSS
 at sign-off, both at the east end of the band, about (118.8, 51.4) um in
-the tile. In place under top run 20 it drops 0.424 to 0.425% on VDD and 0.537 to
-0.538% on VSS in every instance (``make ir-maps``, hierarchy run 6,
-``runs/hier_ir_maps.rst``).
+the tile.
+
+.. run 21: to renew from hierarchy run 7 and top sign-off 21
+
+In place under top run 20 the tile drops 0.424 to 0.425% on VDD and
+0.537 to 0.538% on VSS in every instance (``make ir-maps``, hierarchy run
+6, ``runs/hier_ir_maps.rst``).
 
 Vt mix
 ~~~~~~
 
 Tile run 20 has 23,304 cells: 23,246 RVT, 58 LVT and no SLVT
-(``make vt-mix`` on tile run 20 and top run 20, hierarchy run 6,
-``runs/hier_layout_checks.rst``).
+(``scripts/vt_mix.py``, the script of ``make vt-mix``, run read-only on
+tile run 20 and top run 21).
 
 Known limits of the tile's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,22 +286,31 @@ Known limits of the tile's views
 * The Liberty views cover ``func`` only. Shift timing across the boundary
   needs the netlist and SPEF in a flat session.
 * The output arcs carry only the load that their tables index. The views
-  of views run 2 are identical, line for line, to the tile flow's own views
-  of run 20, which top run 20 and its sign-off read.
+  of views run 3, copied from views run 2, are identical, line for line,
+  to the tile flow's own views of run 20, on which top runs 20 and 21 were
+  built.
+
+.. run 21: to renew from hierarchy run 7 and top sign-off 21
+
 * The chain port budgets do not carry the top's derates. Their clock window
   (-10 to +6 ps around the top's mean) leaves out the 5% derates that the
   top applies over the whole insertion of both the reference register and
   the tile, so it is about 15 ps too narrow (*Tile port budgets*, Clock
   window at the chain ports). This is open in ``signoff/pending``
   (``flat-timing``).
+
+.. run 21: to renew from hierarchy run 7 and top sign-off 21
+
 * A path inside the tile does not appear in its Liberty view, so the top's
   slack leaves it out. Flat timing of hierarchy run 6 reads the
   ``chain_so`` inputs at -5.2 to -21.2 ps of setup at SS and down to
   -16.4 ps of hold at FF in ``func`` and -20.3 ps in ``shift``, and the
   last stage of the tile reset pipeline into ``u_tile6`` at -42.9 ps of
-  setup at SS (``runs/hier_flat_timing.rst``). The top's sign-off, which
-  times the tile by this view, reads -7.8 ps of setup at worst, on a head
-  path, and -14.0 ps of hold in ``func`` and -14.2 ps in ``shift`` at FF.
+  setup at SS (``runs/hier_flat_timing.rst``). The sign-off of top run
+  20, which times the tile by this view, reads -7.8 ps of setup at worst,
+  on a head path, and -14.0 ps of hold in ``func`` and -14.2 ps in
+  ``shift`` at FF.
+
 * The abstract has no antenna data.
 * The netlist has no fill, tap or decap cells. Use the GDS for LVS.
 * The SPEF is extracted as the flows extract, without the per-cut via
@@ -296,10 +324,10 @@ The top
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The top is 528.12 x 140.94 um (top run 20). Tiles 0 to 3 form the north
+The top is 528.12 x 140.94 um (top run 21). Tiles 0 to 3 form the north
 row and tiles 4 to 7 the south row, mirrored, with the head at the west
 end. The pins are 0.2 um deep. The placement below was read from
-``build/hubli_scc20/final.odb`` with a read-only OpenDB script:
+``build/hubli_scc21/final.odb`` with a read-only OpenDB script:
 
 =================================  ======  ======  ===========================================
 pins                               edge    layer   placement
@@ -317,7 +345,18 @@ pins                               edge    layer   placement
 ``VDD``, ``VSS``                   inside  M9      bump pads, see Power
 =================================  ======  ======  ===========================================
 
-Every data port has a BUFx2 beside its pin inside the top. The abstract
+Every data port that the logic uses has one buffer beside its pin inside
+the top, 8,927 of the 8,968 signal ports on top run 21 (read from its
+``final.odb``). The port buffer stage places a BUFx2 at each, and later
+stages resized some of them. On top run 21, 8,310 are BUFx2 of RVT; the
+256 ``stim_data`` buffers, 59 ``scan_in`` and 10 ``ahb_*`` buffers are
+HB4xp67 hold buffers; 274 ``chain_so`` buffers are LVT buffers from BUFx2
+to BUFx12f; and 18 are BUFx4 or BUFx12f (14 ``scan_in``, ``stim_valid``,
+``resp_ready``, ``fab_clk`` and ``scan_en``). They sit a median 2.2 um
+from their pins, and most ``scan_in`` buffers 5 to 16 um. The 40 AHB
+inputs that no logic reads (``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_hwdata[31:2]``) have no buffer,
+and ``mem_clk`` drives the root of its tree directly. The abstract
 blocks M1 to M9 over the whole top, except a 0.3 um strip along the north
 and south edges on M3 and M5, a 0.3 um strip along the west edge on M4 and
 M6, and the 75 bump pad pins on M9. Nothing of yours may route over the
@@ -339,7 +378,7 @@ the shift clock reaches both domains together.
 The insertion below is the arrival at the top's own registers, midway
 between early and late with the 5% derates, with the SDC's BUFx2 driver on
 each clock port, as sign-off times the top (``reports/hubli_scc_MODE_CORNER.tsv``,
-top run 20 on the tile views of tile run 20, views run 2). For the eight
+top run 21 on the tile views of tile run 20, views run 3). For the eight
 tile ``clk`` pins the table gives the lowest and the highest midway
 arrival of the eight. In ``shift`` the one shift clock reaches both ports,
 and the ``fab_clk`` registers are counted with the ``mem_clk`` ones.
@@ -347,52 +386,59 @@ and the ``fab_clk`` registers are counted with the ``mem_clk`` ones.
 ======  ======  ==========  ===========================  ===========  ========  ==========
 mode    corner  clock       where                        earliest     mean      latest
 ======  ======  ==========  ===========================  ===========  ========  ==========
-func    SS      mem_clk     4,612 top registers          653.7 ps     704.4 ps  723.0 ps
-func    SS      mem_clk     8 tile ``clk`` pins          504.9 ps               523.3 ps
-func    SS      fab_clk     62 registers                 716.2 ps     717.2 ps  718.9 ps
-func    TT      mem_clk     4,612 top registers          470.7 ps     508.7 ps  530.0 ps
-func    TT      mem_clk     8 tile ``clk`` pins          370.4 ps               381.4 ps
-func    TT      fab_clk     62 registers                 508.0 ps     509.0 ps  510.4 ps
-func    FF      mem_clk     4,612 top registers          367.9 ps     398.0 ps  432.0 ps
-func    FF      mem_clk     8 tile ``clk`` pins          294.1 ps               302.7 ps
-func    FF      fab_clk     62 registers                 389.9 ps     390.9 ps  392.2 ps
-shift   SS      scan_clk    4,674 top registers          653.7 ps     704.6 ps  723.0 ps
-shift   SS      scan_clk    8 tile ``clk`` pins          504.9 ps               523.3 ps
-shift   TT      scan_clk    4,674 top registers          470.7 ps     508.7 ps  530.0 ps
-shift   TT      scan_clk    8 tile ``clk`` pins          370.4 ps               381.4 ps
-shift   FF      scan_clk    4,674 top registers          367.9 ps     397.9 ps  432.0 ps
-shift   FF      scan_clk    8 tile ``clk`` pins          294.1 ps               302.7 ps
+func    SS      mem_clk     4,612 top registers          670.7 ps     702.8 ps  721.0 ps
+func    SS      mem_clk     8 tile ``clk`` pins          501.8 ps               508.6 ps
+func    SS      fab_clk     62 registers                 712.1 ps     713.5 ps  714.9 ps
+func    TT      mem_clk     4,612 top registers          486.7 ps     509.1 ps  527.0 ps
+func    TT      mem_clk     8 tile ``clk`` pins          365.6 ps               371.9 ps
+func    TT      fab_clk     62 registers                 504.8 ps     506.1 ps  507.3 ps
+func    FF      mem_clk     4,612 top registers          382.2 ps     399.3 ps  424.9 ps
+func    FF      mem_clk     8 tile ``clk`` pins          287.5 ps               296.1 ps
+func    FF      fab_clk     62 registers                 387.2 ps     388.4 ps  389.6 ps
+shift   SS      scan_clk    4,674 top registers          670.7 ps     703.0 ps  721.0 ps
+shift   SS      scan_clk    8 tile ``clk`` pins          501.8 ps               508.6 ps
+shift   TT      scan_clk    4,674 top registers          486.7 ps     509.1 ps  527.0 ps
+shift   TT      scan_clk    8 tile ``clk`` pins          365.6 ps               371.9 ps
+shift   FF      scan_clk    4,674 top registers          382.2 ps     399.1 ps  424.9 ps
+shift   FF      scan_clk    8 tile ``clk`` pins          287.5 ps               296.1 ps
 ======  ======  ==========  ===========================  ===========  ========  ==========
 
-The tiles' registers arrive later by the tile's own insertion. In place,
-with the tiles' own trees, they lie at 647.8 to 733.3 ps at SS and 375.8 to
-418.0 ps at FF (``make skew``, hierarchy run 6, ``runs/hier_skew.rst``).
-The earliest ``mem_clk`` register of the top is the FIFO flop
-``u_resp_merge.fifo_word_inverted[92]`` at every corner, and the latest
-``fifo_word_inverted[3319]`` at SS and ``u_resp_merge.column_data[243]``
-at TT and FF. Across the hierarchy, the tiles' registers included,
-``mem_clk`` and the shift clock both spread over 85.5 ps at SS and 64.2 ps
-at FF, within the 100 ps skew limit (hierarchy run 6). The ``fab_clk`` mean lies 12.8 ps after the
-``mem_clk`` mean at SS and 7.1 ps before it at FF.
+The tiles' registers arrive later by the tile's own insertion. The
+earliest ``mem_clk`` register of the top is the output pipeline flop
+``scan_pipe_scan_out_14`` at SS and ``u_resp_merge.column_data[134]`` at
+TT and FF, and the latest ``u_resp_merge.fifo_word_inverted[2493]`` at SS
+and ``sig_data[8]`` at TT and FF. The ``fab_clk`` mean lies 10.7 ps after
+the ``mem_clk`` mean at SS and 10.9 ps before it at FF.
 
-The Liberty views give these clock tree paths, rising edge, without the
-driver and the derates:
+.. run 21: to renew from hierarchy run 7 and top sign-off 21
+
+In place under top run 20, with the tiles' own trees, the tiles'
+registers lie at 647.8 to 733.3 ps at SS and 375.8 to 418.0 ps at FF
+(``make skew``, hierarchy run 6, ``runs/hier_skew.rst``). Across the
+hierarchy, the tiles' registers included, ``mem_clk`` and the shift clock
+of top run 20 both spread over 85.5 ps at SS and 64.2 ps at FF, within the
+100 ps skew limit (hierarchy run 6).
+
+The Liberty views of views run 3 give these clock tree paths, rising
+edge, without the driver and the derates:
 
 ======  ========================  ========================
 corner  ``mem_clk``               ``fab_clk``
 ======  ========================  ========================
-SS      467.0 to 497.9 ps         693.7 to 726.2 ps
-TT      440.5 to 520.1 ps         493.5 to 515.3 ps
-FF      347.0 to 427.4 ps         379.7 to 395.6 ps
+SS      462.3 to 704.4 ps         690.0 to 721.9 ps
+TT      340.4 to 517.9 ps         490.6 to 512.1 ps
+FF      270.1 to 420.6 ps         377.1 to 392.9 ps
 ======  ========================  ========================
 
-The SS ``mem_clk`` entry is wrong. It is the span of the eight tile
-``clk`` pins alone (467.1 to 497.9 ps in a session set up as the SS
-Liberty session), without the tiles' insertion or the top's registers,
-and the cause inside the timer was not traced (``runs/views.rst``, run 2).
-Take the SS insertion of ``mem_clk`` from the table above, not from the SS
-view. The other five entries agree with ``report_clock_latency`` over the
-top's own registers in the same kind of session.
+The lower end of every ``mem_clk`` entry is wrong. It is the early arrival
+at the earliest tile ``clk`` pin (``u_tile7`` at SS, ``u_tile1`` at TT and
+FF, in a session set up as each Liberty session), without the tiles' own
+insertion, so it lies 89 to 154 ps below the top's earliest register. The
+upper end is the top's latest register. The cause inside the timer was not
+traced (``runs/views.rst``, run 3). Take the insertion of ``mem_clk`` at
+every corner from the table above, not from the views. The ``fab_clk``
+entries agree with the top's 62 ``fab_clk`` registers in the same
+sessions.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -460,9 +506,11 @@ format.
 Scan
 ~~~~
 
-The top has 73 chains, ``scan_in[N]`` to ``scan_out[N]``. On top run 20
-with tile run 20 they hold 62 to 562 flops, 34,842 in all (``make
-scan-check-top``, 430 s, ``runs/scan_shift.rst``):
+The top has 73 chains, ``scan_in[N]`` to ``scan_out[N]``. On top run 21
+with tile run 20 they hold 62 to 561 flops, 34,842 in all. These figures
+come from a read-only trace of each chain through the SI pins and the tile
+pins of ``build/hubli_scc21/final.odb``, and the top's own chains agree
+with the scan stage's ``5_scan.log`` with one output pipeline flop added:
 
 =============  ========  ==========  ==========================================
 chains         clock     flops       contents
@@ -470,29 +518,37 @@ chains         clock     flops       contents
 8K to 8K+7     mem_clk   474, and    the eight chains of tile K, each between
                          469 for     an input and an output pipeline flop, so
                          8K+7        two flops longer than in the tile
-64 to 71       mem_clk   557 to 562  the top's own ``mem_clk`` flops, each
-                                     chain ending in an output pipeline flop
+64 to 71       mem_clk   561, and    the top's own ``mem_clk`` flops, each
+                         557 for 71  chain ending in an output pipeline flop
 72             fab_clk   62          the top's 62 ``fab_clk`` flops
 =============  ========  ==========  ==========================================
 
 No chain has an inverter on its scan path, so each inverts once for each
 flop. ``scan_en`` selects the scan input of every scan flop and opens the
-test enable of every clock gate, 2,743 of them on top run 20, of which 15
+test enable of every clock gate, 2,743 of them on top run 21, of which 15
 are the top's own and the rest the tiles'. Drive the same shift clock onto
 ``mem_clk`` and ``fab_clk``, hold ``scan_en`` high for the whole shift, and
 change it only while the clocks are stopped.
+
+.. run 21: to renew from hierarchy run 7 and top sign-off 21
+
+``make scan-check-top`` shifted through every chain of top run 20 with
+tile run 20, whose chains held 62 to 562 flops, 34,842 in all (430 s,
+``runs/scan_shift.rst``). Its run on top run 21 is not recorded yet.
 
 Power
 ~~~~~
 
 VDD and VSS bumps alternate in both directions at a 50 um pitch: 10
-columns and 3 rows, 15 bumps of each supply (top run 20, read from its
+columns and 3 rows, 15 bumps of each supply (top run 21, read from its
 ``final.odb``). Each bump is a
 16 um pad on M9. In the abstract it is one supply pin on each M9 strap of
 its net under the pad, three for a VDD bump and two for a VSS bump, 45 VDD
 and 30 VSS pins in all. The bump rows are centred at y = 20.47, 70.47 and
 120.47 um, and the first VDD bump covers x = 31.9 to 46.0 um in the south
 row. *Top floorplan*, Power, gives the top's straps from M5 to M9.
+
+.. run 21: to renew from hierarchy run 7 and top sign-off 21
 
 The static IR drop limit, 3% of the supply at 1.25 times power-virus power,
 is shared between the levels, because their drops add: 0.6% in the tile
@@ -511,10 +567,11 @@ sign-off on run 20 reads 1.258% on VDD and 1.477% on VSS.
 Vt mix
 ~~~~~~
 
-The top's own cells on run 20 are 23,466: 22,732 RVT, 734 LVT and no SLVT.
-With the eight tiles of run 20 the partition has 209,898 cells, 1,198 of
-them LVT and none SLVT, against the limit of 35% SLVT (``make vt-mix``,
-hierarchy run 6, ``runs/hier_layout_checks.rst``).
+The top's own cells on run 21 are 23,596: 22,971 RVT, 625 LVT and no SLVT.
+With the eight tiles of run 20 the partition has 210,028 cells, 1,089 of
+them LVT and none SLVT, against the limit of 35% SLVT
+(``scripts/vt_mix.py``, the script of ``make vt-mix``, run read-only on
+``build/scc_tile20/final.odb`` and ``build/hubli_scc21/final.odb``).
 
 Signatures
 ~~~~~~~~~~
@@ -527,9 +584,17 @@ memory domain and returns ERROR while the memory domain is in reset.
 Known limits of the top's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The top is not signed off. Its sign-off on run 20 gives SIGNOFF FAIL
-  with 21 checks passed (``runs/hubli_scc_signoff.txt``), and the open
-  items in ``signoff/pending`` are:
+* The top is not signed off. On top run 21 the detailed route and the ECO
+  reroute end with no router marker (``8_route.log`` and ``8_2_eco.log``),
+  where run 20 had 438 and 345. The sign-off of top run 21 and hierarchy
+  run 7 are not recorded yet, so the open items listed next are those of
+  top run 20.
+
+.. run 21: to renew from hierarchy run 7 and top sign-off 21
+
+* The sign-off of top run 20 gives SIGNOFF FAIL with 21 checks passed
+  (``runs/hubli_scc_signoff.txt``), and the open items in
+  ``signoff/pending`` are:
 
   - Routing leaves 324 violations in sign-off's read, 84 of them shorts,
     after the ECO's reroute left 345 router markers. 323 are in the head
@@ -551,12 +616,14 @@ Known limits of the top's views
     21.2 ps on the ``chain_so`` inputs, and hold by 16.4 ps at FF in
     ``func`` and by 20.3 ps in ``shift`` on the ``chain_so`` inputs.
 
-  The views carry all of these. The gatesim, size and equiv checks failed
-  in that run only because its folder held no ``synth.v``, and passed when
-  run again with it (``runs/top_19_routed_balance.rst``).
-* The SS Liberty view's ``mem_clk`` clock tree path (467.0 to 497.9 ps)
-  is wrong, as described under Clocks and modes. Take the SS insertion
-  from ``reports/hubli_scc_func_SS.tsv``.
+  The views of top run 20 carry all of these. The gatesim, size and
+  equiv checks failed in that run only because its folder held no
+  ``synth.v``, and passed when run again with it
+  (``runs/top_19_routed_balance.rst``).
+* The lower end of the ``mem_clk`` clock tree path in every Liberty view
+  (462.3 ps at SS, 340.4 ps at TT, 270.1 ps at FF) is the earliest tile
+  ``clk`` pin, not a register, as described under Clocks and modes. Take
+  the insertion from ``reports/hubli_scc_func_CORNER.tsv``.
 * The Liberty views cover ``func`` only and time the tiles by their own
   Liberty views, so no path inside a tile appears. Their output arcs
   include the SDC's 4 fF load, which the tile's no longer do.

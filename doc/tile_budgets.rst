@@ -125,6 +125,14 @@ delay. On top run 18's global route (about 430 ps of insertion at FF and
 narrow for that insertion. The next tile build must take the derates into
 its ``chain_so`` budgets, or the top must come down in insertion.
 
+On top run 21 the tiles' bands lie within -6.3 to +0.1 ps of the top's
+mean at SS and -4.4 to +4.0 ps at FF (flat timing, hierarchy run 7), and
+the ``chain_so`` inputs still miss by 4 to 18 ps: -11.8 to -17.1 ps of
+setup at SS and up to -12.9 ps of hold at FF in flat timing, and -7.9 ps
+and -4.6 ps in the top's own sign-off on the tile views. The top's
+insertion there is about 700 ps at SS and 400 ps at FF, so its 5% derates
+take about 70 ps and 40 ps out of the window on each of these inputs.
+
 The same min budgets apply in ``shift``, since both modes use the same
 trees. The tile's flow meets the ``chain_so`` min budget with hold cells
 in front of each capture flop, placed at global route where the wires are

@@ -290,3 +290,47 @@ SS and hold at FF by 5 to 21 ps, which is the derate window described in
 worst setup is again the last stage of the tile reset pipeline into a far
 tile (-42.9 ps into ``u_tile6``), which the tile's own sign-off sees only
 through its port budget.
+
+Run 7: routed top of run top-21 and tile run 20
+-----------------------------------------------
+
+``make flat-timing HIER_TILE_DB=build/scc_tile20/final.odb
+HIER_TOP_DB=build/hubli_scc21/final.odb HIER_SIGNOFF_OUT=build/signoff21
+HIER_BUILD=build/hier21`` (with ``build/signoff21/scc_tile`` pointing at
+tile sign-off 20), on both levels' sign-off netlists and SPEFs, 11 min
+30 s:
+
+.. code-block:: text
+
+   flat-timing: func SS whole design: setup -67.5 ps (tile_rst_n[0]$_DFF_P_/QN -> u_tile7/chain_si[7]$_DFF_P_/D), hold 0.1 ps
+   flat-timing: func FF whole design: setup 149.6 ps, hold -12.9 ps (chain_so_6[292] -> u_tile6/u_compactor.capture[292]$_DFF_P_/D)
+   flat-timing: shift SS whole design: setup 933.5 ps, hold -9.4 ps (chain_so_0[381] -> u_tile0/u_compactor.capture[381]$_DFF_P_/D)
+   flat-timing: shift FF whole design: setup 966.9 ps, hold -18.1 ps (chain_so_6[292] -> u_tile6/u_compactor.capture[292]$_DFF_P_/D)
+   flat-timing: FAIL in func/SS func/FF shift/SS shift/FF
+
+==========  ==========  ==========  ===========  ===========  ===========
+instance    chain_so    chain_so    chain_so     band offset  band offset
+            setup SS    hold FF     hold FF      SS (ps)      FF (ps)
+                                    (shift)
+==========  ==========  ==========  ===========  ===========  ===========
+u_tile0     -11.8       -9.6        -14.8        +0.1         +1.5
+u_tile1     -14.7       -3.6        -8.8         -4.3         -4.4
+u_tile2     -16.6       -12.7       -17.9        -5.8         +3.9
+u_tile3     -17.0       -11.8       -17.0        -5.9         +2.9
+u_tile4     -12.6       -7.8        -13.0        -1.4         -0.7
+u_tile5     -14.9       -4.0        -9.2         -4.2         -4.4
+u_tile6     -14.0       -12.9       -18.1        -2.9         +4.0
+u_tile7     -17.1       -11.3       -16.5        -6.3         +2.5
+==========  ==========  ==========  ===========  ===========  ===========
+
+Against run 6 (top-20) the bands lie closer to the top's mean (-6.3 to
++0.1 ps at SS, -4.4 to +4.0 ps at FF), and the worst hold at FF fell from
+-16.4 to -12.9 ps in func and from -20.3 to -18.1 ps in shift. Every
+``chain_so`` input still misses setup at SS or hold at FF by 4 to 18 ps,
+the derate window of ``doc/tile_budgets.rst`` (Clock window). The worst
+setup is the tile reset into ``u_tile7`` (-67.5 ps): synthesis merged the
+eight ``tile_rst_n`` registers into one, which sits at x = 74 um and
+reaches the far tiles through about 380 ps of buffered wire
+(``runs/top_21_head_bits.rst``). Flat timing reads it 40 ps worse than
+the top's own sign-off (-27.3 ps), since it follows the reset into the
+tile's own buffering, which the tile's port budget stands for at the top.

@@ -197,3 +197,32 @@ FF          199.6 ps  76.7 ps   64.2 ps
 The balance on the routed estimate (``runs/top_19_routed_balance.rst``)
 brought the tiles within a few ps of each other, so what is left at SS is
 mostly the tile's own spread of about 62 ps.
+
+Run 7: routed top of run top-21 and tile run 20
+-----------------------------------------------
+
+``make skew HIER_TILE_DB=build/scc_tile20/final.odb
+HIER_TILE_FLOORPLAN=build/scc_tile20/3_floorplan.odb
+HIER_TOP_DB=build/hubli_scc21/final.odb HIER_SIGNOFF_OUT=build/signoff21
+HIER_BUILD=build/hier21``, on the sign-off netlists and SPEFs of top
+sign-off 21 and tile sign-off 20 (7 min 53 s):
+
+.. code-block:: text
+
+   skew: func SS ok mem_clk skew 76.4 ps over 34780 registers, at most 100 (earliest u_tile7/u_mode_regs.group[3].code[1]$_DFF_P_/CLK 644.6, latest u_resp_merge.fifo_word_inverted[2493]$_DFF_P_/CLK 721.0)
+   skew: func FF ok mem_clk skew 55.6 ps over 34780 registers, at most 100 (earliest u_tile1/u_mode_regs.group[3].code[1]$_DFF_P_/CLK 369.3, latest sig_data[8]$_DFFE_PP_/CLK 424.9)
+   skew: func SS ok fab_clk skew 2.8 ps over 62 registers, at most 100
+   skew: shift SS ok scan_clk skew 76.4 ps over 34842 registers, at most 100
+   skew: PASS in every mode and corner
+
+==========  ========  ========  ========  ========
+corner      run 4     run 5     run 6     run 7
+==========  ========  ========  ========  ========
+SS          327.0 ps  115.3 ps  85.5 ps   76.4 ps
+FF          199.6 ps  76.7 ps   64.2 ps   55.6 ps
+==========  ========  ========  ========  ========
+
+At SS the eight tiles' registers span 644.6 to 719.8 ps and the top's own
+670.7 to 721.0 ps, so the tiles lie within 6.4 ps of each other and the
+skew is the tile's own spread of about 69 ps with the top's latest
+register just after it.

@@ -64,3 +64,10 @@ top-20,hubli_scc,shift hold at global route,,,-3.4,0,,,routed tile of run tile-2
 top-20,hubli_scc,detailed route (seven passes),,,,0,438,,routed tile of run tile-20,runs/top_19_routed_balance.rst
 top-20,hubli_scc,ECO on the routed wires (tile trim on chain slack; seven passes),-6.5,,-16.6,0,345,,routed tile of run tile-20,runs/top_19_routed_balance.rst
 top-20,hubli_scc,signed off (open; routing in one head window),-7.8,,-14.2,0,324,3803,routed tile of run tile-20,runs/top_19_routed_balance.rst
+top-21,hubli_scc,placed (FIFO bits packed together),-38.0,-75.9,,,,,routed tile of run tile-20,runs/top_21_head_bits.rst
+top-21,hubli_scc,clock tree,-14.7,-236.7,-1.9,,,,routed tile of run tile-20,runs/top_21_head_bits.rst
+top-21,hubli_scc,global route after the balance and repair,-68.1,-1070.9,-6.0,0,,,routed tile of run tile-20,runs/top_21_head_bits.rst
+top-21,hubli_scc,shift hold at global route,,,-1.6,0,,,routed tile of run tile-20,runs/top_21_head_bits.rst
+top-21,hubli_scc,detailed route (seven passes),,,,0,0,,routed tile of run tile-20,runs/top_21_head_bits.rst
+top-21,hubli_scc,ECO on the routed wires (slew repair back; seven passes),-29.8,,-12.0,0,0,,routed tile of run tile-20,runs/top_21_head_bits.rst
+top-21,hubli_scc,signed off (open: slack and slew),-27.3,,-4.6,0,0,3857,routed tile of run tile-20,runs/top_21_head_bits.rst

@@ -1,3 +1,188 @@
+Hand-off views, run 3
+=====================
+
+Run 3 made the views of top run 21 (``build/hubli_scc21``), whose head pack
+keeps each FIFO bit's flops together (``runs/top_21_head_bits.rst``), with
+the tile of tile run 20 (``build/scc_tile20``). Top run 21 is built on
+tile run 20's views with the flow of commit 4bfac10 and the ECO of commit
+4242b92. Its detailed route and its ECO reroute both ended with no router
+marker, where run 20 ended with 438 and 345 (``8_route.log`` and
+``8_2_eco.log``)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+It is not signed off, and its sign-off and hierarchy run 7 had not
+finished when these views were made.
+
+The tile part was copied from views run 2, not made again. Tile run 20 is
+unchanged, and the 13 tile files in ``build/views20`` were made from the
+same database with the same scripts and SDCs, so a rebuild would have
+repeated about 4.5 min of sessions for the same files. The tile folder and
+the stamps were copied with their file times, and then ``make views`` ran::
+
+   mkdir -p build/views21 && cp -a build/views20/scc_tile build/views20/stamps build/views21/
+   make views TILE_BUILD=build/scc_tile20 TOP_BUILD=build/hubli_scc21 VIEWS_OUT=build/views21 > build/views21.log 2>&1
+
+``mk/views.mk`` keeps the stamps in ``VIEWS_OUT/stamps/``, one sha256 sum
+for each database and layout under its own path. Before the run, the two
+tile stamps matched ``sha256sum`` of tile run 20's ``final.odb`` and
+``final.gds``, and every script, SDC and flow file that the tile's rules
+depend on was older than the tile's files (the newest,
+``flow/scc_tile/config.tcl``, dates from 10:00 and the tile's files from
+10:53). Make
+therefore kept the stamps' times and rebuilt nothing of the tile. The copy
+also brought top run 20's stamps, which no rule of this run reads.
+
+The run used ``mk/views.mk``, the ``scripts/views_*.tcl`` sessions and the
+SDCs as committed at 4242b92, which are unchanged since a1ebf2b, on two
+threads. It ended without error in 6 min 15.5 s, which is the top's 13
+sessions with the four stamp checks (run 2: 6 min 1 s). Place-and-route
+and sign-off jobs of other builds ran on the machine at the same time.
+
+Files
+-----
+
+=========================  ==============  ==============  ==========================
+file                       tile (MB)       top (MB)        top's session
+=========================  ==============  ==============  ==========================
+``LEVEL.gds``              32.5            81.3            copy
+``LEVEL.lef``              0.18            1.42            abstract, 4 s
+``LEVEL.v``                2.69            2.95            extraction, 19 s
+``LEVEL_SS.spef``,         40.1 each       52.8 each
+``LEVEL_TT.spef``,
+``LEVEL_FF.spef``
+``LEVEL_SS.lib``           0.95            7.49            38 s
+``LEVEL_TT.lib``           0.95            7.47            43 s
+``LEVEL_FF.lib``           0.95            7.46            36 s
+``LEVEL_func.sdc``         0.46            4.09            54 s
+``LEVEL_shift.sdc``        0.48            4.12            50 s
+``reports/LEVEL_MODE_``    6 files         6 files         18 to 26 s
+``CORNER.tsv``
+=========================  ==============  ==============  ==========================
+
+The session times are the gaps between the logs' file times. With their
+logs the two folders take 160 MB and 275 MB. The tile's files are
+byte-identical to those of run 2, and its Liberty views to those of
+``build/tile20_views``, which top run 21 was built on. The top's abstract
+is byte-identical to run 2's. No top log holds a warning other than
+ORD-2056, for the SLVT cells that have no LEF master.
+
+Sessions
+--------
+
+.. code-block:: text
+
+   views: scc_tile views of build/scc_tile20 in build/views21/scc_tile
+   abstract: build/views21/hubli_scc/hubli_scc.lef, 528.120 x 140.940 um
+   abstract: open strips on M3 south, M3 north, M4 west, M5 south, M5 north, M6 west, 75 supply pads open on M9
+   views: hubli_scc func SDC in build/views21/hubli_scc/hubli_scc_func.sdc, port delays from ahb_hrdata[14]$_SDFFCE_PP0P_/CLK, u_resp_merge.fifo_word_inverted[1137]$_DFF_P_/CLK
+   views: hubli_scc shift SDC in build/views21/hubli_scc/hubli_scc_shift.sdc, port delays from u_stim_split.spine_data_inverted[208]$_DFF_P_/CLK
+   views: func SS mem_clk  mem_clk  registers  4612  670.7  702.8  721.0  scan_pipe_scan_out_14/CLK  u_resp_merge.fifo_word_inverted[2493]$_DFF_P_/CLK
+   views: func SS mem_clk  mem_clk  u_tile0/clk  1  473.9  508.6  543.3
+   views: func SS mem_clk  mem_clk  u_tile7/clk  1  467.6  501.8  536.0
+   views: func SS fab_clk  fab_clk  registers  62  712.1  713.5  714.9  sig_index[1]$_DFFE_PP_/CLK  u_reset_sync.u_fab_sync.stage1$_DFF_P_/CLK
+
+Clock arrival
+-------------
+
+As in run 2, each report gives the arrival midway between the early and
+the late arrival with the 5% derates, with the SDC's BUFx2 driver on each
+clock port. Earliest, mean and latest arrival in ps, from the ``func``
+reports:
+
+=====================================  =======================  =======================  =======================
+clock and registers                    SS                       TT                       FF
+=====================================  =======================  =======================  =======================
+tile ``clk``, 3,771 registers          179.4 / 224.5 / 248.2    126.3 / 156.7 / 172.4    96.5 / 118.6 / 130.0
+top ``mem_clk``, 4,612 own registers   670.7 / 702.8 / 721.0    486.7 / 509.1 / 527.0    382.2 / 399.3 / 424.9
+top ``mem_clk``, 8 tile ``clk`` pins   501.8 to 508.6           365.6 to 371.9           287.5 to 296.1
+top ``fab_clk``, 62 registers          712.1 / 713.5 / 714.9    504.8 / 506.1 / 507.3    387.2 / 388.4 / 389.6
+=====================================  =======================  =======================  =======================
+
+The tile row is that of run 2, whose reports were copied. For the tile
+``clk`` pins the table gives the lowest and the highest midway arrival of
+the eight. The earliest ``mem_clk`` register of the top is the output
+pipeline flop ``scan_pipe_scan_out_14`` at SS and
+``u_resp_merge.column_data[134]`` at TT and FF, and the latest
+``u_resp_merge.fifo_word_inverted[2493]`` at SS and ``sig_data[8]`` at TT
+and FF. The ``shift`` reports give the tile pins the same figures and
+count the ``fab_clk`` registers with the ``mem_clk`` ones, 4,674 registers
+at 670.7 / 703.0 / 721.0 ps at SS, 486.7 / 509.1 / 527.0 ps at TT and
+382.2 / 399.1 / 424.9 ps at FF.
+
+What differs from run 2
+-----------------------
+
+================================================  ============================  ============================
+item                                              run 2 (tile 20, top 20)       run 3 (tile 20, top 21)
+================================================  ============================  ============================
+tile views                                        made from tile run 20         copied from run 2
+top ``mem_clk`` registers at SS, ps               653.7 / 704.4 / 723.0         670.7 / 702.8 / 721.0
+top ``mem_clk`` registers at FF, ps               367.9 / 398.0 / 432.0         382.2 / 399.3 / 424.9
+tile ``clk`` pins, midway at SS, ps               504.9 to 523.3                501.8 to 508.6
+tile ``clk`` pins, midway at FF, ps               294.1 to 302.7                287.5 to 296.1
+``fab_clk`` mean against ``mem_clk``, SS and FF   +12.8 and -7.1 ps             +10.7 and -10.9 ps
+SS view, ``mem_clk`` clock tree path, ps          467.0 to 497.9                462.3 to 704.4
+TT view, ``mem_clk`` clock tree path, ps          440.5 to 520.1                340.4 to 517.9
+FF view, ``mem_clk`` clock tree path, ps          347.0 to 427.4                270.1 to 420.6
+``func`` SDC reference register, ``mem_clk``      ``resp_data_inverted[133]``   ``fifo_word_inverted[1137]``
+top GDS and SPEF                                  84.2 MB and 57.8 MB           81.3 MB and 52.8 MB
+================================================  ============================  ============================
+
+The register rows give the earliest, mean and latest arrival. The spread
+of the top's own ``mem_clk`` registers at SS is 50.3 ps, down from
+69.3 ps, and the eight tile pins lie within 6.8 ps of each other at SS,
+down from 18.4 ps. The pins, the bump pads and the abstract are those of
+run 20.
+
+The top's Liberty views
+-----------------------
+
+The check of run 2 was repeated at every corner. A read-only session, set
+up as that corner's Liberty session (the kit and the tile's view at that
+corner, the SPEF, the ``func`` SDC with ``::writing_views`` set) and then
+cleared of its derates with ``unset_timing_derate``, read the early and
+late arrival at the eight tile ``clk`` pins and at the top's own
+registers, in ps:
+
+======  ========================  ==========================  ========================  ========================
+corner  view, ``mem_clk``         earliest tile ``clk`` pin,  top's own ``mem_clk``     view and own registers,
+                                  early                       registers, early to late  ``fab_clk``
+======  ========================  ==========================  ========================  ========================
+SS      462.30 to 704.36          462.30 (``u_tile7``)        615.87 to 704.36          689.95 to 721.95
+TT      340.41 to 517.90          340.41 (``u_tile1``)        453.26 to 517.90          490.63 to 512.07
+FF      270.13 to 420.64          270.13 (``u_tile1``)        359.05 to 420.64          377.13 to 392.91
+======  ========================  ==========================  ========================  ========================
+
+The SS view no longer gives ``mem_clk`` the span of the tile clock pins,
+which was the fault of run 2. Its upper end is now the top's latest
+register (``fifo_word_inverted[2493]``) to 0.01 ps. Its lower end is still
+the earliest tile ``clk`` pin, without the tile's own insertion, and the
+TT and FF views now take their lower ends in the same way, where in run 2
+they gave the top's own registers. Each view's lower end therefore lies 89
+to 154 ps below the top's earliest register, and further still below the
+tiles' registers. The three ``fab_clk`` ranges match the 62 ``fab_clk``
+registers to 0.01 ps. The cause inside the timer was not traced. Until it
+is, the top's insertion at every corner must be taken from the
+``reports/`` files, and *Integration notes* says so.
+
+In the same sessions ``report_clock_latency`` named ``u_tile0/clk`` as the
+earliest ``mem_clk`` sink at every corner (468.95 ps at SS), although
+``u_tile7/clk`` at SS and ``u_tile1/clk`` at TT and FF arrive earlier, so
+it is no guide to these ranges. The same session at SS on top run 20 with
+the views of run 2 reads ``u_tile7/clk`` at 467.01 ps, the lower end of
+run 2's SS view, and ``u_tile5/clk`` at 467.10 ps.
+
+Not checked
+-----------
+
+The top's abstract was read back in OpenROAD with the kit's technology LEF
+(8,970 terms and 90 obstruction rectangles), and its three Liberty views
+were read back without error. The views were not read into the top's flow
+or into a sign-off run, and the top's Liberty views were not compared with
+a flat timing session beyond the clock tree paths above. The tile's views
+were not made again in this run.
+
 Hand-off views, run 2
 =====================
 

@@ -14,14 +14,15 @@ port on the fabric clock for the MISR enables and the signatures.
 
 **Status: the tile is signed off, the top is not.** The tile gives
 SIGNOFF PASS at its own level with chain-side hold budgets of its own
-(tile run 20, `runs/scc_tile_signoff.txt`). The top of run 20 is routed,
-repaired on its extracted wires and streamed to GDS with a clock balance
-on the routed estimate and a hold repair in shift at global route
-(`runs/top_19_routed_balance.rst`). Twenty-one of its sign-off checks
-pass. Its timing misses are small (setup -7.8 ps, hold -14.0 ps in func
-and -14.2 ps in shift, five slew pins), but its router left 345 markers in
-one window of the head, with 84 shorts, so routing, LVS and DRC fail. The
-misses are listed in `signoff/pending` (`runs/hubli_scc_signoff.txt`).
+(tile run 20, `runs/scc_tile_signoff.txt`). The top of run 21 is routed
+with no router marker, repaired on its extracted wires and streamed to
+GDS, and its routing, LVS and DRC pass (`runs/top_21_head_bits.rst`).
+Twenty-seven of its sign-off checks pass. Its timing stays open: setup
+-27.3 ps at SS on the tile reset, which one merged register drives to all
+eight tiles, hold -4.6 ps at FF on the tiles' `chain_so` inputs, whose
+clock window is narrower than the tile budgets under the top's derates,
+and six slew pins on the spine's scan connections. The misses are listed
+in `signoff/pending` (`runs/hubli_scc_signoff.txt`).
 
 ## Targets and results
 
@@ -60,19 +61,19 @@ checks, and last on 8aa3685; it was not run on the commits since.
 | coverage | 90% of lines and branches | 100% and 100%, both benches | tile sign-off; top sign-off |
 | mutants | the sign-off tool's bars | pass, both levels | tile sign-off; top sign-off |
 | top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,323 synthesized (sign-off's count) after clock-gating the FIFO | top sign-off; runs/top_cells.rst |
-| top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top sign-off, top-20 |
-| top layout | routed, signals to M7 | routed and repaired, 345 router markers left (324 violations in sign-off's read, 84 shorts), 299 of them in one head window at x = 11 to 18 um and y = 88 to 103 um; GDS written (run top-17: 17 markers) | top sign-off, top-20 |
-| top setup, SS | 0 ps or better | -7.8 ps (17 endpoints, `resp_ready` to the R6 head gate enable); -23.6 ps on top-17 | top sign-off, top-20 |
-| top hold, SS and FF | 0 ps or better | -14.0 ps in func at FF (1,175 stream and chain inputs), -14.2 ps in shift at FF, met at SS in both modes; -24.8 and -46.0 ps on top-17 | top sign-off, top-20 |
-| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | setup -42.9 ps at SS (tile reset pipeline into u_tile6; chain_so inputs -5.2 to -21.2 ps), hold -16.4 ps at FF in func and -20.3 ps in shift on chain_so inputs (-29.8 and -46.0 ps on top-17) | `make flat-timing`, hierarchy run 6 (top-20), runs/hier_flat_timing.rst |
-| clock skew across the hierarchy | 100 ps | 85.5 ps at SS and 64.2 ps at FF in both modes (115.3 and 76.7 ps on top-17) | `make skew`, hierarchy run 6 (top-20), runs/hier_skew.rst |
-| top port clock skew | 50 ps | within the limit at every corner | top sign-off, top-20 |
+| top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top sign-off, top-21 |
+| top layout | routed, signals to M7 | routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire), GDS written; run top-20 kept 345 markers in one head window | top sign-off, top-21; runs/top_21_head_bits.rst |
+| top setup, SS | 0 ps or better | -27.3 ps (51 endpoints: the merged tile reset register `tile_rst_n[0]` into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs of all tiles at -0.1 to -7.9 ps, two more within 2 ps); met at TT and FF; -7.8 ps on top-20 | top sign-off, top-21 |
+| top hold, SS and FF | 0 ps or better | -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift at FF (71), met at SS and TT in both modes; -14.0 and -14.2 ps on top-20 | top sign-off, top-21 |
+| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so inputs -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift, -9.4 ps in shift at SS, all on chain_so inputs (-16.4 and -20.3 ps at FF on top-20) | `make flat-timing`, hierarchy run 7 (top-21), runs/hier_flat_timing.rst |
+| clock skew across the hierarchy | 100 ps | 76.4 ps at SS and 55.6 ps at FF in both modes (85.5 and 64.2 ps on top-20) | `make skew`, hierarchy run 7 (top-21), runs/hier_skew.rst |
+| top port clock skew | 50 ps | within the limit at every corner | top sign-off, top-21 |
 | static IR drop, top share | 1.8% at power-virus power | 0.73% to 1.52% at every tile instance, 1.53% VDD and 1.63% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance | `make ir-maps`, hierarchy run 6 (top-20), runs/hier_ir_maps.rst; top sign-off |
-| top DRC, LVS | no error class beyond a stock block's | DRC: M4, M5, V4 and V5 spacing at the head's router markers in the sampled windows; LVS open on 24 shorts | top sign-off, top-20 |
+| top DRC, LVS | no error class beyond a stock block's | pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck) | top sign-off, top-21 |
 | Vt mix | SLVT at most 35% | 0% of 209,898 cells | `make vt-mix`, top-20 |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, top-20 |
 
-![Routed top, run top-20: head at the west, eight tiles, spine between the rows](runs/hubli_scc_routed.png)
+![Routed top, run top-21: head at the west, eight tiles, spine between the rows](runs/hubli_scc_routed.png)
 
 ## RTL freeze
 
@@ -81,73 +82,69 @@ it an RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-The closure work is tracked by class. Top figures come from run 17
-(`runs/top_17_balance.rst`, the last top with a sign-off run) and runs 18
-and 19 (`runs/top_19_routed_balance.rst`), tile figures from tile run 20
-(`runs/scc_tile_5_south_ties.rst`) unless a run is named.
+The closure work is tracked by class. Top figures come from run 21
+(`runs/top_21_head_bits.rst`), with runs 17 to 20 named where they stand
+(`runs/top_17_balance.rst`, `runs/top_19_routed_balance.rst`), and tile
+figures from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
 
-* Tile chain-side budgets: the tile carries its own hold margin at the
-  chain ports (`chain_so` min -12 ps, max 705 ps; chain outputs min
-  -16 ps, max 710 ps) and signs off with them (tile runs 19 and 20). Open
-  at the top: the window that these budgets leave (-10 to +6 ps of tile
-  clock around the top's mean) does not allow for the top's 5% derates,
-  which act on the whole insertion of both the reference register and the
-  tile, with no common path credited. On run 18's global route a tile at
-  the mean had about +3 ps of setup at SS and -12 ps of hold at FF on its
-  `chain_so` inputs, so the window is about 15 ps too narrow for the top's
-  insertion (`doc/tile_budgets.rst`, Clock window). The tiles now aim
-  7.5 ps early, and the ECO trims each tile's clock buffers for the best of
-  the two slacks. Top sign-off on run 20 reads setup -7.8 ps at SS (17
-  endpoints, a head gate enable) and hold -14.0 ps at FF in func on 1,175
-  stream and chain inputs (-23.6 and -24.8 ps on run 17). Closing this
-  needs tile budgets that carry the derates, or less insertion at the top.
-* Clock skew across the hierarchy: the tree stage balances every group to
-  one target on an M5 estimate, and a new stage balances them again on the
-  routed estimate (whole delay buffers, then the drive and Vt of the two
-  buffers next to each gate and tile). On run 18 it took the tiles from
-  -36.9 to +45.7 ps against the mean at SS to -7.5 to -1.9 ps, and every
-  gate within 4 ps. Skew across the hierarchy was
-  115.3 ps at SS on run 17 (hierarchy run 5); on run 20 it is 85.5 ps at SS
-  and 64.2 ps at FF, within the 100 ps limit (hierarchy run 6). Every stage after the tree
-  now reads its SDC once the wires are estimated, because the SDC's
-  reference register is picked when it is read (28 ps before the mean at
-  FF when read first, run 18).
-* FIFO gate enables: not changed at their cause. On run 17 the gates sit after delay buffers that bring their registers to the common target, so their clock pins come later, and the enables meet setup at SS with 50.8 ps to spare at the FIFO entries and 23.4 ps at the R6 gate (an STA session on the sign-off netlist and SPEF of run 17). The cause, gates high in the tree above 256 flops each, was not changed, so this class is met but not closed at its cause.
-* Hold in shift: repaired at global route now, in a stage of its own
-  (`shift_hold.tcl`), which leaves the `chain_so` nets alone (on run 18 it
-  put 2,930 buffers there, which would take their func setup). On run 19
-  it took the shift hold from -27.2 ps to -4.4 ps with 8 hold buffers, and
-  on run 20 from -55.3 to -3.4 ps. Top sign-off on run 20 reads -14.2 ps at
-  FF in shift (1,220 endpoints; -46.0 ps on run 17), and shift hold at SS
-  is met.
-* Slew: the top's chains go out and back along the spine, and the global
-  route repair now keeps a 15% slew margin. Top sign-off on run 20 reads 5
-  pins over 320 ps at SS, worst 353.5 ps (33 pins and 367.9 ps on run 17).
-  The ECO's `repair_design` stopped with RSZ-0074 and is left out.
-* IR: the spine hot spot of run 16 is fixed in the top's power grid. The
-  tile's own VSS share (0.719% against 0.6% at its south edge, hierarchy
-  run 5) came from one rail shared by two rows of `sig_misr` drivers and
-  tied every 5.4 um. Tile run 20 ties those rows at half the pitch; on a
-  copy of the tile with the same ties its own drop read 0.541% VSS and
-  0.428% VDD (`runs/scc_tile_5_south_ties.rst`). On run 20 with tile run
-  20 the maps pass every item (tile 0.54% VSS, top share at most 1.52%,
-  sums at 1.25 times at most 2.22%; hierarchy run 6), and the maps before
-  the fixes, made on the same top, miss as expected (top share 2.15 to
-  3.94%, `runs/hier_ir_maps.rst`). The maps take the south drivers'
-  activity from the timer's propagation, which overstates them about 3.7
-  times against the workload's port activity; this was left as it is.
-* Routing and LVS: Run 17 ends its route stage with 5 markers and its ECO
-  with 17, four of them shorts, all but one beside the head's M5 supply
-  pairs at x = 11.4 to 11.9 um. Their cause: the pairs' M2 to M5 via stacks
-  close all but one M3 track under each pair, and the head pack put flop D
-  and SI pins (990 in run 17) and the FIFO read multiplexers under them.
-  Keeping the flops off the pairs (run 19) let the placer put the
-  multiplexers there instead, and the route stage ended with 342 markers,
-  so that change was taken out again. Run 20, with run 17's head pack,
-  still ended its route with 438 markers and its ECO with 345, 299 of
-  sign-off's 324 violations in one window at x = 11 to 18 um and y = 88
-  to 103 um (84 shorts, 24 LVS shorts), against 17 on run 17. The cell area
-  in that window is about run 17's, and the cause was not traced.
+* Tile chain-side budgets (open): the tile carries its own hold margin at
+  the chain ports (`chain_so` min -12 ps, max 705 ps; chain outputs min
+  -16 ps, max 710 ps) and signs off with them (tile runs 19 and 20). At
+  the top the window that these budgets leave (-10 to +6 ps of tile clock
+  around the top's mean) does not allow for the top's 5% derates, which
+  act on the whole insertion of both the reference register and the tile
+  with no common path credited (`doc/tile_budgets.rst`, Clock window).
+  Top sign-off on run 21 reads hold -4.6 ps at FF in func on 103 `chain_so`
+  inputs and -4.3 ps in shift (run 20: -14.0 and -14.2 ps on 1,175 and
+  1,220 stream and chain inputs), and flat timing reads -11.8 to -17.1 ps
+  of setup at SS and up to -12.9 ps (func) and -18.1 ps (shift) of hold at
+  FF on them (hierarchy run 7). Closing this needs less insertion at the
+  top or tile budgets that carry the derates. On run 21's placement the
+  top's own leaves, not the tiles, set the tree's target: a dedicated
+  trunk to the eight tile pins left the target where it was (603 ps at
+  SS), and a balance that keeps its first target took the mean insertion
+  from 656 to 595 ps at SS but spread the groups wider (trials on copies,
+  `runs/top_21_head_bits.rst`).
+* Tile reset (open, new in run 21): synthesis merges the eight
+  `tile_rst_n` registers into one, which the placer puts at x = 74 um, and
+  its net reaches the far tiles through about 380 ps of buffered wire.
+  Top sign-off on run 21 reads -27.3 ps of setup at SS into `u_tile3` and
+  `u_tile7`, and flat timing -67.5 ps into `u_tile7` (-42.9 ps into
+  `u_tile6` on run 20). Placing the register at the middle of its loads,
+  or keeping one per tile, is the fix at the cause; neither is made yet.
+* Clock skew across the hierarchy (met): 76.4 ps at SS and 55.6 ps at FF
+  in both modes on run 21 (hierarchy run 7; 327.0 ps at SS on run 16).
+  The tree stage balances every group to one target on an M5 estimate,
+  and the balance stage does it again on the routed estimate. Every stage
+  after the tree reads its SDC once the wires are estimated, because the
+  SDC's reference register is picked when it is read.
+* FIFO gate enables (met, not at the cause): the gates sit high in the
+  tree above 256 flops each, and their enables met setup at SS on run 21.
+  The stream input `resp_ready` reaches the FIFO control through one
+  HB4xp67 that the global route stage's hold repair inserted (157 ps at
+  SS); it cost -68.1 ps there, and the ECO's resizing recovered it.
+* Hold in shift: repaired at global route in a stage of its own
+  (`shift_hold.tcl`, run 21: -34.8 to -1.6 ps), leaving the `chain_so`
+  nets alone. What is left after routing is the `chain_so` window above.
+* Slew (open): the ECO repairs slew again before hold and setup since run
+  21 (26 buffers on 21 nets); top sign-off reads 6 pins over 320 ps at SS,
+  worst 348.8 ps on a scan connection between two S2 spine flops, which
+  the repair left; why was not traced.
+* IR: the spine hot spot of run 16 is fixed in the top's power grid, and
+  tile run 20 ties the rows of its south drivers at half the strap pitch.
+  The maps of hierarchy run 7 are in `runs/hier_ir_maps.rst`; the maps
+  before the fixes, made on run 20, miss as expected (top share 2.15 to
+  3.94%). The maps take the south drivers' activity from the timer's
+  propagation, which overstates them about 3.7 times against the
+  workload's port activity; this was left as it is.
+* Routing, LVS and DRC (closed in run 21): the head's router markers
+  (runs 19 and 20: 342 and 438) came from the head pack spreading each
+  FIFO bit's 13 entry flops over the whole head width, which drew every
+  bit's read multiplexer to the head's centre line (up to 21.9 signal pins
+  per um2 in a 3 x 5 um bin). The pack now keeps each bit's flops
+  together (`doc/top_floorplan.rst`, Head), and run 21's route and ECO
+  reroute both ended with no marker. The route stage keeps its bound of
+  seven passes; run 21 reached zero on its last pass.
 * Hold repair: `repair_timing -hold` inserts almost nothing on the
   `chain_so` inputs (RSZ-0064), because any delay there takes their setup
   at SS (see the first item).
@@ -157,14 +154,12 @@ and 19 (`runs/top_19_routed_balance.rst`), tile figures from tile run 20
   prove that neither changes a tile port while `scan_en` is low, and the
   proofs fail with a counterexample on a marker stuck at 0
   (runs/xmask_reset_proof.rst, runs/marker_proof.rst). The bars are met.
-* `make signoff` has not run end to end from a clean checkout, and the
-  release has not been declared.
-* Hand-off: `make views` builds every view of both levels
-  (`runs/views.rst`) and `doc/integration.rst` describes them, from the
-  builds named there. The tile's port buffering is a stage of its own, both
-  GDS scripts share the kit-layout steps (`flow/common/gds_kit.py`), and
-  the top's scan stage removes idle cells in one function; rebuilds gave
-  byte-identical databases and identical GDS shapes.
+* Hand-off views: `make views` builds every view of both levels
+  (`runs/views.rst`, views run 3 on top run 21) and `doc/integration.rst`
+  describes them. The top's Liberty views give `mem_clk` a clock tree path
+  whose low end is the earliest tile clock pin, without the tile's own
+  insertion, at every corner; the cause was not traced, and the notes say
+  to take the insertion from the views' reports instead.
 * The `cells` entry of each limits file is a ceiling at twice the level's
   planned size (40,000 for the tile, 20,000 for the top), not the planned
   size: synthesis settings alone move the count by half. The planned sizes
@@ -194,7 +189,7 @@ the kit is copied here.
 | `make ir-maps-before` | the same IR maps on a copy of the routed top with the grid as before the IR fixes (`runs/ir_before_after.rst`) |
 | `make marker-proof`, `make xmask-reset-proof` | equivalence proofs that the two surviving mutants change no tile port |
 | `make timing-excerpts` | worst setup and hold, failing endpoints and the ten worst endpoints per level, mode and corner, from the sign-off netlists and SPEFs, into `runs/timing/` |
-| `make top-final TOP_SHIFT_ECO=0` | the top without its shift-hold ECO stage after routing, as runs top-17 and top-20 were finished |
+| `make top-final TOP_SHIFT_ECO=1` | the top with its shift-hold ECO stage after routing; the default leaves it out, as runs top-17, top-20 and top-21 were finished (`mk/hubli_scc.mk`) |
 
 `build/` holds every generated file and is not part of the repository.
 
