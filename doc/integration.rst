@@ -185,12 +185,9 @@ Liberty views, rising edge, which is what the top's tree sees of the tile.
 It has neither the driver nor the derates, so at SS it lies 33 to 47 ps
 below the reports.
 
-.. run 21: to renew from hierarchy run 7 and top sign-off 21
-
-In place under top run 20, the tiles' registers arrive at 647.8 to
-733.3 ps at SS and 375.8 to 418.0 ps at FF (``make skew``, hierarchy run
-6). The tile ``clk`` pin arrivals of top run 20 (views run 2), plus this
-column, came within about 10 ps of these.
+In place under top run 21, the tiles' registers arrive at 644.6 to
+719.8 ps at SS and 369.3 to 411.2 ps at FF (``make skew``, hierarchy run
+7).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -290,26 +287,23 @@ Known limits of the tile's views
   to the tile flow's own views of run 20, on which top runs 20 and 21 were
   built.
 
-.. run 21: to renew from hierarchy run 7 and top sign-off 21
-
 * The chain port budgets do not carry the top's derates. Their clock window
   (-10 to +6 ps around the top's mean) leaves out the 5% derates that the
   top applies over the whole insertion of both the reference register and
-  the tile, so it is about 15 ps too narrow (*Tile port budgets*, Clock
-  window at the chain ports). This is open in ``signoff/pending``
-  (``flat-timing``).
-
-.. run 21: to renew from hierarchy run 7 and top sign-off 21
+  the tile, so it is too narrow for the top's insertion of about 700 ps at
+  SS and 400 ps at FF (*Tile port budgets*, Clock window at the chain
+  ports). This is open in ``signoff/pending`` (``flat-timing`` and
+  ``hubli_scc:slack``).
 
 * A path inside the tile does not appear in its Liberty view, so the top's
-  slack leaves it out. Flat timing of hierarchy run 6 reads the
-  ``chain_so`` inputs at -5.2 to -21.2 ps of setup at SS and down to
-  -16.4 ps of hold at FF in ``func`` and -20.3 ps in ``shift``, and the
-  last stage of the tile reset pipeline into ``u_tile6`` at -42.9 ps of
-  setup at SS (``runs/hier_flat_timing.rst``). The sign-off of top run
-  20, which times the tile by this view, reads -7.8 ps of setup at worst,
-  on a head path, and -14.0 ps of hold in ``func`` and -14.2 ps in
-  ``shift`` at FF.
+  slack leaves it out. Flat timing of hierarchy run 7 reads the
+  ``chain_so`` inputs at -11.8 to -17.1 ps of setup at SS and down to
+  -12.9 ps of hold at FF in ``func`` and -18.1 ps in ``shift``, and the
+  tile reset into ``u_tile7`` at -67.5 ps of setup at SS
+  (``runs/hier_flat_timing.rst``). The sign-off of top run 21, which
+  times the tile by this view, reads -27.3 ps of setup at worst, on the
+  same reset net at the tile's pin, and -4.6 ps of hold in ``func`` and
+  -4.3 ps in ``shift`` at FF.
 
 * The abstract has no antenna data.
 * The netlist has no fill, tap or decap cells. Use the GDS for LVS.
@@ -410,14 +404,13 @@ TT and FF, and the latest ``u_resp_merge.fifo_word_inverted[2493]`` at SS
 and ``sig_data[8]`` at TT and FF. The ``fab_clk`` mean lies 10.7 ps after
 the ``mem_clk`` mean at SS and 10.9 ps before it at FF.
 
-.. run 21: to renew from hierarchy run 7 and top sign-off 21
-
-In place under top run 20, with the tiles' own trees, the tiles'
-registers lie at 647.8 to 733.3 ps at SS and 375.8 to 418.0 ps at FF
-(``make skew``, hierarchy run 6, ``runs/hier_skew.rst``). Across the
-hierarchy, the tiles' registers included, ``mem_clk`` and the shift clock
-of top run 20 both spread over 85.5 ps at SS and 64.2 ps at FF, within the
-100 ps skew limit (hierarchy run 6).
+In place under top run 21, with the tiles' own trees, the tiles'
+registers lie at 644.6 to 719.8 ps at SS and 369.3 to 411.2 ps at FF, and
+the top's own at 670.7 to 721.0 ps and 382.2 to 424.9 ps (``make skew``,
+hierarchy run 7, ``runs/hier_skew.rst``). Across the hierarchy, the
+tiles' registers included, ``mem_clk`` and the shift clock of top run 21
+both spread over 76.4 ps at SS and 55.6 ps at FF, within the 100 ps skew
+limit (hierarchy run 7).
 
 The Liberty views of views run 3 give these clock tree paths, rising
 edge, without the driver and the derates:
@@ -590,36 +583,26 @@ Known limits of the top's views
   run 7 are not recorded yet, so the open items listed next are those of
   top run 20.
 
-.. run 21: to renew from hierarchy run 7 and top sign-off 21
+* The sign-off of top run 21 gives SIGNOFF FAIL with 27 checks passed
+  (``runs/hubli_scc_signoff.txt``; routing, LVS and DRC pass), and the
+  open items in ``signoff/pending`` are:
 
-* The sign-off of top run 20 gives SIGNOFF FAIL with 21 checks passed
-  (``runs/hubli_scc_signoff.txt``), and the open items in
-  ``signoff/pending`` are:
+  - Setup misses by 27.3 ps at SS on 51 endpoints: the tile reset, which
+    one merged register (``tile_rst_n[0]``, at x = 74 um) drives to all
+    eight tiles, into ``u_tile7``, ``u_tile3`` and ``u_tile6``, and 46
+    ``chain_so`` inputs by up to 7.9 ps. Hold misses by 4.6 ps at FF in
+    ``func`` on 103 endpoints and by 4.3 ps in ``shift`` on 71, all
+    ``chain_so`` inputs, whose window is narrower than the tile budgets
+    assume under the top's derates.
+  - Six pins are over the 320 ps slew limit at SS, the worst at 348.8 ps
+    on the scan connection from the S2 spine flop
+    ``spine_data_inverted[156]`` to ``[155]``.
+  - Flat timing (hierarchy run 7) misses setup by 67.5 ps at SS on the
+    tile reset into ``u_tile7`` and by 11.8 to 17.1 ps on the ``chain_so``
+    inputs, and hold by 12.9 ps at FF in ``func`` and by 18.1 ps in
+    ``shift`` on the ``chain_so`` inputs.
 
-  - Routing leaves 324 violations in sign-off's read, 84 of them shorts,
-    after the ECO's reroute left 345 router markers. 323 are in the head
-    and 299 in one window at x = 11 to 18 um and y = 88 to 103 um beside
-    its M5 supply pairs. The cause in that window was not traced.
-  - LVS finds 24 shorts from those markers.
-  - DRC finds M4, M5, V4 and V5 spacing errors at the head's markers, in
-    the 159 windows that the deck ran on.
-  - Setup misses by 7.8 ps at SS on 17 endpoints (``resp_ready`` to the R6
-    head clock gate enable). Hold misses by 14.0 ps at FF in ``func`` on
-    1,175 endpoints and by 14.2 ps in ``shift`` on 1,220, the stream and
-    ``chain_so`` inputs, whose window is about 15 ps narrower than the tile
-    budgets assume.
-  - Five pins are over the 320 ps slew limit at SS, the worst at 353.5 ps
-    on the S2 spine flop ``spine_data_inverted[128]`` and the hold buffer
-    that it drives.
-  - Flat timing (hierarchy run 6) misses setup by 42.9 ps at SS on the
-    tile reset pipeline's last stage into ``u_tile6`` and by 5.2 to
-    21.2 ps on the ``chain_so`` inputs, and hold by 16.4 ps at FF in
-    ``func`` and by 20.3 ps in ``shift`` on the ``chain_so`` inputs.
-
-  The views of top run 20 carry all of these. The gatesim, size and
-  equiv checks failed in that run only because its folder held no
-  ``synth.v``, and passed when run again with it
-  (``runs/top_19_routed_balance.rst``).
+  The views of top run 21 carry all of these.
 * The lower end of the ``mem_clk`` clock tree path in every Liberty view
   (462.3 ps at SS, 340.4 ps at TT, 270.1 ps at FF) is the earliest tile
   ``clk`` pin, not a register, as described under Clocks and modes. Take

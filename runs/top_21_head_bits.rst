@@ -156,7 +156,10 @@ tile_views=build/tile20_views -D tile_gds=build/tile20_views/scc_tile.gds
 ``synth.v`` copied into the run's folder first; ``runs/hubli_scc_signoff.txt``):
 SIGNOFF FAIL, 24 passed. Routing, LVS and DRC failed only on their
 pending rows, which had nothing left to hold, so the rows were removed.
-Slack and electrical stay open.
+With the rows removed, ``signoff run ... --only routing,lvs,drc --out
+build/signoff21_rld -j 4`` gave PASS on all three (routing 6 of 6 items,
+LVS 7 of 7, DRC 3 of 3 in the deck's sampled windows; 25 min). Slack and
+electrical stay open, so 27 of the checks pass in all.
 
 =============================  ====================  ====================
 figure                         run 20                run 21
