@@ -264,11 +264,9 @@ at power-virus power. Tile run 20 drops 0.340% on VDD and 0.450% on VSS
 at sign-off, both at the east end of the band, about (118.8, 51.4) um in
 the tile.
 
-.. run 21: to renew from hierarchy run 7 and top sign-off 21
-
-In place under top run 20 the tile drops 0.424 to 0.425% on VDD and
+In place under top run 21 the tile drops 0.424 to 0.425% on VDD and
 0.537 to 0.538% on VSS in every instance (``make ir-maps``, hierarchy run
-6, ``runs/hier_ir_maps.rst``).
+7, ``runs/hier_ir_maps.rst``).
 
 Vt mix
 ~~~~~~
@@ -541,21 +539,20 @@ and 30 VSS pins in all. The bump rows are centred at y = 20.47, 70.47 and
 120.47 um, and the first VDD bump covers x = 31.9 to 46.0 um in the south
 row. *Top floorplan*, Power, gives the top's straps from M5 to M9.
 
-.. run 21: to renew from hierarchy run 7 and top sign-off 21
-
 The static IR drop limit, 3% of the supply at 1.25 times power-virus power,
 is shared between the levels, because their drops add: 0.6% in the tile
-and 1.8% in the top at power-virus power. On top run 20 with tile run 20
-the top's share at the tiles is 0.728% to 1.395% on VDD and 0.877% to
+and 1.8% in the top at power-virus power. On top run 21 with tile run 20
+the top's share at the tiles is 0.727% to 1.398% on VDD and 0.882% to
 1.522% on VSS, and the sum of both shares at 1.25 times is 1.140% to
-2.097% on VDD and 1.345% to 2.219% on VSS, so every instance meets its
-split. The top's own cells reach 1.525% on VDD (``wire20471`` at 85.0,
-138.0 um) and 1.634% on VSS (``clock_delay_567`` at 214.3, 75.1 um).
-These are ``make ir-maps`` of hierarchy run 6 (``runs/hier_ir_maps.rst``),
-whose maps of each instance are in ``runs/ir_maps``. The same top with
-its grid as before the IR fixes gives the top 2.15% to 3.94% at the tiles
-(``runs/ir_before_routed``, ``runs/ir_before_after.rst``). The top's
-sign-off on run 20 reads 1.258% on VDD and 1.477% on VSS.
+2.100% on VDD and 1.351% to 2.219% on VSS, so every instance meets its
+split. The top's own cells reach 1.543% on VDD (``clock_delay_48`` at
+215.1, 74.8 um) and 1.771% on VSS (``clock_delay_653`` at 214.2, 74.5 um),
+the latter 0.029 point under its 1.8%. These are ``make ir-maps`` of
+hierarchy run 7 (``runs/hier_ir_maps.rst``), whose maps of each instance
+are in ``runs/ir_maps``. The same top with its grid as before the IR fixes
+gives the top 2.16% to 3.94% at the tiles (``runs/ir_before_routed``,
+``make ir-maps-before`` of hierarchy run 7). The top's sign-off on run 21
+reads 1.27% on VDD and 1.56% on VSS.
 
 Vt mix
 ~~~~~~

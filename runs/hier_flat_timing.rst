@@ -1,5 +1,5 @@
 Flat timing across the hierarchy, runs 1 to 4
-============================================
+=============================================
 
 ``make flat-timing`` reads the tile's and the top's netlists into one
 OpenSTA session, links the top, reads the top's SPEF and the tile's SPEF

@@ -1,5 +1,5 @@
 Static drop per tile instance, runs 1 to 4
-=========================================
+==========================================
 
 ``make ir-maps`` solves each level's grid at power-virus power at SS
 (0.63 V) with ``analyze_power_grid``, once for VDD and once for VSS, and
@@ -314,3 +314,54 @@ the top's own VDD reached 28.6% at the repeater ``wire20422`` at (86.7,
 137.4) um and every instance missed its 1.8% top share. Both sets
 come from one workload run, and the top's solve feeds each tile pin at its
 middle, as in run 5.
+
+Run 7: routed top of run top-21 and tile run 20
+-----------------------------------------------
+
+``make ir-maps HIER_TILE_DB=build/scc_tile20/final.odb
+HIER_TOP_DB=build/hubli_scc21/final.odb HIER_SIGNOFF_OUT=build/signoff21
+HIER_BUILD=build/hier21`` made the maps after the fixes (11 min 47 s,
+pictures in ``runs/ir_maps``), and ``make ir-maps-before`` with the same
+inputs the maps of the same top with its grid as it stood before the
+fixes (14 min 18 s, ``runs/ir_before_routed``), on the same 4.5% colour
+scale, so the two sets compare point for point on top run 21. The after
+set passes every item:
+
+.. code-block:: text
+
+   ir-maps: ok   top VDD own cells: 1.543% at (215.1, 74.8) um (clock_delay_48), at most 1.8%
+   ir-maps: ok   top VSS own cells: 1.771% at (214.2, 74.5) um (clock_delay_653), at most 1.8%
+   ir-maps: PASS
+
+==========  ======  ==========  ==========  ==========  ==========  ==========
+instance    rail    before top  before      after tile  after top   after
+                    (%)         x1.25 (%)   (%)         (%)         x1.25 (%)
+==========  ======  ==========  ==========  ==========  ==========  ==========
+u_tile0     VDD     3.347       4.512       0.424       1.398       2.100
+u_tile0     VSS     2.164       2.947       0.537       0.882       1.351
+u_tile1     VDD     2.884       3.869       0.424       1.351       2.039
+u_tile1     VSS     2.833       3.798       0.538       1.425       2.074
+u_tile2     VDD     2.502       3.358       0.424       0.756       1.180
+u_tile2     VSS     2.848       3.865       0.538       1.395       2.074
+u_tile3     VDD     3.803       5.056       0.425       1.347       2.032
+u_tile3     VSS     2.808       3.778       0.538       1.414       2.081
+u_tile4     VDD     3.442       4.643       0.424       1.333       2.042
+u_tile4     VSS     2.178       2.958       0.538       0.939       1.364
+u_tile5     VDD     2.895       3.928       0.424       1.364       2.030
+u_tile5     VSS     3.054       4.075       0.537       1.514       2.169
+u_tile6     VDD     2.485       3.385       0.424       0.727       1.140
+u_tile6     VSS     3.132       4.221       0.538       1.522       2.219
+u_tile7     VDD     3.938       5.243       0.425       1.367       2.035
+u_tile7     VSS     3.067       4.102       0.538       1.514       2.190
+==========  ======  ==========  ==========  ==========  ==========  ==========
+
+The shares at the tiles are within 0.01 point of run 6, since the grid and
+the tiles did not change. The top's own cells came closer to their limit
+on VSS: 1.771% against 1.8% at ``clock_delay_653``, a delay buffer of the
+clock balance in the spine beside column 1 (run 6: 1.634% at
+``clock_delay_567``, 0.8 um away); the margin left there is 0.029 point.
+Before the fixes the top's own VDD reached 27.6% at the
+repeater ``wire18744`` at (85.6, 137.4) um, its VSS 2.96% at the same
+delay buffer, and every instance missed its 1.8% top share. Both sets come
+from one workload run, and the top's solve feeds each tile pin at its
+middle, as in runs 5 and 6.

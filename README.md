@@ -29,21 +29,19 @@ in `signoff/pending` (`runs/hubli_scc_signoff.txt`).
 Figures name the run that made them. "tile sign-off" is
 `signoff run signoff/scc_tile.toml -D tile_build=build/scc_tile20 --record`
 on commit d2dc64d (tile run 20, `runs/scc_tile_5_south_ties.rst`), which
-gave SIGNOFF PASS. "top
-sign-off" is `signoff run signoff/hubli_scc.toml -D top_build=build/hubli_scc20 -D
-tile_views=build/tile20_views -D tile_gds=build/tile20_views/scc_tile.gds
---record` on run top-20, built from commit 9de0453 with tile run 20
-(`runs/top_19_routed_balance.rst`, `runs/hubli_scc_signoff.txt`); its
-gatesim, size and equiv checks failed there on a missing `synth.v` in the
-run's folder and were run again with `--only`. Run top-17's sign-off
-(commit 8e8959d, `runs/top_17_balance.rst`) is named where its figures
-stand. Runs top-11 to
-top-16 are recorded in `runs/top_11_route.rst` and `runs/top_14_head.rst`.
-Hierarchy run 6 is flat timing, skew and IR maps on the routed top of run
-top-20 with tile run 20 and both sign-off SPEFs (`build/signoff20`);
-hierarchy run 5 is the same on top-17 with tile run 19. `make ci` passed
-in a clean clone on commit f623525, which holds the latency and four-state
-checks, and last on 8aa3685; it was not run on the commits since.
+gave SIGNOFF PASS. "top sign-off" is `signoff run signoff/hubli_scc.toml
+-D top_build=build/hubli_scc21 -D tile_views=build/tile20_views -D
+tile_gds=build/tile20_views/scc_tile.gds --record` on run top-21, built
+from commit 4242b92 with tile run 20 (`runs/top_21_head_bits.rst`,
+`runs/hubli_scc_signoff.txt`), with its routing, LVS and DRC run again
+with `--only` once their pending rows were removed. Runs top-17 and
+top-20 are named where their figures stand (`runs/top_17_balance.rst`,
+`runs/top_19_routed_balance.rst`); runs top-11 to top-16 are recorded in
+`runs/top_11_route.rst` and `runs/top_14_head.rst`. Hierarchy run 7 is
+flat timing, skew and IR maps on the routed top of run top-21 with tile
+run 20 and both sign-off SPEFs (`build/signoff21`); hierarchy run 6 is the
+same on top-20. `make ci` passed on commit a1ebf2b in the repository's CI
+(1,117 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,10 +66,10 @@ checks, and last on 8aa3685; it was not run on the commits since.
 | flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so inputs -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift, -9.4 ps in shift at SS, all on chain_so inputs (-16.4 and -20.3 ps at FF on top-20) | `make flat-timing`, hierarchy run 7 (top-21), runs/hier_flat_timing.rst |
 | clock skew across the hierarchy | 100 ps | 76.4 ps at SS and 55.6 ps at FF in both modes (85.5 and 64.2 ps on top-20) | `make skew`, hierarchy run 7 (top-21), runs/hier_skew.rst |
 | top port clock skew | 50 ps | within the limit at every corner | top sign-off, top-21 |
-| static IR drop, top share | 1.8% at power-virus power | 0.73% to 1.52% at every tile instance, 1.53% VDD and 1.63% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance | `make ir-maps`, hierarchy run 6 (top-20), runs/hier_ir_maps.rst; top sign-off |
+| static IR drop, top share | 1.8% at power-virus power | 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells | `make ir-maps` and `make ir-maps-before`, hierarchy run 7 (top-21), runs/hier_ir_maps.rst; top sign-off |
 | top DRC, LVS | no error class beyond a stock block's | pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck) | top sign-off, top-21 |
-| Vt mix | SLVT at most 35% | 0% of 209,898 cells | `make vt-mix`, top-20 |
-| top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, top-20 |
+| Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596) | `make vt-mix`, hierarchy run 7 (top-21) |
+| top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy run 7 (top-21) |
 
 ![Routed top, run top-21: head at the west, eight tiles, spine between the rows](runs/hubli_scc_routed.png)
 
@@ -130,13 +128,15 @@ figures from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
   21 (26 buffers on 21 nets); top sign-off reads 6 pins over 320 ps at SS,
   worst 348.8 ps on a scan connection between two S2 spine flops, which
   the repair left; why was not traced.
-* IR: the spine hot spot of run 16 is fixed in the top's power grid, and
-  tile run 20 ties the rows of its south drivers at half the strap pitch.
-  The maps of hierarchy run 7 are in `runs/hier_ir_maps.rst`; the maps
-  before the fixes, made on run 20, miss as expected (top share 2.15 to
-  3.94%). The maps take the south drivers' activity from the timer's
-  propagation, which overstates them about 3.7 times against the
-  workload's port activity; this was left as it is.
+* IR (met): the spine hot spot of run 16 is fixed in the top's power
+  grid, and tile run 20 ties the rows of its south drivers at half the
+  strap pitch. On run 21 the maps pass every item (hierarchy run 7), the
+  top's own cells reaching 1.771% of the 1.8% on VSS at a clock delay
+  buffer in the spine, and the maps of the same top with the grid before
+  the fixes miss as expected (`runs/hier_ir_maps.rst`). The maps take the
+  south drivers' activity from the timer's propagation, which overstates
+  them about 3.7 times against the workload's port activity; this was left
+  as it is.
 * Routing, LVS and DRC (closed in run 21): the head's router markers
   (runs 19 and 20: 342 and 438) came from the head pack spreading each
   FIFO bit's 13 entry flops over the whole head width, which drew every
