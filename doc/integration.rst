@@ -245,12 +245,10 @@ enable of every clock gate, 341 of them (the ICG cells in
 ``build/scc_tile20/final.odb``). Hold it high for the whole shift, and
 change it only while the clock is stopped.
 
-.. run 21: to renew from hierarchy run 7 and top sign-off 21
-
-``make scan-check-top`` on top run 20 with tile run 20's netlist
-(``runs/scan_shift.rst``) traced each tile chain whole through the top and
-gave the same lengths. ``make scan-check`` on the tile alone was not run
-on tile run 20.
+``make scan-check`` shifted through the eight chains of tile run 20 (35 s),
+and ``make scan-check-top`` on top run 21 with tile run 20's netlist
+traced each tile chain whole through the top and gave the same lengths
+(``runs/scan_shift.rst``).
 
 Power
 ~~~~~
@@ -521,11 +519,12 @@ are the top's own and the rest the tiles'. Drive the same shift clock onto
 ``mem_clk`` and ``fab_clk``, hold ``scan_en`` high for the whole shift, and
 change it only while the clocks are stopped.
 
-.. run 21: to renew from hierarchy run 7 and top sign-off 21
-
-``make scan-check-top`` shifted through every chain of top run 20 with
-tile run 20, whose chains held 62 to 562 flops, 34,842 in all (430 s,
-``runs/scan_shift.rst``). Its run on top run 21 is not recorded yet.
+``make scan-check-top`` shifted through every chain of top run 21 with
+tile run 20, whose chains hold 62 to 561 flops, 34,842 in all (469 s,
+``runs/scan_shift.rst``), with each flop output delayed by one time unit
+in the simulation. Without that delay the check's zero-delay simulation
+lost bits in the eight head chains, where neighbouring flops' clocks pass
+different numbers of buffers; hold in shift is judged by sign-off.
 
 Power
 ~~~~~

@@ -280,3 +280,54 @@ SCAN_TILE_NETLIST=build/scc_tile20/final.v`` (430 s):
 .. code-block:: text
 
    scan-check-top: PASS 73 chains of 62 to 562 flops (1 on fab_clk, 72 on mem_clk), 34842 flops, 34842 scan enables and 2743 clock gate enables on scan_en, 430 s
+
+Top run 21 and the release run
+------------------------------
+
+In ``make signoff`` on commit 4242b92 (``runs/release_1_0.rst``), whose
+top is byte for byte top run 21, ``make scan-check-top`` failed: the
+eight chains of the head (64 to 71, 557 to 561 flops each) gave 59 to 76
+of their 128 to 132 checked bits wrong, and chain 67 gave a known bit one
+cycle before the first pattern bit could arrive. Every other chain, the
+64 tile chains and the AHB chain, passed.
+
+A bit that arrives a cycle early has skipped a stage. The kit's flops are
+sequential primitives with no delay, whose outputs change at once, while
+each flop's clock comes through its own number of zero-delay buffers, and
+the head's leaves carry different numbers of delay buffers after the clock
+balance. Where a flop's clock passes fewer buffers than that of the next
+flop on its chain, the first flop changes before the next one samples it.
+Run 20's head chains passed the same simulation; run 21's head pack
+changed where the head's flops sit and so how its chains are stitched,
+and which flop pairs met this was not listed. Top sign-off on run 21 reads no
+hold miss in shift on these chains (its only shift misses are the tiles'
+``chain_so`` inputs), so the failure is the simulation's, not the
+layout's.
+
+The check now gives every flop output a delay of one time unit, in a copy
+of the kit's sequential models written into its output folder, and keeps
+every other part of the simulation as it was. Hold in shift stays with
+sign-off. On top run 21 with tile run 20's netlist:
+
+.. code-block:: text
+
+   scan-check-top: PASS 73 chains of 62 to 561 flops (1 on fab_clk, 72 on mem_clk), 34842 flops, 34842 scan enables and 2743 clock gate enables on scan_en, 469 s
+
+and the negative cases, run again with the change on the same databases:
+
+.. code-block:: text
+
+   scan_shift: FAIL 1 of 73 chains are broken: 21
+   scan_shift: FAIL chain 66 crosses clock domains: 560 on mem_clk (first \u_resp_merge.fifo_word_inverted[2135]$_DFF_P_), 1 on fab_clk (first \u_resp_merge.fifo_word_inverted[2260]$_DFF_P_)
+   scan_shift: chain 64: 128 of 128 bits wrong, first at cycle 561 (got x, expected 0)
+   scan-check-top-negative: the cut chain, the crossing clock and the held flop were caught
+   scan-check: PASS 8 chains of 467 to 472 flops (8 on clk), 3771 flops, 3771 scan enables and 341 clock gate enables on scan_en, 35 s
+   scan-check-negative: the broken chain and the held flop were caught
+
+(``make scan-check-top``, ``make scan-check-top-negative``, ``make
+scan-check`` and ``make scan-check-negative`` with
+``SCAN_TOP_DB=build/hubli_scc21/final.odb
+SCAN_TILE_NETLIST=build/scc_tile20/final.v
+SCAN_TILE_DB=build/scc_tile20/final.odb`` and output folders of their own;
+7 min 50 s and 8 min 35 s for the top's two.) The release run's failure
+stays in its record as it was read.

@@ -242,3 +242,23 @@ C: own trunk to the tiles                   602.9 ps    659.8 ps    637.9 to 662
 Less insertion therefore needs a faster register tree at the top, which
 the tiles would then follow, and a balance that does not raise its
 target. That is left for the next build; the window stays open.
+
+The tile reset
+--------------
+
+The tile's SDC gives ``rst_n`` 320 ps of the cycle outside the tile
+(``constraints/scc_tile_func.sdc``, the spine inputs), which its SS view
+turns into a setup of 362.7 ps at the pin. On run 21 the top spends about
+83 ps of clock-to-output and 380 ps of buffered wire from ``tile_rst_n[0]``
+at x = 74 um to ``u_tile3`` and ``u_tile7``, so it misses by the 27.3 ps
+that sign-off reads. The eight tiles' ``rst_n`` pins sit on the spine at
+x = 83.3, 207.7, 332.3 and 456.8 um, so a register at their middle
+(x = 270 um) is at most 187 um from each.
+
+A trial on a copy of run 21's placement moved the register there and
+repaired setup on the placement estimate (worst slack +20.1 ps with ideal
+clocks), but the net kept the buffers that the first repair had placed
+along the old route, and after the tree the reset reached ``u_tile3`` at
+-96.7 ps. The register has to be placed at the middle of its loads before
+the placement stage builds its buffer tree, which is left for the next
+build.

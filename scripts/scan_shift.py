@@ -732,6 +732,29 @@ def main():
             with open(path) as source:
                 handle.write(re.sub(rf"\b(\w+){KIT_INFIX}(?:SL|L)\b", rf"\1{KIT_INFIX}R", source.read()))
     binary = os.path.join(args.out, "sim.vvp")
+    # Give each flop's output a delay of one time unit in a copy of the kit's
+    # sequential models, written into the output folder. The kit's flops are
+    # sequential primitives with no delay, whose outputs change as soon as
+    # their clock does, while the clock reaches each flop through its own
+    # number of zero-delay buffers. A flop whose clock has fewer buffers than
+    # the next flop on its chain then changed before that flop sampled it,
+    # and a bit skipped a stage: on top run 21 the eight head chains lost
+    # their bits this way, and passed with the delay. Hold is timed by
+    # sign-off, and this check judges the chains' connections and enables.
+    delayed_models = []
+    for path in model_files:
+        with open(path) as source:
+            text = source.read()
+        if "_SEQ_" in os.path.basename(path):
+            text, changed = re.subn(r"buf \((QN?), (int_fwire_\w+)\);", r"buf #1 (\1, \2);", text)
+            if not changed:
+                fail(f"no flop output to delay in {path}")
+            path = os.path.join(args.out, "delayed_" + os.path.basename(path))
+            with open(path, "w") as handle:
+                handle.write(text)
+            step(f"{changed} flop outputs delayed by one time unit in {path}")
+        delayed_models.append(path)
+    model_files = delayed_models
     run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench, sim_netlist] + model_files,
         os.path.join(args.out, "compile.log"), f"compile {len(cells)} cells with {len(model_files)} model files")
     step("bench compiled")

@@ -47,7 +47,7 @@ same on top-20. `make ci` passed on commit a1ebf2b in the repository's CI
 |---|---|---|---|
 | throughput | 100% of cycles take a beat | 100.00% (`bench_stim_accept_pct`), both levels | tile sign-off; top sign-off |
 | latency | 5 stim to scan-in, 6 scan-out to response, equal on all tiles | 5 and 6 on all eight tiles, RTL and tile netlist | `make latency` (in `make ci`, commit f623525), runs/latency.rst |
-| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 562 flops on the routed top | `make scan-check`, `make scan-check-top` (top-20, 430 s), runs/scan_shift.rst |
+| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 561 flops on the routed top, with flop outputs delayed by one time unit in the simulation (the release run, without that delay, lost bits in the 8 head chains: a race of the zero-delay models, `runs/scan_shift.rst`) | `make scan-check`, `make scan-check-top` (top-21, 469 s), runs/scan_shift.rst |
 | reset | no unknown control output after reset | 5 tile and 28 top outputs known | `make xcheck` (in `make ci`, commit f623525), runs/xcheck.rst |
 | tile size | about 20,000 cells | 20,315 cells at `MAPPINGS` = 10 | runs/mappings.rst |
 | tile setup, SS, 5% OCV | 0 ps or better | +0.5 ps (+2.3 ps on tile run 19) | tile sign-off |
@@ -72,6 +72,36 @@ same on top-20. `make ci` passed on commit a1ebf2b in the repository's CI
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy run 7 (top-21) |
 
 ![Routed top, run top-21: head at the west, eight tiles, spine between the rows](runs/hubli_scc_routed.png)
+
+## Release 1.0
+
+Release 1.0 is commit 4242b92 with the records of the commits after it.
+After 4242b92 only two build or sign-off inputs changed: `signoff/pending`,
+by the removal of the rows that run 21 closed, and the scan check's
+simulation (below). `make signoff` ran on 4242b92 from a clean checkout
+with an empty `build/` in 235 min 30 s (`runs/release_1_0.rst`) and
+rebuilt tile run 20 and top run 21 byte for byte, and its sign-off and
+hierarchy checks read every figure above that names tile run 20, top run
+21 or hierarchy run 7.
+
+* Closed: the tile (SIGNOFF PASS, also with `--release`); the top's
+  routing, LVS, DRC, IR, clocks, crossings, bench, coverage, mutants,
+  equivalence and gate-level simulation; skew and IR maps across the
+  hierarchy; Vt mix, utilization, channels, the tile's scan shift, the
+  four-state reset run and latency.
+* Scan shift at the top: in the release run `make scan-check-top` failed
+  on the 8 head chains, which its zero-delay simulation let lose bits where
+  neighbouring flops' clocks pass different numbers of buffers. The check
+  now delays each flop output by one time unit; on the same top it passes
+  all 73 chains and still catches its three faults. It was not run again
+  in a clean build.
+* Open: the top's slack (the tile reset from one merged register, setup
+  -27.3 ps at SS; the `chain_so` window, hold -4.6 ps at FF), six slew pins
+  on the spine's scan connections, and flat timing across the hierarchy on
+  the same two causes. Each is a row of `signoff/pending` with its reason,
+  so the top gives SIGNOFF FAIL; with `--release` it also failed levels
+  and record, because the tile's own run lay outside `build/signoff` in
+  that working tree (`runs/release_1_0.rst`).
 
 ## RTL freeze
 
@@ -188,6 +218,7 @@ the kit is copied here.
 | `make flat-timing`, `make skew`, `make vt-mix`, `make utilization`, `make channels`, `make ir-maps` | own checks across the hierarchy |
 | `make ir-maps-before` | the same IR maps on a copy of the routed top with the grid as before the IR fixes (`runs/ir_before_after.rst`) |
 | `make marker-proof`, `make xmask-reset-proof` | equivalence proofs that the two surviving mutants change no tile port |
+| `openroad -python -no_splash -exit scripts/head_density.py DB` | cell area and signal pins per 3 x 5 um bin of the top's head and the spread of each FIFO bit's flops: a report, not a check (`runs/top_21_head_bits.rst`) |
 | `make timing-excerpts` | worst setup and hold, failing endpoints and the ten worst endpoints per level, mode and corner, from the sign-off netlists and SPEFs, into `runs/timing/` |
 | `make top-final TOP_SHIFT_ECO=1` | the top with its shift-hold ECO stage after routing; the default leaves it out, as runs top-17, top-20 and top-21 were finished (`mk/hubli_scc.mk`) |
 
