@@ -40,8 +40,8 @@ top-20 are named where their figures stand (`runs/top_17_balance.rst`,
 `runs/top_11_route.rst` and `runs/top_14_head.rst`. Hierarchy run 7 is
 flat timing, skew and IR maps on the routed top of run top-21 with tile
 run 20 and both sign-off SPEFs (`build/signoff21`); hierarchy run 6 is the
-same on top-20. `make ci` passed on commit a1ebf2b in the repository's CI
-(1,117 s).
+same on top-20. `make ci` passed on commit 6ea97a5 in a clean clone with
+an empty `build/` (17 min 42 s), and on a1ebf2b in the repository's CI.
 
 | target | specification | measured | run |
 |---|---|---|---|
