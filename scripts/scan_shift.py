@@ -732,8 +732,10 @@ def main():
             with open(path) as source:
                 handle.write(re.sub(rf"\b(\w+){KIT_INFIX}(?:SL|L)\b", rf"\1{KIT_INFIX}R", source.read()))
     binary = os.path.join(args.out, "sim.vvp")
-    # Give each flop's output a delay of one time unit in a copy of the kit's
-    # sequential models, written into the output folder. The kit's flops are
+    # Give each flop's output a delay of one time unit (1 ns under the models'
+    # own timescale, a fifth of the half shift period) in a copy of the kit's
+    # sequential models, written into the output folder. Clock gate outputs
+    # keep no delay. The kit's flops are
     # sequential primitives with no delay, whose outputs change as soon as
     # their clock does, while the clock reaches each flop through its own
     # number of zero-delay buffers. A flop whose clock has fewer buffers than
