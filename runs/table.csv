@@ -71,3 +71,8 @@ top-21,hubli_scc,shift hold at global route,,,-1.6,0,,,routed tile of run tile-2
 top-21,hubli_scc,detailed route (seven passes),,,,0,0,,routed tile of run tile-20,runs/top_21_head_bits.rst
 top-21,hubli_scc,ECO on the routed wires (slew repair back; seven passes),-29.8,,-12.0,0,0,,routed tile of run tile-20,runs/top_21_head_bits.rst
 top-21,hubli_scc,signed off (open: slack and slew),-27.3,,-4.6,0,0,3857,routed tile of run tile-20,runs/top_21_head_bits.rst
+top-21 trial A,hubli_scc,clock tree on a copy (BUFx12f clock repeaters and first target kept: top mean 629.1 ps at SS against 656.2; not taken),,,,,,,routed tile of run tile-20,runs/top_21_head_bits.rst
+top-21 trial B,hubli_scc,clock tree on a copy (first balance target kept: top mean 594.7 ps at SS against 656.2 and groups over 94 ps; not taken),,,,,,,routed tile of run tile-20,runs/top_21_head_bits.rst
+top-21 trial C,hubli_scc,clock tree on a copy (own trunk to the tile pins: top mean 655.1 ps at SS; not taken),,,,,,,routed tile of run tile-20,runs/top_21_head_bits.rst
+top-21 trial R,hubli_scc,tile reset register moved on a copy of the placement; clock tree (not taken),-96.7,-473.3,-5.6,,,,routed tile of run tile-20,runs/top_21_head_bits.rst
+release-1.0,hubli_scc,make signoff from a clean checkout of 4242b92 (byte for byte top-21; scan-check-top failed on its zero-delay race),-27.3,,-4.6,0,0,3857,routed tile of run tile-20,runs/release_1_0.rst

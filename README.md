@@ -82,7 +82,8 @@ simulation (below). `make signoff` ran on 4242b92 from a clean checkout
 with an empty `build/` in 235 min 30 s (`runs/release_1_0.rst`) and
 rebuilt tile run 20 and top run 21 byte for byte, and its sign-off and
 hierarchy checks read every figure above that names tile run 20, top run
-21 or hierarchy run 7.
+21 or hierarchy run 7, except the top's scan shift, whose corrected check
+ran on run 21 in the working tree only.
 
 * Closed: the tile (SIGNOFF PASS, also with `--release`); the top's
   routing, LVS, DRC, IR, clocks, crossings, bench, coverage, mutants,
