@@ -74,7 +74,7 @@ $(TOP_BUILD)/6_cts.odb: $(call top_stamp,$(TOP_FLOW)/cts_repair.tcl $(TOP_BUILD)
 $(TOP_BUILD)/7_1_clock_balance.odb: $(call top_stamp,$(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_BUILD)/6_cts.odb $(TOP_TIMING))
 	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/clock_balance.tcl,$(TOP_BUILD)/6_cts.odb)
 
-$(TOP_BUILD)/7_2_global_route.odb: $(call top_stamp,$(TOP_FLOW)/global_route.tcl $(TOP_BUILD)/7_1_clock_balance.odb $(TOP_TIMING))
+$(TOP_BUILD)/7_2_global_route.odb: $(call top_stamp,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_BUILD)/7_1_clock_balance.odb $(TOP_TIMING))
 	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/global_route.tcl,$(TOP_BUILD)/7_1_clock_balance.odb)
 
 $(TOP_BUILD)/7_3_shift_hold.odb: $(call top_stamp,$(TOP_FLOW)/shift_hold.tcl $(TOP_BUILD)/7_2_global_route.odb $(TOP_TIMING))
@@ -87,7 +87,7 @@ $(TOP_BUILD)/8_route.odb: $(call top_stamp,$(TOP_FLOW)/route.tcl $(TOP_BUILD)/7_
 $(TOP_BUILD)/8_1_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_route.odb $(TOP_SETUP))
 	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_route.odb)
 
-$(TOP_BUILD)/8_2_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_slack.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_drc.rpt $(TOP_BUILD)/8_1_parasitics.spef $(TOP_TIMING))
+$(TOP_BUILD)/8_2_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_slack.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/8_route_drc.rpt $(TOP_BUILD)/8_1_parasitics.spef $(TOP_TIMING))
 	$(call top_stage,$(TOP_ROUTE_TCL) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/8_route.odb)
 
 # Repair hold in shift in a session of its own
@@ -105,9 +105,17 @@ $(TOP_BUILD)/8_3_shift.odb: $(call top_stamp,$(TOP_FLOW)/eco_shift.tcl $(TOP_FLO
 # runs 17, 20 and 21 were finished.
 TOP_SHIFT_ECO ?= 0
 TOP_ECO_OUT := $(if $(filter 1,$(TOP_SHIFT_ECO)),$(TOP_BUILD)/8_3_shift.odb,$(TOP_BUILD)/8_2_eco.odb)
+TOP_ECO_DRC := $(basename $(TOP_ECO_OUT))_drc.rpt
 
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_ECO_OUT) $(TOP_SETUP))
-	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_ECO_OUT))
+# Extract the ECO's rerouted wires and repair slew and capacitance on them
+$(TOP_BUILD)/8_4_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_ECO_OUT) $(TOP_SETUP))
+	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_ECO_OUT))
+
+$(TOP_BUILD)/8_4_slew.odb: $(call top_stamp,$(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_ECO_OUT) $(TOP_ECO_DRC) $(TOP_BUILD)/8_4_parasitics.spef $(TOP_TIMING))
+	$(call top_stage,env ECO_DRC=$(TOP_ECO_DRC) $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_slew.tcl,$(TOP_ECO_OUT))
+
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_4_slew.odb $(TOP_SETUP))
+	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_4_slew.odb)
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS
 $(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/gds.py flow/common/gds_kit.py $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/scc_tile.lef)
@@ -123,7 +131,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-global-route: $(TOP_BUILD)/7_3_shift_hold.odb
 top-route: $(TOP_BUILD)/8_route.odb
-top-eco: $(TOP_BUILD)/8_3_shift.odb
+top-eco: $(TOP_BUILD)/8_3_shift.odb $(TOP_BUILD)/8_4_slew.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 # Draw the placed top for the README and the run records

@@ -84,9 +84,10 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set clock_balance_margin 20
 # Mean register arrival of the tile after its clock pin (document Top
-# floorplan, section Clock tree)
+# floorplan, section Clock tree), tile run 20; FF was 97.4 ps until the
+# script read the wires for each corner
 set tile_insertion_ss 183.1
-set tile_insertion_ff 97.4
+set tile_insertion_ff 102.6
 
 # Routing
 # The placer reads the first set to leave room in crowded regions. Global

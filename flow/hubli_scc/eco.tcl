@@ -3,14 +3,24 @@
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set ::clock_tree_built 1
-read_spef $build_dir/8_1_parasitics.spef
+# Read the wires for each corner by name
+# Read once without a corner, they gave the FF corner delays about 3% short:
+# -10.7 ps of hold at FF on u_tile2/chain_so[292] on top run 21's final
+# database, against -4.6 ps in a session that holds the FF corner alone and
+# -4.1 ps in sign-off. Read for each corner, they give -4.1 ps.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_1_parasitics.spef
+}
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+
+set hold_margin 5
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+set eco_log $build_dir/8_2_eco.log
 source flow/hubli_scc/eco_snapshot.tcl
 
 # Trim each tile's delay buffers on the extracted wires
@@ -18,10 +28,12 @@ source flow/hubli_scc/eco_snapshot.tcl
 # routed wires they came 1 to 16 ps early at SS and 4 to 16 ps late at FF
 # against the mean, so a trim to the mean at both corners left the chain_so
 # hold at FF 15 ps short. The two buffers next to each tile's pin take the
-# drive and Vt that give the best of the tile's chain_so setup at SS and
-# hold at FF. A swapped buffer keeps its place, and its nets are routed
-# again below.
+# drive and Vt that let every chain_so input meet setup at SS once its hold
+# is padded, with the least padding (clock_slack.tcl). A swapped buffer
+# keeps its place, and its nets are routed again below.
 source flow/hubli_scc/clock_slack.tcl
+source flow/hubli_scc/chain_pad.tcl
+add_tile_margins
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set tile [$inst getName]
@@ -30,32 +42,19 @@ foreach inst [[ord::get_db_block] getInsts] {
         $tile $setup $hold $trim_setup $trim_hold]
 }
 
+remove_tile_margins
+
+# Pad the chain_so inputs that the routed wires and the trim left short
+# The repairs below leave the chain_so port buffers alone, since a setup
+# repair with its margin would size a padded buffer back up.
+pad_all_chain_inputs eco $hold_margin
+set chain_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_tile*/chain_so*]] -filter "direction==output"]]
+set_dont_touch $chain_buffers
+
 # Clear the wires of the nets that kept router markers
 # Their wires can reach only some of their pins, and the resizer stops on
 # such a net (RSZ-0074, run 20). They are routed again below in any case.
 puts "eco: wires of [clear_marked_nets $build_dir/8_route_drc.rpt] nets with router markers cleared"
-
-# Run one repair, clearing the wires of a net that the resizer cannot follow
-# A net whose wires reach only some of its pins stops the resizer
-# (RSZ-0074, runs 17 and 20). Its wires are cleared, so that it is routed
-# again below, and the repair runs again.
-proc repair_clearing {args} {
-    global build_dir
-    set cleared_nets {}
-    for {set attempt 0} {$attempt < 10} {incr attempt} {
-        if {![catch {{*}$args} error]} return
-        set log [open $build_dir/8_2_eco.log]
-        set found [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} [read $log]]
-        close $log
-        set name [lindex $found end]
-        if {$attempt == 9 || ![string match *RSZ-0074* $error] || $name eq "" || $name in $cleared_nets} {
-            error $error
-        }
-        lappend cleared_nets $name
-        clear_wires $name
-        puts "eco: [lindex $args 0] stopped on $name, its wires cleared"
-    }
-}
 
 # Repair slew and capacitance, then hold, then setup, on the extracted wires
 # Buffer removal is left out, because its slew estimate crashed the
@@ -81,16 +80,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 repair_clearing repair_timing -setup -skip_gate_cloning -skip_buffer_removal -setup_margin 5
+unset_dont_touch $chain_buffers
 puts "eco: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 set drc_before $build_dir/8_route_drc.rpt
 set drc_after $build_dir/8_2_eco_drc.rpt
-set eco_log $build_dir/8_2_eco.log
 source flow/hubli_scc/eco_route.tcl
 
 write_db $build_dir/8_2_eco.odb

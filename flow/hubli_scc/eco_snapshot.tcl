@@ -47,3 +47,26 @@ proc clear_marked_nets {report_file} {
     }
     return [llength $marked]
 }
+
+# Run one repair, clearing the wires of a net that the resizer cannot follow
+# A net whose wires reach only some of its pins stops the resizer
+# (RSZ-0074, runs 17 and 20). Its wires are cleared, so that it is routed
+# again afterwards, and the repair runs again. The stage's log, eco_log,
+# names the net.
+proc repair_clearing {args} {
+    global eco_log
+    set cleared_nets {}
+    for {set attempt 0} {$attempt < 10} {incr attempt} {
+        if {![catch {{*}$args} error]} return
+        set log [open $eco_log]
+        set found [regexp -all -inline {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} [read $log]]
+        close $log
+        set name [lindex $found end]
+        if {$attempt == 9 || ![string match *RSZ-0074* $error] || $name eq "" || $name in $cleared_nets} {
+            error $error
+        }
+        lappend cleared_nets $name
+        clear_wires $name
+        puts "eco: [lindex $args 0] stopped on $name, its wires cleared"
+    }
+}

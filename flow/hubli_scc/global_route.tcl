@@ -47,6 +47,10 @@ repair_timing -setup -skip_gate_cloning -setup_margin 20
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
+# Pad the tiles' chain_so inputs, where the hold repair inserts nothing
+source flow/hubli_scc/chain_pad.tcl
+pad_all_chain_inputs "chain pad" 5
+
 set_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 legalize
 # Let the incremental route end with a little overflow

@@ -52,6 +52,19 @@ setattr -set keep 1 t:ICGx1_ASAP7_75t_R
 yosys proc
 setattr -set keep 1 w:*.channels %ci1 {t:$dff} %i
 
+# Keep the reset pipeline's two spine registers per column apart, which
+# synthesis would fold into one register driving all eight tiles (top run
+# 21: one flop at x = 74 um, -27.3 ps of setup at SS on the far tiles'
+# rst_n). Each register is mapped to one cell per bit first, because
+# wreduce folds the bits of one cell that share an input.
+foreach stage {spine_stage1 spine_stage2} {
+  simplemap w:*.$stage %ci1 {t:$dff} %i
+  setattr -set keep 1 w:*.$stage %ci1 {t:$_DFF_P_} %i
+}
+# and its copy of the first stage at the head, which would otherwise fold
+# into the first stage of one column
+setattr -set keep 1 w:*.mem_run_lag %ci1 {t:$dff} %i
+
 # Generic synthesis, naming each flop after its register
 synth -flatten -nofsm -top $top
 opt_clean -purge

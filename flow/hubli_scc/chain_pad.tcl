@@ -1,0 +1,115 @@
+# hubli_scc hold padding of the tiles' chain_so inputs
+
+# Every chain_so input runs from its port through one port buffer to the
+# tile pin. The resizer inserts no hold cell on these inputs: it keeps a
+# hold cell only where its driver's slew does not rise, and a hold cell's
+# input loads the port buffer more than the tile pin does (in a trial ECO
+# on top run 21 it inserted 1,051 hold cells elsewhere and none here, and
+# these inputs kept -10.4 ps of hold at FF with 42 to 50 ps of setup at SS).
+# A hold cell no wider than the port buffer takes the buffer's place
+# instead, so that only the buffer's own wires change: the first master of
+# pad_ladder, in order of delay, that meets the hold margin at FF and keeps
+# the setup at SS, or else the one with the best of the two. The global
+# route stage pads before any wire is drawn, and the ECO pads what the
+# routed wires and its clock trim leave.
+
+# Add the derates of the tile's own insertion at its clock pins
+# The tile's timing views carry no derate on the tile's clock insertion,
+# which flat timing derates by 5% at either end: on top run 21 flat timing
+# read the chain_so inputs 4 to 10 ps worse in setup at SS and up to 8 ps
+# worse in hold at FF than the top's sign-off on the views. While padding,
+# the tile clock pins take 5% of the tile's mean insertion (config.tcl) on
+# top of the SDC's clock uncertainty of 30 and 8 ps.
+proc add_tile_margins {} {
+    global tile_insertion_ss tile_insertion_ff
+    set_clock_uncertainty -setup [expr {30 + 0.05 * $tile_insertion_ss}] [get_pins u_tile*/clk]
+    set_clock_uncertainty -hold [expr {8 + 0.05 * $tile_insertion_ff}] [get_pins u_tile*/clk]
+}
+proc remove_tile_margins {} {
+    unset_clock_uncertainty -setup -hold [get_pins u_tile*/clk]
+}
+
+set pad_ladder {}
+foreach name {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} {
+    lappend pad_ladder [[ord::get_db] findMaster $name]
+}
+
+# Setup at SS and hold at FF of one pin
+proc pin_slacks {pin} {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0] slack]
+    return [list $setup $hold]
+}
+
+# Pad one tile's chain_so inputs that are short of hold or setup, and
+# return their count, the buffers changed and those left short
+proc pad_chain_inputs {tile margin} {
+    global pad_ladder
+    set pins [get_pins $tile/chain_so*]
+    set names {}
+    foreach path [find_timing_paths -path_delay min -corner fast -to $pins \
+                      -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        dict set names [get_full_name [get_property $path endpoint]] 1
+    }
+    foreach path [find_timing_paths -path_delay max -corner slow -to $pins \
+                      -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+        dict set names [get_full_name [get_property $path endpoint]] 1
+    }
+    set block [ord::get_db_block]
+    set changed 0
+    set left 0
+    foreach name [dict keys $names] {
+        set buffer "NULL"
+        set iterm [$block findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set buffer [$other getInst]
+                }
+            }
+        }
+        if {$buffer eq "NULL" || [$buffer getMaster] ni $pad_ladder} {
+            incr left
+            continue
+        }
+        set pin [get_pins $name]
+        set original [$buffer getMaster]
+        set best $original
+        set best_score -1e30
+        set met 0
+        foreach master $pad_ladder {
+            if {[$master getWidth] > [$original getWidth] && [$master getWidth] > [[lindex $pad_ladder 0] getWidth]} continue
+            $buffer swapMaster $master
+            lassign [pin_slacks $pin] setup hold
+            if {$hold >= $margin && $setup >= 0} {
+                set best $master
+                set met 1
+                break
+            }
+            set score [expr {min($hold - $margin, $setup)}]
+            if {$score > $best_score + 0.2} {
+                set best $master
+                set best_score $score
+            }
+        }
+        $buffer swapMaster $best
+        if {$best ne $original} {
+            incr changed
+        }
+        if {!$met} {
+            incr left
+        }
+    }
+    return [list [dict size $names] $changed $left]
+}
+
+# Pad every tile
+proc pad_all_chain_inputs {stage margin} {
+    add_tile_margins
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lassign [pad_chain_inputs [$inst getName] $margin] short changed left
+        puts "$stage: [$inst getName] chain_so inputs short $short, port buffers changed $changed, still short $left"
+    }
+    remove_tile_margins
+}
