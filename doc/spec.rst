@@ -192,8 +192,12 @@ synchronous reset or none, because the kit's scan flop has no asynchronous
 reset, and only control registers are reset.
 
 Each reset enters a two-flop synchronizer in its own domain. The memory
-reset reaches every tile through the same two spine registers, so all tiles
-leave reset in the same cycle. ``stim_ready`` rises only when every stage
+reset reaches every tile through two spine registers, one pair for each
+column of two tiles, so all tiles leave reset in the same cycle. Synthesis
+keeps the four pairs and the head's copy of the first stage apart
+(``flow/synth/synth.tcl``): folded into one register, as they were up to
+top run 21, the last stage sat at x = 74 um and missed setup at SS by 27.3
+ps on the far tiles' ``rst_n``. ``stim_ready`` rises only when every stage
 behind it, the tiles included, is out of reset (DR-17).
 
 Clock tree

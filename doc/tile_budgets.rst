@@ -133,6 +133,16 @@ and -4.6 ps in the top's own sign-off on the tile views. The top's
 insertion there is about 700 ps at SS and 400 ps at FF, so its 5% derates
 take about 70 ps and 40 ps out of the window on each of these inputs.
 
+From run 22 the top closes this window input by input rather than with
+new tile budgets. On run 21's sign-off the inputs short of hold at FF and
+those short of setup at SS were different inputs, each with 18.1 ps or
+more of window between the two (document Top floorplan, section Chain
+inputs), so the top pads each short input's port buffer and trims each
+tile's clock for setup, with the derates of the tile's own insertion added
+at the tile clock pins while it does. The top's earlier figures in this
+section were also read with the wires read once for all corners in the
+ECO, which left its FF delays about 3% short; sign-off was not affected.
+
 The same min budgets apply in ``shift``, since both modes use the same
 trees. The tile's flow meets the ``chain_so`` min budget with hold cells
 in front of each capture flop, placed at global route where the wires are

@@ -225,7 +225,11 @@ ungated leaf    mean over the leaf's registers               the leaf buffer's
 
 The tile's mean insertion is measured on the routed tile with
 ``scripts/tile_insertion.tcl`` and set in ``config.tcl``
-(``tile_insertion_ss`` and ``tile_insertion_ff``). The target is the latest
+(``tile_insertion_ss`` and ``tile_insertion_ff``): 183.1 ps at SS and
+102.6 ps at FF on tile run 20. Until run 22 the FF figure was 97.4 ps,
+because the script read the tile's wires once for all corners, which
+leaves the later corners short (128.9 and 97.3 ps at TT and FF against
+131.6 and 102.6 ps read for each corner). The target is the latest
 group, leaving out top leaves more than 60 ps after the latest tile, taken
 afresh in each round. Every earlier group gets root buffers in front of the
 pin that feeds it, one for each 25 ps. In run 17 the target rose with each
@@ -305,17 +309,69 @@ over the func SDC in one session stopped the timer (ORD-2018 in run 17).
 Both work on the guides in the database and end with an incremental
 route, so the detailed router sees their buffers.
 
-Detailed routing runs on eight threads and stops after seven passes. In
+The global route stage then pads the tiles' ``chain_so`` inputs
+(``chain_pad.tcl``, section Chain inputs below).
+
+Detailed routing runs on eight threads until no router marker is left. In
 runs 13 and 16 the router came down to about ten markers within seven
 passes, all beside the head's M5 supply pairs, where the stacked vias to
-the rails take the M3 tracks, and then made no progress. The next stage
+the rails take the M3 tracks, and then made no progress, so the route was
+bounded to seven passes until the head pack kept each FIFO bit together
+(run 21, which reached no marker on its seventh pass). The next stage
 extracts the routed wires with the kit's extraction rules, as sign-off
-does, and the ECO stage trims the tiles' clock buffers, then repairs hold
-and setup on the extracted wires in func. It routes afresh every net whose
-pins, places or cells the repair changed, and every net that kept a router
-marker, before the fill is placed. A second ECO stage (``eco_shift.tcl``)
-repairs what hold in shift is left after routing and routes its changes
-the same way (``eco_route.tcl``).
+does, and the ECO stage reads them for each corner by name, trims the
+tiles' clock buffers, pads the ``chain_so`` inputs again, and then repairs
+slew, hold and setup in func. Read once for all corners, the wires gave
+the FF corner delays about 3% short of a session that holds the FF corner
+alone, as sign-off does (-10.7 against -4.1 ps of hold on
+``u_tile2/chain_so[292]`` on run 21's final database). The ECO routes
+afresh every net whose pins, places or cells the repair changed, the nets
+of their neighbours, and every net that kept a router marker. A second ECO
+stage (``eco_shift.tcl``, off by default, ``TOP_SHIFT_ECO``) repairs what
+hold in shift is left after routing and routes its changes the same way
+(``eco_route.tcl``).
+
+Routing a long net again can make it longer: on run 21 the ECO's reroute
+lengthened three S2 spine stimulus nets by 11 to 26%
+(``tile_stim_data[156]`` from 16.5 to 20.8 fF), and sign-off read six
+pins over the 320 ps slew limit at SS that the ECO had left under it. A
+stage after the ECO (``eco_slew.tcl``) therefore extracts the rerouted
+wires, repairs slew and capacitance on them, and routes its changes and
+the nets of any marker the ECO left; with neither it passes the database
+on as it came. On run 22 its own reroute left two pins at 328.4 ps and
+five markers, so a last stage (``eco_final.tcl``) extracts its wires once
+more, pads the port buffers of every input short of hold that a port
+buffer drives (the scan inputs' first pipeline flops among them), repairs
+slew with a 15% margin, then hold and setup, and routes its changes until
+no marker is left.
+
+Chain inputs
+~~~~~~~~~~~~
+
+Each ``chain_so`` input runs from its port through one port buffer to the
+tile pin, and is timed from the register nearest the top's mean. Its
+window between setup at SS and hold at FF differs by input, because the
+tile's capture flops differ in clock arrival and path: on run 21's
+sign-off the hold at FF was short on ``chain_so[292]``, ``[381]`` and
+``[302]`` of every tile (-4.1 ps at worst), whose setup at SS was 21.6 ps
+or more, and the setup at SS was short on ``[479]`` and ``[505]`` (-7.4
+ps at worst), whose hold was 18.1 ps or more. Over all 4,096 inputs the
+sum of the two slacks was 18.1 ps at least and 41.0 ps in the median. A
+common shift of the tile clock cannot serve both groups, and the resizer
+inserts no hold cell on these inputs, because it keeps a hold cell only
+where the driver's slew does not rise.
+
+So ``chain_pad.tcl`` gives each input that is short a slower port buffer
+in the buffer's own place: BUFx2, HB1xp67 or HB2xp67, whichever first
+meets the hold margin at FF and keeps setup at SS, or else the best of the
+two. The global route stage pads before any signal wire is drawn, and the
+ECO pads again after its trim. While padding, the tile clock pins carry 5%
+of the tile's mean insertion on top of the clock uncertainty (9.2 ps for
+setup, 5.1 ps for hold), because the tile's timing views carry no derate
+on the tile's own insertion and flat timing does. The ECO's trim of the
+two clock buffers next to each tile first lets every input meet setup at
+SS once its hold is padded, at about 2.5 ps of SS delay for each ps of FF
+delay of a hold cell, and then takes the best hold.
 
 Checks
 ------

@@ -114,8 +114,15 @@ $(TOP_BUILD)/8_4_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $
 $(TOP_BUILD)/8_4_slew.odb: $(call top_stamp,$(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_ECO_OUT) $(TOP_ECO_DRC) $(TOP_BUILD)/8_4_parasitics.spef $(TOP_TIMING))
 	$(call top_stage,env ECO_DRC=$(TOP_ECO_DRC) $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_slew.tcl,$(TOP_ECO_OUT))
 
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_4_slew.odb $(TOP_SETUP))
-	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_4_slew.odb)
+# Repair the last misses on the slew stage's extracted wires
+$(TOP_BUILD)/8_5_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_4_slew.odb $(TOP_SETUP))
+	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_4_slew.odb)
+
+$(TOP_BUILD)/8_5_final_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco_final.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_4_slew.odb $(TOP_BUILD)/8_5_parasitics.spef $(TOP_TIMING))
+	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_4_slew_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_final.tcl,$(TOP_BUILD)/8_4_slew.odb)
+
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_SETUP))
+	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_5_final_eco.odb)
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS
 $(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/gds.py flow/common/gds_kit.py $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/scc_tile.lef)
@@ -131,7 +138,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-global-route: $(TOP_BUILD)/7_3_shift_hold.odb
 top-route: $(TOP_BUILD)/8_route.odb
-top-eco: $(TOP_BUILD)/8_3_shift.odb $(TOP_BUILD)/8_4_slew.odb
+top-eco: $(TOP_BUILD)/8_3_shift.odb $(TOP_BUILD)/8_5_final_eco.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 # Draw the placed top for the README and the run records

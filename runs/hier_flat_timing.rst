@@ -334,3 +334,46 @@ reaches the far tiles through about 380 ps of buffered wire
 (``runs/top_21_head_bits.rst``). Flat timing reads it 40 ps worse than
 the top's own sign-off (-27.3 ps), since it follows the reset into the
 tile's own buffering, which the tile's port budget stands for at the top.
+
+Run 8: top run 22 with tile run 20
+----------------------------------
+
+``make flat-timing HIER_TILE_DB=build/scc_tile20/final.odb HIER_TOP_DB=
+build/hubli_scc22/final.odb HIER_SIGNOFF_OUT=build/signoff22
+HIER_BUILD=build/hier22``, on both levels' sign-off SPEFs.
+
+.. code-block:: text
+
+   flat-timing: func SS whole design: setup -57.8 ps (u_tile7/sig_misr[4]$_SDFFE_PP0P_/QN -> sig_data[4]$_DFFE_PP_/D), hold -3.1 ps (chain_so_0[3] -> u_tile0/u_compactor.capture[3]$_DFF_P_/D)
+   flat-timing: func SS mem_clk mean arrival 737.4 ps at 4619 top registers, 750.5 ps at all 34787 registers
+   flat-timing: func FF whole design: setup 144.1 ps, hold -11.8 ps (chain_so_0[3] -> u_tile0/u_compactor.capture[3]$_DFF_P_/D)
+   flat-timing: shift SS whole design: setup 934.7 ps, hold -10.6 ps (chain_so_0[3] -> u_tile0/u_compactor.capture[3]$_DFF_P_/D)
+   flat-timing: shift FF whole design: setup 967.3 ps, hold -14.4 ps (chain_so_0[3] -> u_tile0/u_compactor.capture[3]$_DFF_P_/D)
+   flat-timing: FAIL in func/SS func/FF shift/SS shift/FF
+
+==========  ==========  ==========  ===========  ===========  ===========
+instance    chain_so    chain_so    chain_so     band offset  band offset
+            setup SS    hold FF     hold FF      SS (ps)      FF (ps)
+                                    (shift)
+==========  ==========  ==========  ===========  ===========  ===========
+u_tile0     -31.2       -11.8       -14.4        +34.1        +10.6
+u_tile1     -35.6       -4.2        -6.8         +20.5        +6.2
+u_tile2     -36.6       -8.0        -10.6        +16.5        +7.5
+u_tile3     -38.5       -9.2        -11.8        +15.2        +7.8
+u_tile4     -28.8       -7.5        -10.1        +29.8        +7.4
+u_tile5     -35.6       -5.1        -7.8         +22.1        +7.1
+u_tile6     -34.4       -9.4        -12.0        +22.8        +9.8
+u_tile7     -36.3       -8.4        -11.0        +14.4        +7.1
+==========  ==========  ==========  ===========  ===========  ===========
+
+The tile reset no longer appears: each column's last reset stage sits
+beside its tiles (``runs/top_22_chain_pads.rst``). The ``chain_so``
+inputs miss setup at SS by 29 to 39 ps, against none short in the top's
+own sign-off on the tile's views, and their hold at FF is within 0.4 ps of
+run 7. The bands came 14 to 34 ps after the top's mean at SS, where the
+ECO's trim, working on the views, had put each tile's ``chain_so`` setup
+at -7.4 to +4.0 ps with 9.2 ps of margin inside. That the views and the
+flat tiles part by this much, after the port buffers were padded, is not
+traced; the worst setup is a tile output, ``sig_misr[4]`` of ``u_tile7``
+into the head's ``sig_data[4]``, which the top's sign-off reads at -49.0
+ps.

@@ -365,3 +365,23 @@ repeater ``wire18744`` at (85.6, 137.4) um, its VSS 2.96% at the same
 delay buffer, and every instance missed its 1.8% top share. Both sets come
 from one workload run, and the top's solve feeds each tile pin at its
 middle, as in runs 5 and 6.
+
+Run 8: top run 22 with tile run 20
+----------------------------------
+
+``make ir-maps`` with the arguments of flat timing run 8; the workload
+SAIF is a copy of run 7's (same RTL and bench). FAIL on the top's own
+cells:
+
+.. code-block:: text
+
+   ir-maps: FAIL top VDD own cells: 1.805% at (219.7, 75.3) um (_6755_), at most 1.8%
+   ir-maps: FAIL top VSS own cells: 2.027% at (214.7, 75.6) um (clock_delay_579), at most 1.8%
+
+Every tile instance passes: tile share 0.424% VDD and 0.537 to 0.538%
+VSS, top share 0.734 to 1.394% VDD and 0.887 to 1.524% VSS, sums at 1.25
+times the power 1.148 to 2.222%. The top's own cells reach their limit at
+the clock delay buffers that the balance put in the spine beside column
+1, where run 7 read 1.771% on VSS; run 22's higher insertion added more
+of them there. These maps are not committed: ``runs/ir_maps`` stays run
+7's, paired with the maps before the fixes.

@@ -226,3 +226,25 @@ At SS the eight tiles' registers span 644.6 to 719.8 ps and the top's own
 670.7 to 721.0 ps, so the tiles lie within 6.4 ps of each other and the
 skew is the tile's own spread of about 69 ps with the top's latest
 register just after it.
+
+Run 8: top run 22 with tile run 20
+----------------------------------
+
+``make skew`` with the arguments of flat timing run 8:
+
+.. code-block:: text
+
+   skew: func SS FAIL mem_clk skew 120.7 ps over 34787 registers, at most 100 (earliest u_stim_split.spine_data_inverted[238]$_DFF_P_/CLK 667.6, latest u_tile0/u_xmask.group[27].shadow[0]$_SDFF_PN0_/CLK 788.3)
+   skew: func SS FAIL fab_clk skew 118.7 ps over 62 registers, at most 100 (earliest u_cdc.sig_request$_SDFFE_PP0P_/CLK 745.3, latest u_cdc.sig_send_index[0]$_DFFE_PP_/CLK 864.0)
+   skew: func FF ok mem_clk skew 82.0 ps over 34787 registers, at most 100
+   skew: func FF ok fab_clk skew 65.1 ps over 62 registers, at most 100
+   skew: shift SS FAIL scan_clk skew 196.4 ps over 34849 registers, at most 100
+   skew: shift FF FAIL scan_clk skew 111.7 ps over 34849 registers, at most 100
+   skew: FAIL in func/SS shift/SS shift/FF
+
+Run 22's balance target rose round by round to 698.5 ps at SS at the tree
+stage and its top mean to 779.8 ps on the routed estimate (run 21: 662.2
+and 721.6 ps). The tiles' registers now come 14 to 34 ps after the top's
+mean at SS, the S2 spine flops earliest, and ``fab_clk``'s 62 registers
+spread 118.7 ps among themselves, which the shift clock, on both ports,
+adds to the spread of ``mem_clk``. The ``fab_clk`` spread is not traced.

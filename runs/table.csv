@@ -76,3 +76,13 @@ top-21 trial B,hubli_scc,clock tree on a copy (first balance target kept: top me
 top-21 trial C,hubli_scc,clock tree on a copy (own trunk to the tile pins: top mean 655.1 ps at SS; not taken),,,,,,,routed tile of run tile-20,runs/top_21_head_bits.rst
 top-21 trial R,hubli_scc,tile reset register moved on a copy of the placement; clock tree (not taken),-96.7,-473.3,-5.6,,,,routed tile of run tile-20,runs/top_21_head_bits.rst
 release-1.0,hubli_scc,make signoff from a clean checkout of 4242b92 (byte for byte top-21; scan-check-top failed on its zero-delay race),-27.3,,-4.6,0,0,3857,routed tile of run tile-20,runs/release_1_0.rst
+top-21 trial ECO 1,hubli_scc,ECO on a copy of the routed database without reroute (trim for each tile's score alone; hold cells HB1xp67 only: 1,462 inserted and RSZ-0060; not taken),,,,,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-21 trial ECO 3,hubli_scc,ECO on a copy of the routed database without reroute (wires read per corner; lexicographic trim; port buffers padded: chain_so setup +5.0 to +8.0 ps and hold -1.2 to +9.0 ps in the ECO's view),,,,,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-22,hubli_scc,placed (reset registers kept per column),41.3,0.0,,,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-22,hubli_scc,clock tree,-26.2,-1872.2,3.5,,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-22,hubli_scc,global route after the balance and repair (chain_so pads),-31.7,-1633.4,-6.4,0,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-22,hubli_scc,shift hold at global route,,,-7.7,0,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-22,hubli_scc,detailed route (no pass bound; 14 passes),-150.8,-6691.3,-4.2,0,0,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-22,hubli_scc,ECO on the routed wires (wires per corner; trim and pads; seven passes),1.0,,-27.2,0,615,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-22,hubli_scc,slew stage: the ECO's rerouted wires as it read them (615 markers before its reroute; 5 after),-48.6,,-14.7,0,5,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-22,hubli_scc,sign-off (failed: routing and LVS; open: slack and slew),-49.0,-65.5,-14.4,0,5,3898,routed tile of run tile-20,runs/top_22_chain_pads.rst

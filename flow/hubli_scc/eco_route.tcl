@@ -87,10 +87,15 @@ global_route -end_incremental -allow_congestion
 # The router can stop with DRT-1231 on a pin next to a legalized cell whose
 # own net was not touched (run 17). Its instance's nets lose their wires
 # and get new guides, and the route is repeated, three times at most. It
-# stops after seven passes, as the route stage does.
+# stops after seven passes, as the route stage did up to run 21, unless the
+# stage sets eco_route_unbounded: then it routes until no marker is left.
+set route_pass_args {-droute_end_iter 6}
+if {[info exists eco_route_unbounded] && $eco_route_unbounded} {
+    set route_pass_args {}
+}
 set handled {}
 for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_after -verbose 1 -droute_end_iter 6} error]} break
+    if {![catch {detailed_route -output_drc $drc_after -verbose 1 {*}$route_pass_args} error]} break
     if {$attempt == 3 || ![string match *DRT-1231* $error]} {
         error $error
     }

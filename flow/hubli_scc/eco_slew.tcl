@@ -6,8 +6,8 @@
 # [156] from 16.5 to 20.8 fF), and sign-off read six pins over the 320 ps
 # limit at SS that the ECO had left below it. This stage reads the wires
 # extracted after the ECO, repairs slew and capacitance on them as the ECO
-# does, and routes the changes again. With nothing to repair it writes the
-# database as it came.
+# does, and routes the changes again, with the nets of any router marker
+# that the ECO left. With neither it writes the database as it came.
 
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -48,8 +48,11 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr changed
     }
 }
-puts "eco slew: $changed new or resized cells"
-if {$changed > 0} {
+set report [open $::env(ECO_DRC)]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+puts "eco slew: $changed new or resized cells, $markers router markers left by the ECO"
+if {$changed > 0 || $markers > 0} {
     set drc_before $::env(ECO_DRC)
     set drc_after $build_dir/8_4_slew_drc.rpt
     source flow/hubli_scc/eco_route.tcl

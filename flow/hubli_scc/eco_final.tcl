@@ -1,0 +1,113 @@
+# hubli_scc last timing and electrical ECO on the routed database
+
+# Sign-off on run 22 left a few misses after the slew stage, each of a
+# kind the earlier stages repair but whose reroute moved it again: two pins
+# at 328 ps of slew at SS (the slew stage's reroute of the ECO's marked
+# nets lengthened other spine stimulus nets), hold at FF on the scan
+# inputs' first pipeline flops (-12.9 ps in func, -14.4 ps in shift), setup
+# at SS on four endpoints (-4.9 ps, u_tile7/sig_misr[4] to sig_data[4]),
+# and five router markers after the slew stage's seven passes. This stage
+# reads the extracted wires of the slew stage, pads the port buffers of
+# inputs short of hold as chain_pad.tcl does for chain_so, repairs slew
+# with a wider margin, then hold and setup, and routes its changes until no
+# marker is left.
+
+source flow/hubli_scc/load.tcl
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set ::clock_tree_built 1
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_5_parasitics.spef
+}
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set hold_margin 5
+puts "eco final: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set eco_log $build_dir/8_5_final_eco.log
+source flow/hubli_scc/eco_snapshot.tcl
+source flow/hubli_scc/chain_pad.tcl
+
+# Pad every input short of hold whose endpoint a port buffer drives
+# The scan inputs run from their port through one port buffer to the first
+# pipeline flop, as the chain_so inputs run to the tile, and the resizer
+# inserts no hold cell on them either. Their hold in shift is about 1.5 ps
+# worse than in func at FF, within the margin.
+set block [ord::get_db_block]
+set short {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend short [get_full_name [get_property $path endpoint]]
+}
+set padded {}
+foreach name $short {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set buffer "NULL"
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set buffer [$other getInst]
+        }
+    }
+    if {$buffer eq "NULL" || [$buffer getMaster] ni $pad_ladder} continue
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] == 0} continue
+    set pin [get_pins $name]
+    set original [$buffer getMaster]
+    set best $original
+    set best_score -1e30
+    foreach master $pad_ladder {
+        $buffer swapMaster $master
+        lassign [pin_slacks $pin] setup hold
+        if {$hold >= $hold_margin && $setup >= 0} {
+            set best $master
+            break
+        }
+        set score [expr {min($hold - $hold_margin, $setup)}]
+        if {$score > $best_score + 0.2} {
+            set best $master
+            set best_score $score
+        }
+    }
+    $buffer swapMaster $best
+    if {$best ne $original} {
+        lappend padded [$buffer getName]
+    }
+}
+puts "eco final: [llength $short] endpoints short of hold, [llength $padded] port buffers padded"
+
+# Leave the padded port buffers and the chain_so port buffers alone
+set kept [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_tile*/chain_so*]] -filter "direction==output"]]
+foreach name $padded {
+    lappend kept [get_cells $name]
+}
+set_dont_touch $kept
+
+# Repair slew with a margin for the reroute, then hold, then setup
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $max_fanout [current_design]
+repair_clearing repair_design -slew_margin 15
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+set_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+repair_clearing repair_timing -setup -skip_gate_cloning -skip_buffer_removal -setup_margin 5
+unset_dont_touch $kept
+puts "eco final: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Route the changes and the slew stage's markers until no marker is left
+set drc_before $::env(ECO_DRC)
+if {![file exists $drc_before]} {
+    set drc_before [file join [file dirname $drc_before] none.rpt]
+    close [open $drc_before w]
+}
+set drc_after $build_dir/8_5_final_eco_drc.rpt
+set eco_route_unbounded 1
+source flow/hubli_scc/eco_route.tcl
+
+write_db $build_dir/8_5_final_eco.odb
+puts "eco final: written"

@@ -14,15 +14,19 @@ port on the fabric clock for the MISR enables and the signatures.
 
 **Status: the tile is signed off, the top is not.** The tile gives
 SIGNOFF PASS at its own level with chain-side hold budgets of its own
-(tile run 20, `runs/scc_tile_signoff.txt`). The top of run 21 is routed
-with no router marker, repaired on its extracted wires and streamed to
-GDS, and its routing, LVS and DRC pass (`runs/top_21_head_bits.rst`).
-Twenty-seven of its sign-off checks pass. Its timing stays open: setup
--27.3 ps at SS on the tile reset, which one merged register drives to all
-eight tiles, hold -4.6 ps at FF on the tiles' `chain_so` inputs, whose
-clock window is narrower than the tile budgets under the top's derates,
-and six slew pins on the spine's scan connections. The misses are listed
-in `signoff/pending` (`runs/hubli_scc_signoff.txt`).
+(tile run 20, `runs/scc_tile_signoff.txt`). The top's best sign-off is
+still run 21 (release 1.0): routed with no router marker, routing, LVS and
+DRC passing, 27 checks passing, with setup -27.3 ps at SS on the tile
+reset, hold -4.6 ps at FF on the tiles' `chain_so` inputs and six slew
+pins open (`runs/top_21_head_bits.rst`). Run 22, on the flow of commit
+972609c, keeps one tile reset register per column, pads the `chain_so`
+port buffers and reads the ECO's wires for each corner: its tile reset
+and `chain_so` inputs no longer set the worst slack and two slew pins are
+left, but its ECO reroute left five router markers and one short, and its
+setup (-49.0 ps at SS on four endpoints), hold (-12.9 ps at FF), skew
+across the hierarchy and the top's own IR drop are worse than run 21's
+(`runs/top_22_chain_pads.rst`, `runs/hubli_scc_signoff.txt`: SIGNOFF
+FAIL, 25 passed). The misses are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -40,14 +44,19 @@ top-20 are named where their figures stand (`runs/top_17_balance.rst`,
 `runs/top_11_route.rst` and `runs/top_14_head.rst`. Hierarchy run 7 is
 flat timing, skew and IR maps on the routed top of run top-21 with tile
 run 20 and both sign-off SPEFs (`build/signoff21`); hierarchy run 6 is the
-same on top-20. `make ci` passed on commit 6ea97a5 in a clean clone with
-an empty `build/` (17 min 42 s), and on a1ebf2b in the repository's CI.
+same on top-20. "top-22 sign-off" is the same command on run top-22
+(`-D top_build=build/hubli_scc22`, `--out build/signoff22/hubli_scc`),
+built from commit 972609c with tile run 20 (`runs/top_22_chain_pads.rst`),
+and hierarchy run 8 the hierarchy checks on it. `make ci` passed on commit
+972609c in a clean clone with an empty `build/` (37 min 27 s, beside a
+route run), on 6ea97a5 (17 min 42 s), and on a1ebf2b in the repository's
+CI.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 100% of cycles take a beat | 100.00% (`bench_stim_accept_pct`), both levels | tile sign-off; top sign-off |
 | latency | 5 stim to scan-in, 6 scan-out to response, equal on all tiles | 5 and 6 on all eight tiles, RTL and tile netlist | `make latency` (in `make ci`, and in the release run on 4242b92), runs/latency.rst |
-| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 561 flops on the routed top, with flop outputs delayed by one time unit in the simulation (the release run, without that delay, lost bits in the 8 head chains: a race of the zero-delay models, `runs/scan_shift.rst`) | `make scan-check`, `make scan-check-top` (top-21, 469 s), runs/scan_shift.rst |
+| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 561 flops on the routed top, with flop outputs delayed by one time unit in the simulation (the release run, without that delay, lost bits in the 8 head chains: a race of the zero-delay models, `runs/scan_shift.rst`) | `make scan-check`, `make scan-check-top` (top-21, 469 s; top-22: PASS, 73 chains of 62 to 563 flops, 518 s), runs/scan_shift.rst |
 | reset | no unknown control output after reset | 5 tile and 28 top outputs known | `make xcheck` (in `make ci`, and in the release run on 4242b92), runs/xcheck.rst |
 | tile size | about 20,000 cells | 20,315 cells at `MAPPINGS` = 10 | runs/mappings.rst |
 | tile setup, SS, 5% OCV | 0 ps or better | +0.5 ps (+2.3 ps on tile run 19) | tile sign-off |
@@ -58,18 +67,19 @@ an empty `build/` (17 min 42 s), and on a1ebf2b in the repository's CI.
 | tile DRC, LVS | no error class beyond a stock block's | pass | tile sign-off |
 | coverage | 90% of lines and branches | 100% and 100%, both benches | tile sign-off; top sign-off |
 | mutants | the sign-off tool's bars | pass, both levels | tile sign-off; top sign-off |
-| top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,323 synthesized (sign-off's count) after clock-gating the FIFO | top sign-off; runs/top_cells.rst |
+| top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,323 synthesized (sign-off's count) after clock-gating the FIFO; 7,351 on top-22 with one tile reset register per column | top sign-off; top-22 sign-off; runs/top_cells.rst |
 | top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top sign-off, top-21 |
-| top layout | routed, signals to M7 | routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire), GDS written; run top-20 kept 345 markers in one head window | top sign-off, top-21; runs/top_21_head_bits.rst |
-| top setup, SS | 0 ps or better | -27.3 ps (51 endpoints: the merged tile reset register `tile_rst_n[0]` into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs of all tiles at -0.1 to -7.9 ps, two more within 2 ps); met at TT and FF; -7.8 ps on top-20 | top sign-off, top-21 |
-| top hold, SS and FF | 0 ps or better | -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift at FF (71), met at SS and TT in both modes; -14.0 and -14.2 ps on top-20 | top sign-off, top-21 |
-| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so inputs -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift, -9.4 ps in shift at SS, all on chain_so inputs (-16.4 and -20.3 ps at FF on top-20) | `make flat-timing`, hierarchy run 7 (top-21), runs/hier_flat_timing.rst |
-| clock skew across the hierarchy | 100 ps | 76.4 ps at SS and 55.6 ps at FF in both modes (85.5 and 64.2 ps on top-20) | `make skew`, hierarchy run 7 (top-21), runs/hier_skew.rst |
+| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire), GDS written. top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's reroute left 615 and the slew stage 5 (one M2 short), 439.0 mm | top sign-off, top-21; top-22 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst |
+| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register `tile_rst_n[0]` into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps, two more within 2 ps). top-22: -49.0 ps on 4 endpoints (`u_tile7/sig_misr[4]` to the head's `sig_data[4]` after the ECO's reroute, two FIFO gate enables); tile reset met. Met at TT and FF in both | top sign-off, top-21; top-22 sign-off |
+| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift at FF (71). top-22: -12.9 ps in func at FF (28: 12 `chain_so` inputs, the scan pipeline's first flops, `read_after`), -14.4 ps in shift at FF (45). Met at SS and TT | top sign-off, top-21; top-22 sign-off |
+| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins over, worst 328.4 ps, both on spine stimulus nets that a reroute lengthened | top sign-off, top-21; top-22 sign-off |
+| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so inputs -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift, -9.4 ps in shift at SS, all on chain_so inputs. top-22: setup -57.8 ps at SS (`u_tile7/sig_misr[4]` to `sig_data[4]`; chain_so down to -31.2 ps), hold -11.8 ps at FF in func and -14.4 ps in shift, all on chain_so | `make flat-timing`, hierarchy runs 7 (top-21) and 8 (top-22), runs/hier_flat_timing.rst |
+| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22: 120.7 ps at SS (`mem_clk`), 118.7 ps within `fab_clk`, 196.4 ps for the shift clock at SS: fails | `make skew`, hierarchy runs 7 and 8, runs/hier_skew.rst |
 | top port clock skew | 50 ps | within the limit at every corner | top sign-off, top-21 |
-| static IR drop, top share | 1.8% at power-virus power | 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells | `make ir-maps` and `make ir-maps-before`, hierarchy run 7 (top-21), runs/hier_ir_maps.rst; top sign-off |
-| top DRC, LVS | no error class beyond a stock block's | pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck) | top sign-off, top-21 |
-| Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596) | `make vt-mix`, hierarchy run 7 (top-21) |
-| top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy run 7 (top-21) |
+| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers (fails), every instance within its limits | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 and 8, runs/hier_ir_maps.rst; top sign-off |
+| top DRC, LVS | no error class beyond a stock block's | top-21: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck). top-22: DRC pass, LVS fails on one short | top sign-off, top-21; top-22 sign-off |
+| Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22 | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22) |
+| top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy runs 7 (top-21) and 8 (top-22, the same widths) |
 
 ![Routed top, run top-21: head at the west, eight tiles, spine between the rows](runs/hubli_scc_routed.png)
 
@@ -111,42 +121,53 @@ it an RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-The closure work is tracked by class. Top figures come from run 21
-(`runs/top_21_head_bits.rst`), with runs 17 to 20 named where they stand
-(`runs/top_17_balance.rst`, `runs/top_19_routed_balance.rst`), and tile
-figures from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
+The closure work is tracked by class. Top figures come from runs 21 and
+22 (`runs/top_21_head_bits.rst`, `runs/top_22_chain_pads.rst`), with runs
+17 to 20 named where they stand (`runs/top_17_balance.rst`,
+`runs/top_19_routed_balance.rst`), and tile figures from tile run 20
+(`runs/scc_tile_5_south_ties.rst`).
 
-* Tile chain-side budgets (open): the tile carries its own hold margin at
-  the chain ports (`chain_so` min -12 ps, max 705 ps; chain outputs min
-  -16 ps, max 710 ps) and signs off with them (tile runs 19 and 20). At
-  the top the window that these budgets leave (-10 to +6 ps of tile clock
-  around the top's mean) does not allow for the top's 5% derates, which
-  act on the whole insertion of both the reference register and the tile
-  with no common path credited (`doc/tile_budgets.rst`, Clock window).
-  Top sign-off on run 21 reads hold -4.6 ps at FF in func on 103 `chain_so`
-  inputs and -4.3 ps in shift (run 20: -14.0 and -14.2 ps on 1,175 and
-  1,220 stream and chain inputs), and flat timing reads -11.8 to -17.1 ps
-  of setup at SS and up to -12.9 ps (func) and -18.1 ps (shift) of hold at
-  FF on them (hierarchy run 7). Closing this needs less insertion at the
-  top or tile budgets that carry the derates. On run 21's placement the
-  top's own leaves, not the tiles, set the tree's target: a dedicated
-  trunk to the eight tile pins left the target where it was (603 ps at
-  SS), and a balance that keeps its first target took the mean insertion
-  from 656 to 595 ps at SS but spread the groups wider (trials on copies,
-  `runs/top_21_head_bits.rst`).
-* Tile reset (open, new in run 21): synthesis merges the eight
-  `tile_rst_n` registers into one, which the placer puts at x = 74 um, and
-  its net reaches the far tiles through about 380 ps of buffered wire.
-  Top sign-off on run 21 reads -27.3 ps of setup at SS into `u_tile3` and
-  `u_tile7`, and flat timing -67.5 ps into `u_tile7` (-42.9 ps into
-  `u_tile6` on run 20). Placing the register at the middle of its loads,
-  or keeping one per tile, is the fix at the cause; neither is made yet.
-* Clock skew across the hierarchy (met): 76.4 ps at SS and 55.6 ps at FF
-  in both modes on run 21 (hierarchy run 7; 327.0 ps at SS on run 16).
+* Tile chain-side budgets and the `chain_so` window (open): the tile
+  carries its own hold margin at the chain ports (`chain_so` min -12 ps,
+  max 705 ps; chain outputs min -16 ps, max 710 ps) and signs off with them
+  (tile runs 19 and 20). At the top the window that these budgets leave
+  does not allow for the top's 5% derates (`doc/tile_budgets.rst`, Clock
+  window). On run 21 the inputs short of hold and those short of setup
+  were different inputs, each with 18.1 ps or more between its two slacks,
+  so from run 22 the top pads each short input's port buffer (HB1xp67 or
+  HB2xp67 in the BUFx2's place) at global route and in the ECO, and the
+  ECO's trim first lets every input meet setup once its hold is padded
+  (`doc/top_floorplan.rst`, Chain inputs). Top sign-off on run 22 reads 12
+  `chain_so` inputs short of hold at FF in func (run 21: 103) and none
+  short of setup; flat timing still reads them at -31.2 ps of setup at SS
+  and -11.8 ps (func) and -14.4 ps (shift) of hold at FF, with the tiles'
+  band flops 14 to 34 ps after the top's mean at SS where the views put
+  them within the trim: the views and the flat tile disagree by more than
+  the derate that the pads allow for, which is not traced. The ECO also
+  read its wires once for all corners up to run 21, which gave FF delays
+  about 3% short; it reads them for each corner since run 22. The tile's
+  own ECO (`flow/scc_tile/eco.tcl`) still reads its wires once for both
+  corners; it is left as it is, since the tile is signed off and a change
+  would rebuild tile run 20.
+* Tile reset (closed at the cause in run 22): synthesis had folded the
+  reset pipeline's four last-stage registers into one, which the placer
+  put at x = 74 um (run 21: -27.3 ps of setup at SS into `u_tile3` and
+  `u_tile7`, -67.5 ps in flat timing). `flow/synth/synth.tcl` now keeps
+  the two spine registers of each column and the head's copy apart, and
+  run 22 placed each last stage within 7 um of its tiles' `rst_n` pins; no
+  `rst_n` path misses in sign-off or flat timing.
+* Clock skew across the hierarchy (met on run 21, fails on run 22): 76.4
+  ps at SS and 55.6 ps at FF in both modes on run 21 (hierarchy run 7;
+  327.0 ps at SS on run 16). On run 22 the balance target rose to 779.8 ps
+  at SS (run 21: 721.6 ps) and the spread is 120.7 ps at SS for `mem_clk`,
+  118.7 ps within the 62 `fab_clk` registers and 196.4 ps for the shift
+  clock (hierarchy run 8); the cause of the `fab_clk` spread is not traced.
   The tree stage balances every group to one target on an M5 estimate,
   and the balance stage does it again on the routed estimate. Every stage
   after the tree reads its SDC once the wires are estimated, because the
-  SDC's reference register is picked when it is read.
+  SDC's reference register is picked when it is read. The tile's FF
+  insertion in `config.tcl` is 102.6 ps since run 22 (97.4 ps before,
+  read with the tile's wires once for all corners).
 * FIFO gate enables (met, not at the cause): the gates sit high in the
   tree above 256 flops each, and their enables met setup at SS on run 21.
   The stream input `resp_ready` reaches the FIFO control through one
@@ -155,30 +176,41 @@ figures from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
 * Hold in shift: repaired at global route in a stage of its own
   (`shift_hold.tcl`, run 21: -34.8 to -1.6 ps), leaving the `chain_so`
   nets alone. What is left after routing is the `chain_so` window above.
-* Slew (open): the ECO repairs slew again before hold and setup since run
-  21 (26 buffers on 21 nets); top sign-off reads 6 pins over 320 ps at SS,
-  worst 348.8 ps on a scan connection between two S2 spine flops, which
-  the repair left; why was not traced.
-* IR (met): the spine hot spot of run 16 is fixed in the top's power
-  grid, and tile run 20 ties the rows of its south drivers at half the
-  strap pitch. On run 21 the maps pass every item (hierarchy run 7), the
-  top's own cells reaching 1.771% of the 1.8% on VSS at a clock delay
-  buffer in the spine, and the maps of the same top with the grid before
-  the fixes miss as expected (`runs/hier_ir_maps.rst`). The maps take the
-  south drivers' activity from the timer's propagation, which overstates
-  them about 3.7 times against the workload's port activity; this was left
-  as it is.
-* Routing, LVS and DRC (closed in run 21): the head's router markers
-  (runs 19 and 20: 342 and 438) came from the head pack spreading each
-  FIFO bit's 13 entry flops over the whole head width, which drew every
-  bit's read multiplexer to the head's centre line (up to 21.9 signal pins
-  per um2 in a 3 x 5 um bin). The pack now keeps each bit's flops
-  together (`doc/top_floorplan.rst`, Head), and run 21's route and ECO
-  reroute both ended with no marker. The route stage keeps its bound of
-  seven passes; run 21 reached zero on its last pass.
-* Hold repair: `repair_timing -hold` inserts almost nothing on the
-  `chain_so` inputs (RSZ-0064), because any delay there takes their setup
-  at SS (see the first item).
+* Slew (open): the ECO repairs slew before hold and setup since run 21,
+  and its reroute then lengthens long spine stimulus nets (run 21: six
+  pins over 320 ps at SS, worst 348.8 ps, after `tile_stim_data[156]`
+  grew from 16.5 to 20.8 fF). Run 22's stage after the ECO
+  (`eco_slew.tcl`) repairs slew on the rerouted wires, and its own reroute
+  left two pins at 328.4 ps; the last ECO stage (`eco_final.tcl`) repairs
+  with a 15% margin.
+* IR (met on run 21, the top's own cells fail on run 22): the spine hot
+  spot of run 16 is fixed in the top's power grid, and tile run 20 ties
+  the rows of its south drivers at half the strap pitch. On run 21 the
+  maps pass every item (hierarchy run 7), the top's own cells reaching
+  1.771% of the 1.8% on VSS at a clock delay buffer in the spine, and the
+  maps of the same top with the grid before the fixes miss as expected
+  (`runs/hier_ir_maps.rst`). On run 22, with the higher clock insertion,
+  the top's own cells reach 1.805% VDD and 2.027% VSS at spine clock delay
+  buffers near x = 215 um (hierarchy run 8); spreading those buffers is
+  not done. The maps take the south drivers' activity from the timer's
+  propagation, which overstates them about 3.7 times against the
+  workload's port activity; this was left as it is.
+* Routing, LVS and DRC (closed in run 21, open again in run 22): the
+  head's router markers of runs 19 and 20 came from the head pack
+  spreading each FIFO bit's 13 entry flops over the whole head width; the
+  pack now keeps each bit's flops together (`doc/top_floorplan.rst`,
+  Head), and run 21's route and ECO reroute both ended with no marker.
+  The route stage has no pass bound since run 22, which reached no marker
+  on its 14th pass. Run 22's ECO changed 3,386 cells, mostly padded port
+  buffers, and its reroute of 25,698 nets, still bounded to seven passes,
+  left 615 markers (498 in the head); the slew stage brought them to 5,
+  one of them a short that LVS reads. The last ECO stage routes without a
+  bound.
+* Hold repair: `repair_timing -hold` inserts no hold cell where a port
+  buffer drives the endpoint, because it keeps a cell only where the
+  driver's slew does not rise (run 21 trial: 1,051 hold cells elsewhere,
+  none on `chain_so`). The `chain_so` inputs and, in the last ECO stage,
+  the scan inputs are padded in the port buffer's place instead.
 * Top mutant 102 (`rst_n` stuck at 1 in an X-mask gate enable's reset
   term) and tile mutant 95 (the compactor's run-start marker) survive the
   sign-off tool's draw. `make xmask-reset-proof` and `make marker-proof`
@@ -195,7 +227,8 @@ figures from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
   planned size (40,000 for the tile, 20,000 for the top), not the planned
   size: synthesis settings alone move the count by half. The planned sizes
   are in the targets table; the top's is corrected to its synthesized
-  7,323 cells (top sign-off on run top-16, runs/top_cells.rst).
+  7,323 cells (top sign-off on run top-16, runs/top_cells.rst); run 22's
+  netlist has 7,351, with the reset registers kept per column.
 
 ## Tools
 
