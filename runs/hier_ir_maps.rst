@@ -382,6 +382,8 @@ Every tile instance passes: tile share 0.424% VDD and 0.537 to 0.538%
 VSS, top share 0.734 to 1.394% VDD and 0.887 to 1.524% VSS, sums at 1.25
 times the power 1.148 to 2.222%. The top's own cells reach their limit at
 the clock delay buffers that the balance put in the spine beside column
-1, where run 7 read 1.771% on VSS; run 22's higher insertion added more
-of them there. These maps are not committed: ``runs/ir_maps`` stays run
+1, where run 7 read 1.771% on VSS. In run 22 the placer put four
+``fab_clk`` registers there (``u_cdc.sig_send_index[0..2]`` at x = 213 to
+215 um; ``runs/hier_skew.rst``, run 8), and their tree and its delay
+buffers sit at the hot spot. These maps are not committed: ``runs/ir_maps`` stays run
 7's, paired with the maps before the fixes.

@@ -247,4 +247,7 @@ stage and its top mean to 779.8 ps on the routed estimate (run 21: 662.2
 and 721.6 ps). The tiles' registers now come 14 to 34 ps after the top's
 mean at SS, the S2 spine flops earliest, and ``fab_clk``'s 62 registers
 spread 118.7 ps among themselves, which the shift clock, on both ports,
-adds to the spread of ``mem_clk``. The ``fab_clk`` spread is not traced.
+adds to the spread of ``mem_clk``. The ``fab_clk`` spread comes from the
+placement: the placer put four ``fab_clk`` registers, ``u_cdc.sig_send_index[0..2]`` and ``u_cdc.u_sig_ack_sync.stage1``, in the spine at x = 151 to 215 um (run 21: all 62 ``fab_clk`` registers within x = 40 um, in the head). The tree reaches them over about 200 um, with
+an average sink wire of 302.6 um against 34.2 um in run 21, and the
+balance put delay buffers in the spine beside them.

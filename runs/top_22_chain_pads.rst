@@ -219,11 +219,15 @@ causes are read only in part:
   the head; the slew stage brought them to 5. Padding at global route was
   meant to leave the ECO little to do, but the trim moved each tile's
   clock and the ECO padded 3,265 buffers again.
-* The balance target rose to 779.8 ps at SS (run 21: 721.6 ps), which
-  adds clock delay buffers in the spine: the top's own IR drop went over
-  its limit at one of them, and the spread of registers across the
+* The balance target rose to 779.8 ps at SS (run 21: 721.6 ps), which adds
+  clock delay buffers in the spine, and the spread of registers across the
   hierarchy went over 100 ps. ``fab_clk``'s own 62 registers spread 118.7
-  ps at SS; why was not traced.
+  ps at SS because the placer put four of them,
+  ``u_cdc.sig_send_index[0..2]`` and ``u_cdc.u_sig_ack_sync.stage1``, in
+  the spine at x = 151 to 215 um (run 21: all 62 within x = 40 um, in the
+  head). The top's own IR peak (2.027% VSS at ``clock_delay_579``, 214.7
+  um) sits beside them. Keeping the ``fab_clk`` registers in the head is
+  the fix at the cause for the next placement.
 * Flat timing reads the tiles' band flops 14 to 34 ps after the top's mean
   at SS, where the ECO's view on the tile's Liberty put them within its
   trim, and ``chain_so`` setup misses by up to 31.2 ps there. The tile's

@@ -161,7 +161,10 @@ The closure work is tracked by class. Top figures come from runs 21 and
   327.0 ps at SS on run 16). On run 22 the balance target rose to 779.8 ps
   at SS (run 21: 721.6 ps) and the spread is 120.7 ps at SS for `mem_clk`,
   118.7 ps within the 62 `fab_clk` registers and 196.4 ps for the shift
-  clock (hierarchy run 8); the cause of the `fab_clk` spread is not traced.
+  clock (hierarchy run 8). The `fab_clk` spread is placement: the placer
+  put `u_cdc.sig_send_index[0..2]` and `u_cdc.u_sig_ack_sync.stage1` in
+  the spine at x = 151 to 215 um, where run 21 kept every `fab_clk`
+  register in the head; keeping them there is the fix, not yet made.
   The tree stage balances every group to one target on an M5 estimate,
   and the balance stage does it again on the routed estimate. Every stage
   after the tree reads its SDC once the wires are estimated, because the
@@ -191,8 +194,8 @@ The closure work is tracked by class. Top figures come from runs 21 and
   maps of the same top with the grid before the fixes miss as expected
   (`runs/hier_ir_maps.rst`). On run 22, with the higher clock insertion,
   the top's own cells reach 1.805% VDD and 2.027% VSS at spine clock delay
-  buffers near x = 215 um (hierarchy run 8); spreading those buffers is
-  not done. The maps take the south drivers' activity from the timer's
+  buffers near x = 215 um (hierarchy run 8), beside the `fab_clk`
+  registers that the placer moved into the spine (above); not fixed yet. The maps take the south drivers' activity from the timer's
   propagation, which overstates them about 3.7 times against the
   workload's port activity; this was left as it is.
 * Routing, LVS and DRC (closed in run 21, open again in run 22): the
