@@ -27,6 +27,20 @@ head_flops = re.compile(r"u_resp_merge\.(fifo_word|resp_data|head_select|read_af
 packed = [inst for inst in block.getInsts() if head_flops.match(inst.getName().replace("\\", ""))]
 print(f"head pack: {len(packed)} cells to pack")
 
+# Keep every fab_clk register in the head as well
+# The AHB port and the fabric side of the signature crossing run on
+# fab_clk, whose tree serves the head. In run 22 the placer pulled four of
+# them (u_cdc.sig_send_index[0..2] and u_cdc.u_sig_ack_sync.stage1) into
+# the spine at x = 151 to 215 um: fab_clk then spread 118.7 ps among its
+# own 62 registers at SS, and the delay buffers beside them set the top's
+# own IR peak. Each joins the pack as a group of its own.
+fab_net = block.findNet("fab_clk")
+fab_flops = [] if fab_net is None else \
+    [iterm.getInst() for iterm in fab_net.getITerms() if iterm.getMTerm().getName() == "CLK"]
+packed_names = {inst.getName() for inst in packed}
+packed.extend(inst for inst in fab_flops if inst.getName() not in packed_names)
+print(f"head pack: {len(fab_flops)} fab_clk registers among them")
+
 # Collect the free sites of the head rows, west port buffers and taps aside
 tiles = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
 head_east = min(box.xMin() for box in tiles) - int(float(tcl("set tile_halo")) * dbu)
