@@ -377,3 +377,35 @@ flat tiles part by this much, after the port buffers were padded, is not
 traced; the worst setup is a tile output, ``sig_misr[4]`` of ``u_tile7``
 into the head's ``sig_data[4]``, which the top's sign-off reads at -49.0
 ps.
+
+Run 9: top run 23 with tile run 20
+----------------------------------
+
+The arguments of run 8 with ``HIER_TOP_DB=build/hubli_scc23/final.odb``,
+``HIER_SIGNOFF_OUT=build/signoff23`` and ``HIER_BUILD=build/hier23``.
+
+.. code-block:: text
+
+   flat-timing: func SS whole design: setup -39.3 ps (chain_so_3[365] -> u_tile3/u_compactor.capture[365]$_DFF_P_/D), hold -2.6 ps (chain_so_0[3] -> u_tile0/u_compactor.capture[3]$_DFF_P_/D)
+   flat-timing: func FF whole design: setup 144.6 ps, hold -12.2 ps (chain_so_0[3] -> u_tile0/u_compactor.capture[3]$_DFF_P_/D)
+   flat-timing: shift SS whole design: setup 934.9 ps, hold -12.7 ps (chain_so_0[3] -> u_tile0/u_compactor.capture[3]$_DFF_P_/D)
+   flat-timing: shift FF whole design: setup 967.4 ps, hold -16.0 ps (chain_so_0[3] -> u_tile0/u_compactor.capture[3]$_DFF_P_/D)
+   flat-timing: FAIL in func/SS func/FF shift/SS shift/FF
+
+==========  ==========  ==========  ===========  ===========  ===========
+instance    chain_so    chain_so    chain_so     band offset  band offset
+            setup SS    hold FF     hold FF      SS (ps)      FF (ps)
+                                    (shift)
+==========  ==========  ==========  ===========  ===========  ===========
+u_tile0     -27.0       -12.2       -16.0        +36.1        +12.3
+u_tile1     -33.9       -2.4        -6.2         +19.9        +6.0
+u_tile2     -37.7       -6.7        -10.5        +16.5        +7.6
+u_tile3     -39.3       -8.0        -11.7        +15.1        +8.0
+u_tile4     -25.8       -7.4        -11.2        +30.5        +8.6
+u_tile5     -33.9       -3.5        -7.3         +21.5        +6.9
+u_tile6     -36.5       -8.1        -11.9        +22.8        +9.9
+u_tile7     -38.0       -7.2        -10.9        +14.4        +7.3
+==========  ==========  ==========  ===========  ===========  ===========
+
+The last ECO stage met the tile output ``sig_misr[4]`` into ``sig_data``,
+and every remaining miss is a ``chain_so`` input, as in run 8.

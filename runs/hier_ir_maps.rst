@@ -387,3 +387,7 @@ the clock delay buffers that the balance put in the spine beside column
 215 um; ``runs/hier_skew.rst``, run 8), and their tree and its delay
 buffers sit at the hot spot. These maps are not committed: ``runs/ir_maps`` stays run
 7's, paired with the maps before the fixes.
+
+Run 9 on top run 23 reads the same as run 8 (1.805% VDD, 2.027% VSS at the
+top's own cells, every instance within its limits); its maps are not
+committed either.

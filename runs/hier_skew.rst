@@ -251,3 +251,8 @@ adds to the spread of ``mem_clk``. The ``fab_clk`` spread comes from the
 placement: the placer put four ``fab_clk`` registers, ``u_cdc.sig_send_index[0..2]`` and ``u_cdc.u_sig_ack_sync.stage1``, in the spine at x = 151 to 215 um (run 21: all 62 ``fab_clk`` registers within x = 40 um, in the head). The tree reaches them over about 200 um, with
 an average sink wire of 302.6 um against 34.2 um in run 21, and the
 balance put delay buffers in the spine beside them.
+
+Run 9 on top run 23 reads the same placement: 122.5 ps at SS for
+``mem_clk``, 120.4 ps within ``fab_clk``, 197.1 ps for the shift clock at
+SS, 83.2 ps and 66.0 ps at FF in func (FAIL). Run 24 keeps the ``fab_clk``
+registers in the head (``runs/top_24_fab_head.rst``).

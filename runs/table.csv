@@ -86,3 +86,9 @@ top-22,hubli_scc,detailed route (no pass bound; 14 passes),-150.8,-6691.3,-4.2,0
 top-22,hubli_scc,ECO on the routed wires (wires per corner; trim and pads; seven passes),1.0,,-27.2,0,615,,routed tile of run tile-20,runs/top_22_chain_pads.rst
 top-22,hubli_scc,slew stage: the ECO's rerouted wires as it read them (615 markers before its reroute; 5 after),-48.6,,-14.7,0,5,,routed tile of run tile-20,runs/top_22_chain_pads.rst
 top-22,hubli_scc,sign-off (failed: routing and LVS; open: slack and slew),-49.0,-65.5,-14.4,0,5,3898,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-24,hubli_scc,placed (run 22 from its global placement; fab_clk registers packed into the head),-35.7,-81.9,,,,,routed tile of run tile-20,runs/top_24_fab_head.rst
+top-24,hubli_scc,clock tree,-5.4,-25.0,-3.1,,,,routed tile of run tile-20,runs/top_24_fab_head.rst
+top-24,hubli_scc,global route after the balance and repair (chain_so pads),-8.8,-113.8,5.2,0,,,routed tile of run tile-20,runs/top_24_fab_head.rst
+top-24,hubli_scc,shift hold at global route,,,10.1,0,,,routed tile of run tile-20,runs/top_24_fab_head.rst
+top-23,hubli_scc,last ECO stage on run 22's slew-stage database (pads of short scan inputs; slew at 15%; route without a bound: 9 passes to no marker),0.0,,-14.6,0,0,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-23,hubli_scc,sign-off (failed: stale pending rows of routing, LVS and slew; open: slack, hold only),0.9,,-16.8,0,0,3903,routed tile of run tile-20,runs/top_22_chain_pads.rst

@@ -1,5 +1,5 @@
-Top run 22: tile reset per column, chain_so pads, wires read per corner
-=======================================================================
+Top runs 22 and 23: tile reset per column, chain_so pads, wires per corner
+=========================================================================
 
 Run 22 is the top of commit 972609c, built from synthesis on with tile run
 20's views (``build/tile20_views``), in ``build/hubli_scc22``. It takes on
@@ -241,3 +241,53 @@ A last ECO stage (``eco_final.tcl``: the slew stage's wires extracted,
 port buffers of short scan inputs padded, slew repaired with a 15% margin,
 hold and setup repaired, the changes routed until no marker is left) was
 added after this sign-off and runs as run 23 on a copy of this database.
+
+Run 23: the last ECO stage on run 22
+------------------------------------
+
+Run 23 is run 22's slew-stage database in a copy (``build/hubli_scc23``)
+carried through the new last stage, ``eco_final.tcl`` (commit 5ae0420),
+and streamed again. On the slew stage's extracted wires the stage read
+-49.0 ps of setup and -14.6 ps of hold, found 562 endpoints short of hold
+and padded 70 port buffers, repaired 33 slew violations with a 15% margin
+(41 buffers on 29 nets, 5 resized), inserted 5 hold cells and repaired
+setup to 0.0 ps in its view; its hold view stayed at -14.6 ps. It legalized
+140 cells and routed 3,364 + 277 nets and the slew stage's 6 marked nets
+again, without a pass bound: 9,221 markers after the first pass, then 946,
+662, 50, 16, 10, 10 and 0 after the eighth (439.2 mm of wire).
+
+Sign-off (``--record --out build/signoff23/hubli_scc``,
+``runs/hubli_scc_signoff.txt``): SIGNOFF FAIL, 25 passed. Routing, LVS and
+the slew and capacitance items passed and failed only because their
+pending rows were still there; with the rows removed, ``--only
+routing,lvs,electrical`` on the same top gave SIGNOFF PARTIAL with routing, LVS and electrical passing (3 min 18 s, ``build/signoff23_rle``). Open: slack, hold
+only.
+
+===========================  ===================  ===================
+item                         run 22               run 23
+===========================  ===================  ===================
+setup, worst at any corner   -49.0 ps (func SS)   +0.9 ps
+hold, func FF                -12.9 ps, 28         -16.8 ps, 59
+hold, shift FF               -14.4 ps, 45         -16.6 ps, 55
+slew over 320 ps at SS       2 pins               none
+router markers, LVS shorts   5, 1                 0, 0
+===========================  ===================  ===================
+
+The hold misses at FF are the scan pipeline's first flops (worst
+``scan_in[49]`` to ``scan_pipe_scan_in_49/SI``, whose capture clock comes
+about 100 ps after the reference register at FF and whose input already
+carries an HB4xp67 and three buffers), 35 ``chain_so`` inputs of
+``u_tile0``, ``u_tile3``, ``u_tile7``, ``u_tile6``, ``u_tile4`` and
+``u_tile2``, and the FIFO's ``write_select`` and ``head_select``
+registers.
+
+Hierarchy run 9 on run 23 (``HIER_BUILD=build/hier23``,
+``HIER_SIGNOFF_OUT=build/signoff23``, the same SAIF copy): flat timing
+FAIL, setup -39.3 ps at SS, all on ``chain_so`` (-25.8 to -39.3 ps by
+tile; the ``sig_misr`` path is met), hold -12.2 ps at FF in func, -16.0
+ps at FF and -12.7 ps at SS in shift, all on ``chain_so``, with the bands
+14.4 to 36.1 ps after the top's mean at SS; skew FAIL, 122.5 ps at SS for
+``mem_clk``, 120.4 ps within ``fab_clk``, 197.1 ps for the shift clock;
+IR maps FAIL on the top's own cells as in run 8 (1.805% VDD, 2.027% VSS);
+Vt mix, utilization and channels PASS. Skew and IR are run 22's placement,
+which run 24 changes (``runs/top_24_fab_head.rst``).

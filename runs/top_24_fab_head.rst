@@ -1,0 +1,58 @@
+Top run 24: every fab_clk register kept in the head
+===================================================
+
+Cause
+-----
+
+On run 22's placement four of the 62 ``fab_clk`` registers,
+``u_cdc.sig_send_index[0..2]`` and ``u_cdc.u_sig_ack_sync.stage1``, lay in
+the spine at x = 151 to 215 um, 200 um from the others in the head (run 21:
+all within x = 40 um). The ``fab_clk`` tree reached them with an average
+sink wire of 302.6 um (run 21: 34.2 um), its registers spread 112.7 ps at
+the tree stage and 118.7 ps at SS across the hierarchy, the balance target
+rose to 698.5 ps at SS, and the top's own IR peak sat at the delay buffers
+beside them (``runs/top_22_chain_pads.rst``, hierarchy run 8).
+
+Fix
+---
+
+``flow/hubli_scc/head_pack.py`` adds every register on ``fab_clk`` to the
+head pack, each as a group of its own (commit 57021e8). Run 24 is run 22's
+database from its global placement on, built again with that pack
+(``build/hubli_scc24``): the same netlist, floorplan and tile views.
+
+Placement to global route
+-------------------------
+
+==============================  ===============  ===============  ===============
+figure                          run 21           run 22           run 24
+==============================  ===============  ===============  ===============
+``fab_clk`` registers beyond    0                4                0
+x = 40 um
+``fab_clk`` skew at the tree    39.5 ps          112.7 ps         43.7 ps
+stage (CTS report)
+balance target, last round      662.2 ps         698.5 ps         641.3 ps
+at SS
+top mean on the routed          721.6 / 407.4    779.8 / 443.2    702.8 / 399.3
+estimate, SS / FF (ps)
+clock tree stage, setup / hold  -14.7 / -1.9     -26.2 / +3.5     -5.4 / -3.1
+(ps)
+global route after repair,      -68.1 / -6.0     -31.7 / -6.4     -8.8 / +5.2
+setup / hold (ps)
+shift hold at global route      -1.6             -7.7             +10.1
+(ps)
+chain pads at global route:     (none)           3,740 / 3,428    1,450 / 231
+inputs short / still short
+==============================  ===============  ===============  ===============
+
+Run 24 went on to the detailed route in the same session; the stages after
+it are recorded below as far as they ran.
+
+Route and after
+---------------
+
+At this record's commit the detailed route, without a pass bound, had
+left 15,348 markers after its first pass, 2,926 after the second and
+2,284 after the third (run 22: 18,584, 3,493 and 2,960). The later stages
+(ECO, slew stage, last ECO stage) and its sign-off were not run yet; the
+next record takes them from the stage databases in ``build/hubli_scc24``.

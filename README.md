@@ -14,19 +14,19 @@ port on the fabric clock for the MISR enables and the signatures.
 
 **Status: the tile is signed off, the top is not.** The tile gives
 SIGNOFF PASS at its own level with chain-side hold budgets of its own
-(tile run 20, `runs/scc_tile_signoff.txt`). The top's best sign-off is
-still run 21 (release 1.0): routed with no router marker, routing, LVS and
-DRC passing, 27 checks passing, with setup -27.3 ps at SS on the tile
-reset, hold -4.6 ps at FF on the tiles' `chain_so` inputs and six slew
-pins open (`runs/top_21_head_bits.rst`). Run 22, on the flow of commit
-972609c, keeps one tile reset register per column, pads the `chain_so`
-port buffers and reads the ECO's wires for each corner: its tile reset
-and `chain_so` inputs no longer set the worst slack and two slew pins are
-left, but its ECO reroute left five router markers and one short, and its
-setup (-49.0 ps at SS on four endpoints), hold (-12.9 ps at FF), skew
-across the hierarchy and the top's own IR drop are worse than run 21's
-(`runs/top_22_chain_pads.rst`, `runs/hubli_scc_signoff.txt`: SIGNOFF
-FAIL, 25 passed). The misses are listed in `signoff/pending`.
+(tile run 20, `runs/scc_tile_signoff.txt`). The top's latest sign-off is
+run 23 (run 22's database through the last ECO stage, commit 5ae0420):
+routed with no router marker, routing, LVS, DRC and slew passing, setup
+met at every corner, and hold at FF open (-16.8 ps on 59 endpoints: the
+scan pipeline's first flops, 35 `chain_so` inputs and two FIFO select
+registers). The sign-off itself reads SIGNOFF FAIL with 25 passed,
+because the pending rows of routing, LVS and slew were still in place
+when it ran; removed, those three pass (`--only`, SIGNOFF PARTIAL with all three passing, 3 min 18 s). Flat timing,
+skew and the top's own IR drop fail on runs 22 and 23, whose placement put
+four `fab_clk` registers in the spine; run 24 keeps them in the head and
+was routing when this was written (`runs/top_22_chain_pads.rst`,
+`runs/top_24_fab_head.rst`). Run 21 (release 1.0) is the last top with
+skew and IR met. The misses are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -47,7 +47,10 @@ run 20 and both sign-off SPEFs (`build/signoff21`); hierarchy run 6 is the
 same on top-20. "top-22 sign-off" is the same command on run top-22
 (`-D top_build=build/hubli_scc22`, `--out build/signoff22/hubli_scc`),
 built from commit 972609c with tile run 20 (`runs/top_22_chain_pads.rst`),
-and hierarchy run 8 the hierarchy checks on it. `make ci` passed on commit
+and hierarchy run 8 the hierarchy checks on it. "top-23 sign-off" is the
+same on run top-23, run 22's database through the last ECO stage of commit
+5ae0420 (`--out build/signoff23/hubli_scc`, `runs/hubli_scc_signoff.txt`),
+and hierarchy run 9 the checks on it. `make ci` passed on commit
 972609c in a clean clone with an empty `build/` (37 min 27 s, beside a
 route run), on 6ea97a5 (17 min 42 s), and on a1ebf2b in the repository's
 CI.
@@ -69,15 +72,15 @@ CI.
 | mutants | the sign-off tool's bars | pass, both levels | tile sign-off; top sign-off |
 | top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,323 synthesized (sign-off's count) after clock-gating the FIFO; 7,351 on top-22 with one tile reset register per column | top sign-off; top-22 sign-off; runs/top_cells.rst |
 | top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top sign-off, top-21 |
-| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire), GDS written. top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's reroute left 615 and the slew stage 5 (one M2 short), 439.0 mm | top sign-off, top-21; top-22 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst |
-| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register `tile_rst_n[0]` into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps, two more within 2 ps). top-22: -49.0 ps on 4 endpoints (`u_tile7/sig_misr[4]` to the head's `sig_data[4]` after the ECO's reroute, two FIFO gate enables); tile reset met. Met at TT and FF in both | top sign-off, top-21; top-22 sign-off |
-| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift at FF (71). top-22: -12.9 ps in func at FF (28: 12 `chain_so` inputs, the scan pipeline's first flops, `read_after`), -14.4 ps in shift at FF (45). Met at SS and TT | top sign-off, top-21; top-22 sign-off |
-| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins over, worst 328.4 ps, both on spine stimulus nets that a reroute lengthened | top sign-off, top-21; top-22 sign-off |
-| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so inputs -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift, -9.4 ps in shift at SS, all on chain_so inputs. top-22: setup -57.8 ps at SS (`u_tile7/sig_misr[4]` to `sig_data[4]`; chain_so down to -31.2 ps), hold -11.8 ps at FF in func and -14.4 ps in shift, all on chain_so | `make flat-timing`, hierarchy runs 7 (top-21) and 8 (top-22), runs/hier_flat_timing.rst |
-| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22: 120.7 ps at SS (`mem_clk`), 118.7 ps within `fab_clk`, 196.4 ps for the shift clock at SS: fails | `make skew`, hierarchy runs 7 and 8, runs/hier_skew.rst |
+| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst |
+| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) | top sign-off, top-21; top-22 and top-23 sign-offs |
+| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). Met at SS and TT | top sign-off, top-21; top-22 and top-23 sign-offs |
+| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over | top sign-off, top-21; top-22 and top-23 sign-offs |
+| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS | `make flat-timing`, hierarchy runs 7 (top-21), 8 (top-22) and 9 (top-23), runs/hier_flat_timing.rst |
+| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine | `make skew`, hierarchy runs 7, 8 and 9, runs/hier_skew.rst |
 | top port clock skew | 50 ps | within the limit at every corner | top sign-off, top-21 |
-| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers (fails), every instance within its limits | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 and 8, runs/hier_ir_maps.rst; top sign-off |
-| top DRC, LVS | no error class beyond a stock block's | top-21: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck). top-22: DRC pass, LVS fails on one short | top sign-off, top-21; top-22 sign-off |
+| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7, 8 and 9, runs/hier_ir_maps.rst; top sign-off |
+| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short | top sign-off, top-21; top-22 and top-23 sign-offs |
 | Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22 | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22) |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy runs 7 (top-21) and 8 (top-22, the same widths) |
 
@@ -179,13 +182,11 @@ The closure work is tracked by class. Top figures come from runs 21 and
 * Hold in shift: repaired at global route in a stage of its own
   (`shift_hold.tcl`, run 21: -34.8 to -1.6 ps), leaving the `chain_so`
   nets alone. What is left after routing is the `chain_so` window above.
-* Slew (open): the ECO repairs slew before hold and setup since run 21,
-  and its reroute then lengthens long spine stimulus nets (run 21: six
-  pins over 320 ps at SS, worst 348.8 ps, after `tile_stim_data[156]`
-  grew from 16.5 to 20.8 fF). Run 22's stage after the ECO
-  (`eco_slew.tcl`) repairs slew on the rerouted wires, and its own reroute
-  left two pins at 328.4 ps; the last ECO stage (`eco_final.tcl`) repairs
-  with a 15% margin.
+* Slew (met on run 23): the ECO repairs slew before hold and setup, and
+  its reroute then lengthens long spine stimulus nets (run 21: six pins
+  over 320 ps at SS after `tile_stim_data[156]` grew from 16.5 to 20.8 fF;
+  run 22, after the slew stage: two at 328.4 ps). The last ECO stage
+  (`eco_final.tcl`) repairs with a 15% margin, and run 23 has no pin over.
 * IR (met on run 21, the top's own cells fail on run 22): the spine hot
   spot of run 16 is fixed in the top's power grid, and tile run 20 ties
   the rows of its south drivers at half the strap pitch. On run 21 the
@@ -198,17 +199,22 @@ The closure work is tracked by class. Top figures come from runs 21 and
   registers that the placer moved into the spine (above); not fixed yet. The maps take the south drivers' activity from the timer's
   propagation, which overstates them about 3.7 times against the
   workload's port activity; this was left as it is.
-* Routing, LVS and DRC (closed in run 21, open again in run 22): the
-  head's router markers of runs 19 and 20 came from the head pack
-  spreading each FIFO bit's 13 entry flops over the whole head width; the
-  pack now keeps each bit's flops together (`doc/top_floorplan.rst`,
-  Head), and run 21's route and ECO reroute both ended with no marker.
-  The route stage has no pass bound since run 22, which reached no marker
-  on its 14th pass. Run 22's ECO changed 3,386 cells, mostly padded port
-  buffers, and its reroute of 25,698 nets, still bounded to seven passes,
-  left 615 markers (498 in the head); the slew stage brought them to 5,
-  one of them a short that LVS reads. The last ECO stage routes without a
-  bound.
+* Routing, LVS and DRC (met on runs 21 and 23): the head's router markers
+  of runs 19 and 20 came from the head pack spreading each FIFO bit's 13
+  entry flops over the whole head width; the pack now keeps each bit's
+  flops together (`doc/top_floorplan.rst`, Head). The route stage has no
+  pass bound since run 22, which reached no marker on its 14th pass. Run
+  22's ECO changed 3,386 cells, mostly padded port buffers, and its
+  reroute of 25,698 nets, bounded to seven passes, left 615 markers (498
+  in the head); the slew stage brought them to 5, one a short. The last
+  ECO stage routes without a bound, and run 23 ended with no marker and
+  LVS clean. The ECO and slew stages keep their seven-pass bound.
+* Hold at FF (open on run 23): -16.8 ps in func and -16.6 ps in shift on
+  the scan pipeline's first flops (their leaf comes about 100 ps after the
+  reference register at FF, and the input already carries an HB4xp67 and
+  three buffers), 35 `chain_so` inputs that the trim left no room to pad,
+  and the FIFO's `write_select` and `head_select` registers. Setup is met
+  at every corner on run 23.
 * Hold repair: `repair_timing -hold` inserts no hold cell where a port
   buffer drives the endpoint, because it keeps a cell only where the
   driver's slew does not rise (run 21 trial: 1,051 hold cells elsewhere,
