@@ -289,5 +289,6 @@ ps at FF and -12.7 ps at SS in shift, all on ``chain_so``, with the bands
 14.4 to 36.1 ps after the top's mean at SS; skew FAIL, 122.5 ps at SS for
 ``mem_clk``, 120.4 ps within ``fab_clk``, 197.1 ps for the shift clock;
 IR maps FAIL on the top's own cells as in run 8 (1.805% VDD, 2.027% VSS);
-Vt mix, utilization and channels PASS. Skew and IR are run 22's placement,
+Vt mix, utilization and channels PASS; ``make scan-check-top`` PASS, 73
+chains (504 s). Skew and IR are run 22's placement,
 which run 24 changes (``runs/top_24_fab_head.rst``).
