@@ -45,7 +45,7 @@ chain pads at global route:     (none)           3,740 / 3,428    1,450 / 231
 inputs short / still short
 ==============================  ===============  ===============  ===============
 
-Run 24 went on to the detailed route in the same session; the stages after
+Run 24 went on to the detailed route; the stages after
 it are recorded below as far as they ran.
 
 Route and after
