@@ -51,8 +51,13 @@ it are recorded below as far as they ran.
 Route and after
 ---------------
 
-At this record's commit the detailed route, without a pass bound, had
-left 15,348 markers after its first pass, 2,926 after the second and
-2,284 after the third (run 22: 18,584, 3,493 and 2,960). The later stages
-(ECO, slew stage, last ECO stage) and its sign-off were not run yet; the
-next record takes them from the stage databases in ``build/hubli_scc24``.
+The detailed route, without a pass bound, went from 15,348 markers after
+its first pass to 2,926, 2,284, 154, 9 and 4, and then held at one or two
+for 45 passes; it stopped after its 50th pass with one marker, an M2
+spacing between ``net18478`` and ``u_tile0``'s obstruction at its west
+edge (x = 30.08 um), 435.6 mm of wire, 61 minutes on eight threads. Run 22
+had markers of the same kind at the same edge (``u_tile0`` and
+``u_tile1``, x = 30.08 and 154.50 um) after its slew stage, so the tiles'
+west edges on M2 are a cause of their own, not traced yet. The ECO stage,
+which routes the nets of any marker afresh, had started at this record's
+commit; the stages after it and the sign-off were not run.
