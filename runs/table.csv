@@ -93,3 +93,4 @@ top-24,hubli_scc,shift hold at global route,,,10.1,0,,,routed tile of run tile-2
 top-23,hubli_scc,last ECO stage on run 22's slew-stage database (pads of short scan inputs; slew at 15%; route without a bound: 9 passes to no marker),0.0,,-14.6,0,0,,routed tile of run tile-20,runs/top_22_chain_pads.rst
 top-23,hubli_scc,sign-off (failed: stale pending rows of routing, LVS and slew; open: slack, hold only),0.9,,-16.8,0,0,3903,routed tile of run tile-20,runs/top_22_chain_pads.rst
 top-24,hubli_scc,detailed route (no pass bound; stopped after 50 passes),,,,0,1,,routed tile of run tile-20,runs/top_24_fab_head.rst
+top-24,hubli_scc,ECO on the routed wires before its reroute (the ECO's own view; 2,254 port buffers padded),6.9,,-1.8,,,,routed tile of run tile-20,runs/top_24_fab_head.rst

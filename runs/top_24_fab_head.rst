@@ -58,6 +58,17 @@ spacing between ``net18478`` and ``u_tile0``'s obstruction at its west
 edge (x = 30.08 um), 435.6 mm of wire, 61 minutes on eight threads. Run 22
 had markers of the same kind at the same edge (``u_tile0`` and
 ``u_tile1``, x = 30.08 and 154.50 um) after its slew stage, so the tiles'
-west edges on M2 are a cause of their own, not traced yet. The ECO stage,
-which routes the nets of any marker afresh, had started at this record's
-commit; the stages after it and the sign-off were not run.
+west edges on M2 are a cause of their own, not traced yet.
+
+The ECO read -42.5 ps of setup and -8.5 ps of hold on the routed wires
+(run 22: -150.8 and -4.2 ps). Its trim, with the tile margins on, left
+every tile's ``chain_so`` score at zero or above (setup +0.1 to +1.8 ps
+and hold -3.7 to +2.1 ps with 9.2 and 5.1 ps of margin inside; run 22: four
+tiles below zero), and its pads changed 2,254 port buffers and left 116
+inputs short (run 22: 3,265 and 2,910). The slew repair inserted 5
+buffers, the hold repair 22 hold cells on 32 endpoints, and after the
+setup repair the ECO's own view read +6.9 ps of setup and -1.8 ps of hold
+(run 22: +1.0 and -27.2 ps). It then legalized 2,301 cells and began to
+route 17,353 + 4,605 nets again, still bounded to seven passes; that
+reroute, the slew and last ECO stages and the sign-off had not finished
+at this record's commit.
