@@ -23,8 +23,10 @@ registers). The sign-off itself reads SIGNOFF FAIL with 25 passed,
 because the pending rows of routing, LVS and slew were still in place
 when it ran; removed, those three pass (`--only`, SIGNOFF PARTIAL with all three passing, 3 min 18 s). Flat timing,
 skew and the top's own IR drop fail on runs 22 and 23, whose placement put
-four `fab_clk` registers in the spine; run 24 keeps them in the head and
-was routing when this was written (`runs/top_22_chain_pads.rst`,
+four `fab_clk` registers in the spine; run 24 keeps them in the head, and
+its ECO, in its own view before its reroute, read +6.9 ps of setup and
+-1.8 ps of hold; its reroute, later stages and sign-off had not finished
+when this was written (`runs/top_22_chain_pads.rst`,
 `runs/top_24_fab_head.rst`). Run 21 (release 1.0) is the last top with
 skew and IR met. The misses are listed in `signoff/pending`.
 
