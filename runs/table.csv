@@ -94,3 +94,4 @@ top-23,hubli_scc,last ECO stage on run 22's slew-stage database (pads of short s
 top-23,hubli_scc,sign-off (failed: stale pending rows of routing, LVS and slew; open: slack, hold only),0.9,,-16.8,0,0,3903,routed tile of run tile-20,runs/top_22_chain_pads.rst
 top-24,hubli_scc,detailed route (no pass bound; stopped after 50 passes),,,,0,1,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,ECO on the routed wires before its reroute (the ECO's own view; 2,254 port buffers padded),6.9,,-1.8,,,,routed tile of run tile-20,runs/top_24_fab_head.rst
+top-24,hubli_scc,ECO reroute (seven passes),,,,0,3,,routed tile of run tile-20,runs/top_24_fab_head.rst

@@ -69,6 +69,11 @@ inputs short (run 22: 3,265 and 2,910). The slew repair inserted 5
 buffers, the hold repair 22 hold cells on 32 endpoints, and after the
 setup repair the ECO's own view read +6.9 ps of setup and -1.8 ps of hold
 (run 22: +1.0 and -27.2 ps). It then legalized 2,301 cells and began to
-route 17,353 + 4,605 nets again, still bounded to seven passes; that
-reroute, the slew and last ECO stages and the sign-off had not finished
-at this record's commit.
+route 17,353 + 4,605 nets again, still bounded to seven passes: 6,464
+markers after the first pass, then 495, 383, 20, 7, 3 and 3 (run 22: 615
+left), 435.9 mm of wire. The three left are of kinds that runs 22 and 24
+both keep meeting at the same places: an M2 spacing at ``u_tile0``'s west
+edge (x = 30.08 um) and two M3 spacings against VSS in the head at x =
+6.29 and 11.69 um. The slew stage, which routes the nets of these markers
+again, was running at this record's commit; the last ECO stage and the
+sign-off had not run.
