@@ -74,6 +74,10 @@ markers after the first pass, then 495, 383, 20, 7, 3 and 3 (run 22: 615
 left), 435.9 mm of wire. The three left are of kinds that runs 22 and 24
 both keep meeting at the same places: an M2 spacing at ``u_tile0``'s west
 edge (x = 30.08 um) and two M3 spacings against VSS in the head at x =
-6.29 and 11.69 um. The slew stage, which routes the nets of these markers
-again, was running at this record's commit; the last ECO stage and the
-sign-off had not run.
+6.29 and 11.69 um. The slew stage read the ECO's rerouted wires, read for
+each corner, at -33.5 ps of setup and +4.0 ps of hold in func (run 22:
+-48.6 and -14.7 ps), with no pin over the slew or capacitance limits
+(its repair found one within its 5% margin and changed no cell), and was
+routing the three marked nets again at this record's commit (129 markers
+after its first pass). The last ECO stage, which repaired run 22's setup
+to +0.9 ps in run 23, and the sign-off had not run.
