@@ -95,4 +95,4 @@ top-23,hubli_scc,sign-off (failed: stale pending rows of routing, LVS and slew; 
 top-24,hubli_scc,detailed route (no pass bound; stopped after 50 passes),,,,0,1,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,ECO on the routed wires before its reroute (the ECO's own view; 2,254 port buffers padded),6.9,,-1.8,,,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,ECO reroute (seven passes),,,,0,3,,routed tile of run tile-20,runs/top_24_fab_head.rst
-top-24,hubli_scc,slew stage: the ECO's rerouted wires as it read them (3 markers before its reroute),-33.5,,4.0,0,3,,routed tile of run tile-20,runs/top_24_fab_head.rst
+top-24,hubli_scc,slew stage: the ECO's rerouted wires as it read them (3 markers before its reroute; 0 after),-33.5,,4.0,0,0,,routed tile of run tile-20,runs/top_24_fab_head.rst

@@ -78,6 +78,7 @@ edge (x = 30.08 um) and two M3 spacings against VSS in the head at x =
 each corner, at -33.5 ps of setup and +4.0 ps of hold in func (run 22:
 -48.6 and -14.7 ps), with no pin over the slew or capacitance limits
 (its repair found one within its 5% margin and changed no cell), and was
-routing the three marked nets again at this record's commit (129 markers
-after its first pass). The last ECO stage, which repaired run 22's setup
-to +0.9 ps in run 23, and the sign-off had not run.
+routed the three marked nets again to no marker (129 after its first
+pass, then 4, then 0). The last ECO stage, which repaired run 22's setup
+to +0.9 ps in run 23, had started and the sign-off had not run at this
+record's commit.
