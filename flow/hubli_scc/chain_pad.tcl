@@ -41,10 +41,57 @@ proc pin_slacks {pin} {
     return [list $setup $hold]
 }
 
+# The buffer that drives an endpoint pin by name, if its master is on
+# pad_ladder, or NULL
+proc ladder_driver {name} {
+    global pad_ladder
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return "NULL"
+    }
+    set buffer "NULL"
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set buffer [$other getInst]
+        }
+    }
+    if {$buffer eq "NULL" || [$buffer getMaster] ni $pad_ladder} {
+        return "NULL"
+    }
+    return $buffer
+}
+
+# Give one buffer the first master of pad_ladder that meets the hold margin
+# at its endpoint pin and keeps the setup, or else the best of the two, and
+# return whether its master changed and whether the margin was met
+proc pad_buffer {buffer pin margin} {
+    global pad_ladder
+    set original [$buffer getMaster]
+    set best $original
+    set best_score -1e30
+    set met 0
+    foreach master $pad_ladder {
+        if {[$master getWidth] > [$original getWidth] && [$master getWidth] > [[lindex $pad_ladder 0] getWidth]} continue
+        $buffer swapMaster $master
+        lassign [pin_slacks $pin] setup hold
+        if {$hold >= $margin && $setup >= 0} {
+            set best $master
+            set met 1
+            break
+        }
+        set score [expr {min($hold - $margin, $setup)}]
+        if {$score > $best_score + 0.2} {
+            set best $master
+            set best_score $score
+        }
+    }
+    $buffer swapMaster $best
+    return [list [expr {$best ne $original}] $met]
+}
+
 # Pad one tile's chain_so inputs that are short of hold or setup, and
 # return their count, the buffers changed and those left short
 proc pad_chain_inputs {tile margin} {
-    global pad_ladder
     set pins [get_pins $tile/chain_so*]
     set names {}
     foreach path [find_timing_paths -path_delay min -corner fast -to $pins \
@@ -55,47 +102,16 @@ proc pad_chain_inputs {tile margin} {
                       -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
         dict set names [get_full_name [get_property $path endpoint]] 1
     }
-    set block [ord::get_db_block]
     set changed 0
     set left 0
     foreach name [dict keys $names] {
-        set buffer "NULL"
-        set iterm [$block findITerm $name]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            foreach other [[$iterm getNet] getITerms] {
-                if {[$other isOutputSignal]} {
-                    set buffer [$other getInst]
-                }
-            }
-        }
-        if {$buffer eq "NULL" || [$buffer getMaster] ni $pad_ladder} {
+        set buffer [ladder_driver $name]
+        if {$buffer eq "NULL"} {
             incr left
             continue
         }
-        set pin [get_pins $name]
-        set original [$buffer getMaster]
-        set best $original
-        set best_score -1e30
-        set met 0
-        foreach master $pad_ladder {
-            if {[$master getWidth] > [$original getWidth] && [$master getWidth] > [[lindex $pad_ladder 0] getWidth]} continue
-            $buffer swapMaster $master
-            lassign [pin_slacks $pin] setup hold
-            if {$hold >= $margin && $setup >= 0} {
-                set best $master
-                set met 1
-                break
-            }
-            set score [expr {min($hold - $margin, $setup)}]
-            if {$score > $best_score + 0.2} {
-                set best $master
-                set best_score $score
-            }
-        }
-        $buffer swapMaster $best
-        if {$best ne $original} {
-            incr changed
-        }
+        lassign [pad_buffer $buffer [get_pins $name] $margin] swapped met
+        incr changed $swapped
         if {!$met} {
             incr left
         }

@@ -34,7 +34,6 @@ source flow/hubli_scc/chain_pad.tcl
 # pipeline flop, as the chain_so inputs run to the tile, and the resizer
 # inserts no hold cell on them either. Their hold in shift is about 1.5 ps
 # worse than in func at FF, within the margin.
-set block [ord::get_db_block]
 set short {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
                   -group_path_count 100000 -endpoint_path_count 1] {
@@ -42,36 +41,11 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_ma
 }
 set padded {}
 foreach name $short {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set buffer "NULL"
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-            set buffer [$other getInst]
-        }
-    }
-    if {$buffer eq "NULL" || [$buffer getMaster] ni $pad_ladder} continue
+    set buffer [ladder_driver $name]
+    if {$buffer eq "NULL"} continue
     set input [[$buffer findITerm A] getNet]
     if {$input eq "NULL" || [llength [$input getBTerms]] == 0} continue
-    set pin [get_pins $name]
-    set original [$buffer getMaster]
-    set best $original
-    set best_score -1e30
-    foreach master $pad_ladder {
-        $buffer swapMaster $master
-        lassign [pin_slacks $pin] setup hold
-        if {$hold >= $hold_margin && $setup >= 0} {
-            set best $master
-            break
-        }
-        set score [expr {min($hold - $hold_margin, $setup)}]
-        if {$score > $best_score + 0.2} {
-            set best $master
-            set best_score $score
-        }
-    }
-    $buffer swapMaster $best
-    if {$best ne $original} {
+    if {[lindex [pad_buffer $buffer [get_pins $name] $hold_margin] 0]} {
         lappend padded [$buffer getName]
     }
 }
