@@ -290,5 +290,6 @@ ps at FF and -12.7 ps at SS in shift, all on ``chain_so``, with the bands
 ``mem_clk``, 120.4 ps within ``fab_clk``, 197.1 ps for the shift clock;
 IR maps FAIL on the top's own cells as in run 8 (1.805% VDD, 2.027% VSS);
 Vt mix, utilization and channels PASS; ``make scan-check-top`` PASS, 73
-chains (504 s). Skew and IR are run 22's placement,
+chains (504 s). ``runs/top_23_routed.png`` is run 23's final database
+(``runs/top_22_routed.png`` run 22's). Skew and IR are run 22's placement,
 which run 24 changes (``runs/top_24_fab_head.rst``).

@@ -25,8 +25,9 @@ when it ran; removed, those three pass (`--only`, SIGNOFF PARTIAL with all three
 skew and the top's own IR drop fail on runs 22 and 23, whose placement put
 four `fab_clk` registers in the spine; run 24 keeps them in the head, and
 its ECO, in its own view before its reroute, read +6.9 ps of setup and
--1.8 ps of hold; its reroute, later stages and sign-off had not finished
-when this was written (`runs/top_22_chain_pads.rst`,
+-1.8 ps of hold; after that reroute (3 markers, then none after the slew
+stage) it read -33.5 ps of setup and +4.0 ps of hold, and its last ECO
+stage and sign-off had not finished when this was written (`runs/top_22_chain_pads.rst`,
 `runs/top_24_fab_head.rst`). Run 21 (release 1.0) is the last top with
 skew and IR met. The misses are listed in `signoff/pending`.
 
