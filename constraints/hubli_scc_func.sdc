@@ -27,8 +27,18 @@ if {![info exists ::writing_views] || !$::writing_views} {
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set mem_outside [at_mean_arrival mem_clk]
-set fab_outside [at_mean_arrival fab_clk]
+# Port delays count from the mean clock arrival at the level's own
+# registers. A session that reads the tiles' netlists flat
+# (scripts/flat_load.tcl) defines own_mean_arrival, which leaves the tiles'
+# registers out of the mean and out of the choice of reference register.
+proc level_mean_arrival {clock} {
+    if {[info commands ::own_mean_arrival] ne ""} {
+        return [::own_mean_arrival $clock]
+    }
+    return [at_mean_arrival $clock]
+}
+set mem_outside [level_mean_arrival mem_clk]
+set fab_outside [level_mean_arrival fab_clk]
 
 # Chain interface, mem_clk
 set chain_inputs [get_ports {chain_so_*}]

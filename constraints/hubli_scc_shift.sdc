@@ -27,7 +27,17 @@ if {![info exists ::writing_views] || !$::writing_views} {
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set scan_outside [at_mean_arrival scan_clk]
+# Port delays count from the mean clock arrival at the level's own
+# registers. A session that reads the tiles' netlists flat
+# (scripts/flat_load.tcl) defines own_mean_arrival, which leaves the tiles'
+# registers out of the mean and out of the choice of reference register.
+proc level_mean_arrival {clock} {
+    if {[info commands ::own_mean_arrival] ne ""} {
+        return [::own_mean_arrival $clock]
+    }
+    return [at_mean_arrival $clock]
+}
+set scan_outside [level_mean_arrival scan_clk]
 
 # Data ports at 3.0 ns
 set clocked_inputs [get_ports {chain_so_* stim_valid stim_data[*] resp_ready scan_in[*]}]

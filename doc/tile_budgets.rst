@@ -157,3 +157,59 @@ output drives 4 fF. When you write the tile's Liberty views for the top, set
 ``::writing_views`` to 1 before you read the SDC. The driving cell is then
 left out, because ``write_timing_model`` would add its delay to every arc of
 the view, and the top already has its own port buffer.
+
+Timing views
+------------
+
+``write_timing_model`` leaves two things out of the tile's setup and hold
+arcs, and the top's sign-off times every ``chain_so`` path through them:
+
+* The derates. The tile's SDC sets 5% early and late derates, but the
+  model's checks are the plain difference between the capture clock and
+  the data path. On tile run 20 at FF, ``chain_so[3]`` had a hold check of
+  52.9 ps in the view and 62.2 ps in the tile's own derated analysis. At
+  the top the checks are not derated, since they are checks and not
+  delays, so the derates of the tile's insertion and data path were lost.
+* The transitions. With no driver set (see above), every input and the
+  clock pin are taken at a zero transition. The top's port buffers deliver
+  5 to 86 ps to the ``chain_so`` pins at SS on top run 23, and its tree 26
+  to 69 ps to the clock pins. The tile's mean insertion is 183.1 ps at a
+  zero transition and 193.6 ps at 30 ps.
+
+Together these were the gap between flat timing and the top's sign-off on
+the ``chain_so`` inputs: on top run 23, ``chain_so_3[365]`` had +1.3 ps of
+setup at SS in sign-off and -39.3 ps in flat timing, of which 27 ps lay
+inside the tile (the view's setup check -31.2 ps; the flat tile, driven by
+the top's HB2xp67 pad, -4.4 ps), and the rest in the flat session's choice
+of reference register (see the README, flat timing).
+
+From tile run 20's views of this build (``flow/scc_tile/views.tcl``):
+
+* The clock pin is set to the transition that the top's tree gives it
+  (``flow/scc_tile/clock_pin.tcl``: 30 ps at SS, 20 ps at TT, 15 ps at FF)
+  before the model is written, and ``scripts/tile_insertion.tcl`` measures
+  the tile's insertion for the top's tree at the same transitions. The
+  top's clock trim keeps each tile pin within 35 ps at SS
+  (``flow/hubli_scc/clock_trim.tcl``).
+* ``scripts/view_checks.tcl`` then measures, in the same session and with
+  the same SDC, each input's setup and hold check from the derated paths at
+  data transitions of 0, 20, 40, 80 and 160 ps. With clock reconvergence
+  pessimism removal off and no uncertainty, the check follows from the
+  arrival at the input and the path's slack, whatever the input delay.
+* ``scripts/view_patch.py`` writes these into the view as tables over the
+  constrained pin's transition. It measures every check a second time with
+  no derate at a zero data transition and fails unless that equals the
+  model's own value: on tile run 20 all 1,112 checks at each corner agreed
+  with it to the model's five decimals (largest difference 0.000 ps). A
+  table without the plain pass, or with a check missing on either side,
+  fails it (seen on a table cut short while it was written).
+
+The derates raise the checks by up to 35.7 ps of setup and 19.6 ps of hold
+at SS (``rst_n``, ``scan_in[4]``), and by up to 20.4 and 9.8 ps at FF. A
+slow input transition lowers the hold check and raises the setup check:
+``chain_so[3]`` at FF needs 66.7 ps of hold after the clock at a zero
+transition and 53.8 ps at 40 ps.
+
+Until top run 24 the top's padding stage added 5% of the tile's insertion to
+the clock uncertainty at the tile pins in place of the missing derates;
+with the derates in the views that margin is gone.

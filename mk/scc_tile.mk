@@ -105,9 +105,17 @@ $(TILE_BUILD)/final.gds: $(call tile_stamp,$(TILE_BUILD)/final.odb $(TILE_FLOW)/
 
 # Views for the top, one corner a session
 TILE_VIEWS := $(TILE_BUILD)/views
-$(TILE_VIEWS)/scc_tile_%.lib: $(call tile_stamp,$(TILE_BUILD)/final.odb $(TILE_FLOW)/views.tcl $(TILE_TCL_INPUTS))
-	@mkdir -p $(TILE_VIEWS)
-	$(call tile_tcl,views,$(TILE_BUILD)/final.odb,views_$*,CORNER=$* OUTPUT=$@)
+# write_timing_model's view leaves out the derates: view_checks.tcl measures
+# each input's derated checks in the same session, and view_patch.py puts
+# them into the view as tables over the input transition.
+$(TILE_VIEWS)/scc_tile_%.lib: $(call tile_stamp,$(TILE_BUILD)/final.odb $(TILE_FLOW)/views.tcl $(TILE_FLOW)/clock_pin.tcl \
+		scripts/view_checks.tcl scripts/view_patch.py $(TILE_TCL_INPUTS))
+	@mkdir -p $(TILE_VIEWS)/model
+	$(call tile_tcl,views,$(TILE_BUILD)/final.odb,views_$*,CORNER=$* OUTPUT=$(TILE_VIEWS)/model/scc_tile_$*.lib \
+		CHECKS=$(TILE_VIEWS)/model/scc_tile_$*_checks.tsv)
+	@python3 scripts/view_patch.py $(TILE_VIEWS)/model/scc_tile_$*.lib $(TILE_VIEWS)/model/scc_tile_$*_checks.tsv $@ \
+		> $(TILE_LOGS)/views_$*_patch.log 2>&1 || { cat $(TILE_LOGS)/views_$*_patch.log; rm -f $@; exit 1; }
+	@sed 's/^/scc_tile:   /' $(TILE_LOGS)/views_$*_patch.log
 
 $(TILE_VIEWS)/scc_tile.lef: $(call tile_stamp,$(TILE_BUILD)/final.odb $(TILE_FLOW)/abstract.tcl $(TILE_TCL_INPUTS))
 	@mkdir -p $(TILE_VIEWS)

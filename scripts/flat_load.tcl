@@ -46,6 +46,59 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
+
+# Port delays from the top's own registers
+# The top's SDC counts its port delays from the register nearest the mean
+# arrival at the level's registers (at_mean_arrival of signoff's sdc.tcl).
+# Read flat, the tiles' 30,000 registers would join that mean and the
+# choice: on hierarchy run 9 the mean at SS moved from 737.8 to 751.1 ps and
+# a tile register became the reference at FF. The SDC calls this procedure
+# instead where it exists: the same choice over the registers outside the
+# tiles, with signoff's own latency measurement.
+proc ::own_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        puts "FAIL $clock reaches no register, so the port delays have no reference"
+        exit 1
+    }
+    set times {}
+    set own {}
+    dict for {pin corners} $pins {
+        if {[regexp {^u_tile[0-9]+/} [sta::get_full_name $pin]]} continue
+        lappend own $pin
+        dict for {corner time} $corners { dict lappend times $corner $time }
+    }
+    if {![llength $own]} {
+        puts "FAIL $clock reaches none of the top's own registers"
+        exit 1
+    }
+    set own_means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    set ranked {}
+    foreach pin $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set off 0
+        dict for {corner time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+        }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        puts "FAIL $clock reaches every one of the top's registers inverted"
+        exit 1
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    if {[regexp {^u_tile[0-9]+/} $label]} {
+        puts "FAIL the reference register of $clock, $label, is inside a tile"
+        exit 1
+    }
+    dict for {corner mean} $own_means {
+        puts [format "flat: %s reference %s, %.1f ps from the mean of %d top registers (%.1f ps at %s; %.1f ps over all %d)" \
+                  $clock $label [expr {$off * 1e12}] [llength $own] [expr {$mean * 1e12}] $corner \
+                  [expr {[dict get $means $corner] * 1e12}] [dict size $pins]]
+    }
+    return [list -clock $name -reference_pin $pin]
+}
 read_sdc $sdc
 
 # Free scan_en in shift

@@ -15,7 +15,11 @@ foreach corner {SS TT FF} {
 }
 read_sdc constraints/scc_tile_func.sdc
 
-# Report the mean register arrival after the clock pin
+# Report the mean register arrival after the clock pin, at the clock pin's
+# transition of each corner, as the tile's views are written
+source flow/scc_tile/clock_pin.tcl
 foreach corner {SS TT FF} {
-    puts [format "tile insertion: %s mean %.1f ps" $corner [mean_clock_arrival mem_clk $corner]]
+    set_input_transition [dict get $clock_pin_transition $corner] [get_ports clk]
+    puts [format "tile insertion: %s mean %.1f ps at a clock transition of %s ps" $corner \
+              [mean_clock_arrival mem_clk $corner] [dict get $clock_pin_transition $corner]]
 }

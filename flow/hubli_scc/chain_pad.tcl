@@ -13,21 +13,11 @@
 # route stage pads before any wire is drawn, and the ECO pads what the
 # routed wires and its clock trim leave.
 
-# Add the derates of the tile's own insertion at its clock pins
-# The tile's timing views carry no derate on the tile's clock insertion,
-# which flat timing derates by 5% at either end: on top run 21 flat timing
-# read the chain_so inputs 4 to 10 ps worse in setup at SS and up to 8 ps
-# worse in hold at FF than the top's sign-off on the views. While padding,
-# the tile clock pins take 5% of the tile's mean insertion (config.tcl) on
-# top of the SDC's clock uncertainty of 30 and 8 ps.
-proc add_tile_margins {} {
-    global tile_insertion_ss tile_insertion_ff
-    set_clock_uncertainty -setup [expr {30 + 0.05 * $tile_insertion_ss}] [get_pins u_tile*/clk]
-    set_clock_uncertainty -hold [expr {8 + 0.05 * $tile_insertion_ff}] [get_pins u_tile*/clk]
-}
-proc remove_tile_margins {} {
-    unset_clock_uncertainty -setup -hold [get_pins u_tile*/clk]
-}
+# The tile's views carry the tile's own derates and the input transition
+# (scripts/view_checks.tcl), so the padding takes the SDC's uncertainty
+# alone. Until run 24 the tile clock pins took 5% of the tile's insertion
+# on top of it while padding, which stood in for the derates that the views
+# left out.
 
 set pad_ladder {}
 foreach name {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} {
@@ -121,11 +111,9 @@ proc pad_chain_inputs {tile margin} {
 
 # Pad every tile
 proc pad_all_chain_inputs {stage margin} {
-    add_tile_margins
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         lassign [pad_chain_inputs [$inst getName] $margin] short changed left
         puts "$stage: [$inst getName] chain_so inputs short $short, port buffers changed $changed, still short $left"
     }
-    remove_tile_margins
 }

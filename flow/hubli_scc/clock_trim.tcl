@@ -116,6 +116,15 @@ proc group_lateness {entry target_ss target_ff offset} {
 # moves. Each of the two buffers nearest the pin takes the master that
 # brings its group nearest the target at both corners. The top's leaves
 # keep whole buffers, to bound the run time.
+# At a tile's clock pin the transition stays within 35 ps at SS: the tile's
+# views are written at 30 ps (flow/scc_tile/views.tcl), and on run 23 the
+# trim's BUFx2 gave two tile pins 67 and 69 ps, which delays the tile's
+# insertion beyond what its view gives.
+set tile_clock_slew_limit 35.0
+proc pin_slew {iterm} {
+    set name [string map [list "\\" ""] [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    return [get_property [get_pins $name] slew_max]
+}
 set trim_masters {}
 foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
     foreach vt {R L} {
@@ -123,7 +132,8 @@ foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2} {
     }
 }
 proc trim_chain {probe chain late_ss late_ff} {
-    global trim_masters
+    global trim_masters tile_clock_slew_limit
+    set at_tile [[[$probe getInst] getMaster] isBlock]
     set base_ss [pin_arrival $probe slow]
     set base_ff [pin_arrival $probe fast]
     foreach delay [lrange $chain 0 1] {
@@ -137,6 +147,7 @@ proc trim_chain {probe chain late_ss late_ff} {
             set trial_ss [expr {$late_ss + [pin_arrival $probe slow] - $base_ss}]
             set trial_ff [expr {$late_ff + [pin_arrival $probe fast] - $base_ff}]
             set error [expr {max(abs($trial_ss), abs($trial_ff))}]
+            if {$at_tile && [pin_slew $probe] > $tile_clock_slew_limit} continue
             if {$error < $best_error - 0.2} {
                 set best $master
                 set best_error $error

@@ -84,10 +84,12 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set clock_balance_margin 20
 # Mean register arrival of the tile after its clock pin (document Top
-# floorplan, section Clock tree), tile run 20; FF was 97.4 ps until the
+# floorplan, section Clock tree), tile run 20, at the clock pin transitions
+# of flow/scc_tile/clock_pin.tcl (30 ps at SS, 15 ps at FF); at a zero
+# transition they were 183.1 and 102.6 ps, and FF was 97.4 ps until the
 # script read the wires for each corner
-set tile_insertion_ss 183.1
-set tile_insertion_ff 102.6
+set tile_insertion_ss 193.6
+set tile_insertion_ff 106.1
 
 # Routing
 # The placer reads the first set to leave room in crowded regions. Global

@@ -33,7 +33,6 @@ source flow/hubli_scc/eco_snapshot.tcl
 # keeps its place, and its nets are routed again below.
 source flow/hubli_scc/clock_slack.tcl
 source flow/hubli_scc/chain_pad.tcl
-add_tile_margins
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set tile [$inst getName]
@@ -42,7 +41,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         $tile $setup $hold $trim_setup $trim_hold]
 }
 
-remove_tile_margins
 
 # Pad the chain_so inputs that the routed wires and the trim left short
 # The repairs below leave the chain_so port buffers alone, since a setup
