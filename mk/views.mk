@@ -35,6 +35,14 @@ define views_run
 	@grep -E "^(views|abstract):" $(2) | sed 's/^/  /' || true
 endef
 
+# Put the derated checks into a model: views folder, view name
+VIEWS_LIBERTY_SCRIPTS := scripts/view_checks.tcl scripts/view_patch.py
+define views_patch
+	@python3 scripts/view_patch.py $(1)/model/$(2).lib $(1)/model/$(2)_checks.tsv $@ > $(1)/logs/$(2)_patch.log 2>&1 || \
+		{ cat $(1)/logs/$(2)_patch.log; rm -f $@; exit 1; }
+	@sed 's/^/  /' $(1)/logs/$(2)_patch.log
+endef
+
 # Session inputs
 # Arguments: level views folder, database, corner (CORNER for every corner)
 views_spef_env = VIEWS_DB=$(2) VIEWS_SPEF=$(1)/$(notdir $(1))_$(3).spef
@@ -63,10 +71,14 @@ $(VIEWS_TILE)/scc_tile.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TILE)/scc_til
 		VIEWS_DB=$(VIEWS_TILE_DB) VIEWS_DIR=$(VIEWS_TILE) $(VIEWS_TCL) scripts/views_extract.tcl)
 
 $(VIEWS_TILE)/scc_tile_%.lib: $(VIEWS_TILE)/scc_tile_%.spef $(call views_stamp,$(VIEWS_TILE_DB)) \
-		$(VIEWS_SDC_DIR)/scc_tile_func.sdc scripts/views_liberty.tcl $(VIEWS_SCRIPTS)
+		$(VIEWS_SDC_DIR)/scc_tile_func.sdc scripts/views_liberty.tcl $(VIEWS_LIBERTY_SCRIPTS) \
+		flow/scc_tile/clock_pin.tcl $(VIEWS_SCRIPTS)
+	@mkdir -p $(VIEWS_TILE)/model
 	$(call views_run,scc_tile $* Liberty,$(VIEWS_TILE)/logs/liberty_$*.log,\
 		$(call views_spef_env,$(VIEWS_TILE),$(VIEWS_TILE_DB),$*) VIEWS_CORNER=$* VIEWS_BLOCK_LIBS= \
-		VIEWS_SDC=$(VIEWS_SDC_DIR)/scc_tile_func.sdc VIEWS_OUTPUT=$@ $(VIEWS_TCL) scripts/views_liberty.tcl)
+		VIEWS_SDC=$(VIEWS_SDC_DIR)/scc_tile_func.sdc VIEWS_OUTPUT=$(VIEWS_TILE)/model/scc_tile_$*.lib \
+		VIEWS_CHECKS=$(VIEWS_TILE)/model/scc_tile_$*_checks.tsv $(VIEWS_TCL) scripts/views_liberty.tcl)
+	$(call views_patch,$(VIEWS_TILE),scc_tile_$*)
 
 # Each mode's SDC, with the port delays resolved for every corner
 $(VIEWS_TILE)/scc_tile_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TILE)/scc_tile_$(corner).spef) \
@@ -106,10 +118,13 @@ $(VIEWS_TOP)/hubli_scc.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/hubli_sc
 
 # Time the top through the tile's views of the same corner
 $(VIEWS_TOP)/hubli_scc_%.lib: $(VIEWS_TOP)/hubli_scc_%.spef $(VIEWS_TILE)/scc_tile_%.lib $(call views_stamp,$(VIEWS_TOP_DB)) \
-		$(VIEWS_SDC_DIR)/hubli_scc_func.sdc scripts/views_liberty.tcl $(VIEWS_SCRIPTS)
+		$(VIEWS_SDC_DIR)/hubli_scc_func.sdc scripts/views_liberty.tcl $(VIEWS_LIBERTY_SCRIPTS) $(VIEWS_SCRIPTS)
+	@mkdir -p $(VIEWS_TOP)/model
 	$(call views_run,hubli_scc $* Liberty,$(VIEWS_TOP)/logs/liberty_$*.log,\
 		$(call views_spef_env,$(VIEWS_TOP),$(VIEWS_TOP_DB),$*) VIEWS_CORNER=$* $(VIEWS_TOP_BLOCKS) \
-		VIEWS_SDC=$(VIEWS_SDC_DIR)/hubli_scc_func.sdc VIEWS_OUTPUT=$@ $(VIEWS_TCL) scripts/views_liberty.tcl)
+		VIEWS_SDC=$(VIEWS_SDC_DIR)/hubli_scc_func.sdc VIEWS_OUTPUT=$(VIEWS_TOP)/model/hubli_scc_$*.lib \
+		VIEWS_CHECKS=$(VIEWS_TOP)/model/hubli_scc_$*_checks.tsv $(VIEWS_TCL) scripts/views_liberty.tcl)
+	$(call views_patch,$(VIEWS_TOP),hubli_scc_$*)
 
 $(VIEWS_TOP)/hubli_scc_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/hubli_scc_$(corner).spef \
 		$(VIEWS_TILE)/scc_tile_$(corner).lib) $(call views_stamp,$(VIEWS_TOP_DB)) $(VIEWS_SDC_DIR)/hubli_scc_%.sdc \

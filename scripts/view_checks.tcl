@@ -22,7 +22,8 @@
 # model's own values; view_patch.py compares them and fails on a difference.
 
 # {rise fall} check of one input, or "" where no path is constrained
-proc view_check {port check period} {
+# The setup check counts from the capture clock's next edge, one period on.
+proc view_check {port check} {
     set values {}
     foreach edge {rise fall} {
         set ends [find_timing_paths -${edge}_from $port -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
@@ -37,6 +38,7 @@ proc view_check {port check period} {
             error "view_checks: [get_full_name $port] reaches the port [get_full_name $endpoint] without a register"
         }
         set slack [get_property $end slack]
+        set period [get_property [get_property $end endpoint_clock] period]
         set start [lindex [get_property $end points] 0]
         set arrival [get_property $start arrival]
         if {[get_full_name [get_property $start pin]] ne [get_full_name $port]} {
@@ -51,19 +53,14 @@ proc view_check {port check period} {
     return $values
 }
 
-# Measure every data input of the clock at each transition, write the table
-# clock_name, clock_port: the clock and its port; slews: data transitions in
-# the session's unit
-proc view_checks {clock_name clock_port slews output} {
+# Measure every data input at each transition and write the table
+# clock_ports: the clock inputs, left out; slews: data transitions in the
+# session's unit
+proc view_checks {clock_ports slews output} {
     global sta_crpr_enabled
-    set clock [get_clocks $clock_name]
-    if {$clock eq ""} {
-        error "view_checks: no clock $clock_name"
-    }
-    set period [get_property $clock period]
     set inputs {}
     foreach port [all_inputs] {
-        if {[get_full_name $port] ne $clock_port} {
+        if {[get_full_name $port] ni $clock_ports} {
             lappend inputs $port
         }
     }
@@ -87,7 +84,7 @@ proc view_checks {clock_name clock_port slews output} {
         set count 0
         foreach port $inputs {
             foreach check {setup hold} {
-                set values [view_check $port $check $period]
+                set values [view_check $port $check]
                 if {[lindex $values 0] eq "" && [lindex $values 1] eq ""} continue
                 puts $table [join [list $name $slew [get_full_name $port] $check {*}$values] "\t"]
                 incr count

@@ -21,5 +21,24 @@ set ::clock_tree_built 1
 set ::writing_views 1
 read_sdc $::env(VIEWS_SDC)
 
+# The tile's clock pin at the transition that the top's tree gives it, as
+# in the tile flow's own views (flow/scc_tile/clock_pin.tcl). The top's
+# clock ports stay at a zero transition, which the integration notes state.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+if {$name eq "scc_tile"} {
+    source flow/scc_tile/clock_pin.tcl
+    set_input_transition [dict get $clock_pin_transition $corner] [get_ports clk]
+}
+
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEWS_OUTPUT)
-puts "views: $name $corner Liberty in $::env(VIEWS_OUTPUT)"
+puts "views: $name $corner model in $::env(VIEWS_OUTPUT)"
+
+# Derated input checks over the data transition (scripts/view_checks.tcl);
+# scripts/view_patch.py puts them into the model
+source scripts/view_checks.tcl
+view_checks [lsort -unique $clock_ports] {0 20 40 80 160} $::env(VIEWS_CHECKS)

@@ -23,4 +23,4 @@ write_timing_model -library_name scc_tile_$corner -cell_name $design $::env(OUTP
 puts "views: $::env(OUTPUT) at a clock transition of $clock_transition ps"
 
 # Derated checks at the data transitions of the top's port buffers
-view_checks mem_clk clk {0 20 40 80 160} $::env(CHECKS)
+view_checks {clk} {0 20 40 80 160} $::env(CHECKS)
