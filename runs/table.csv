@@ -96,3 +96,6 @@ top-24,hubli_scc,detailed route (no pass bound; stopped after 50 passes),,,,0,1,
 top-24,hubli_scc,ECO on the routed wires before its reroute (the ECO's own view; 2,254 port buffers padded),6.9,,-1.8,,,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,ECO reroute (seven passes),,,,0,3,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,slew stage: the ECO's rerouted wires as it read them (3 markers before its reroute; 0 after),-33.5,,4.0,0,0,,routed tile of run tile-20,runs/top_24_fab_head.rst
+top-24,hubli_scc,last ECO stage (its own view on the old tile views; 0 markers after its reroute),6.3,,5.4,,0,,routed tile of run tile-20,runs/top_24_fab_head.rst
+top-24,hubli_scc,sign-off on the corrected tile views (func SS setup; func FF hold; LVS 1 short; DRC 2 M5.S.2),-20.8,-2771,-1.4,,2,,corrected views of run tile-20,runs/top_24_fab_head.rst
+top-24,hubli_scc,flat timing (hierarchy run 10; func SS setup; FF hold),-25.0,,-0.9,,,,netlist and SPEF of run tile-20,runs/top_24_fab_head.rst

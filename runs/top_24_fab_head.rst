@@ -79,6 +79,100 @@ each corner, at -33.5 ps of setup and +4.0 ps of hold in func (run 22:
 -48.6 and -14.7 ps), with no pin over the slew or capacitance limits
 (its repair found one within its 5% margin and changed no cell), and was
 routed the three marked nets again to no marker (129 after its first
-pass, then 4, then 0). The last ECO stage, which repaired run 22's setup
-to +0.9 ps in run 23, had started and the sign-off had not run at this
-record's commit.
+pass, then 4, then 0). The last ECO stage read -33.4 ps of setup and
++4.0 ps of hold, padded no port buffer (3 endpoints short of hold), and
+after its repairs read +6.3 ps of setup and +5.4 ps of hold in its own
+view; its unbounded reroute of 1,232 + 77 nets went from 6,151 markers to
+none in seven passes.
+
+Sign-off, with the tile's corrected views
+-----------------------------------------
+
+Run 24 was built and repaired against the tile views of tile run 20 as
+``write_timing_model`` wrote them. Before its sign-off those views were
+found to leave the tile's derates out of every setup and hold arc and to
+take every tile pin at a zero transition (document Tile port budgets,
+section Timing views). Run 24 was therefore signed off with the corrected
+views of the same tile (``build/tile20_views2``, commit ef47966), which
+is the analysis that flat timing agrees with:
+
+.. code-block:: text
+
+   signoff run signoff/hubli_scc.toml -D top_build=build/hubli_scc24 \
+       -D tile_views=build/tile20_views2 -D tile_gds=build/tile20_views2/scc_tile.gds \
+       --record --out build/signoff24/hubli_scc
+
+SIGNOFF FAIL, 26 passed; failed: drc, lvs; open: slack. Routing (no
+marker) and electrical (no slew or capacitance pin over) pass, so their
+pending rows stay removed.
+
+==========  =================================================  ================================================
+mode, cnr   worst setup (endpoints failing)                    worst hold (endpoints failing)
+==========  =================================================  ================================================
+func SS     -20.8 ps (547): ``tile_stim_valid[0]`` to          +8.2 ps
+            ``u_tile3/stim_valid``; 535 ``chain_so`` inputs
+            (-16.1 ps worst, ``u_tile3``), ``stim``/``cfg``
+            pins of ``u_tile3`` and ``u_tile7``
+func TT     +97.5 ps                                           +8.4 ps
+func FF     +152.0 ps                                          -1.4 ps (8): ``chain_so_4[12]``
+shift SS    +918.3 ps                                          +3.4 ps
+shift TT    +947.9 ps                                          +6.9 ps
+shift FF    +960.4 ps                                          -0.2 ps (1): ``chain_so_4[12]``
+==========  =================================================  ================================================
+
+* LVS: one short, ``_0225_`` (a spine scan connection) to
+  ``tile_resp_data[184]`` (``u_tile5`` ``resp_data[24]``, an M5 pin on the
+  tile's north edge at x = 220.09 um). DRC: two M5.S.2 spacings at
+  (210.78, 64.49) um, on the same edge of ``u_tile5``. The router reported
+  no marker, so the two shapes were not in the router's view of that edge;
+  not traced further.
+* Per ``chain_so`` input, setup at SS plus twice the hold at FF is
+  +3.6 ps or more on every tile: the window is open on every input but
+  narrow, and the pads and trim of this run were chosen against the old
+  views.
+
+Flat timing and skew (hierarchy run 10)
+---------------------------------------
+
+``make flat-timing``, ``make skew`` and ``make ir-maps`` on the sign-off's
+netlists and SPEF (``HIER_SIGNOFF_OUT=build/signoff24``,
+``HIER_BUILD=build/hier24``). Flat timing now takes its port reference over
+the top's own registers, as sign-off does (``scripts/flat_load.tcl``); it
+chose the same reference register as sign-off on run 23 at SS
+(``u_resp_merge.fifo_word_inverted[2924]``). Against sign-off on the
+corrected views, worst ``chain_so`` setup at SS:
+
+==========  ==================  ==================
+instance    sign-off (views)    flat
+==========  ==================  ==================
+u_tile0     -9.4 ps             -10.4 ps
+u_tile1     -3.0 ps             -7.6 ps
+u_tile2     -12.6 ps            -17.4 ps
+u_tile3     -16.1 ps            -20.0 ps
+u_tile4     -15.9 ps            -22.5 ps
+u_tile5     -4.5 ps             -8.6 ps
+u_tile6     -12.9 ps            -15.6 ps
+u_tile7     -16.0 ps            -16.6 ps
+==========  ==================  ==================
+
+The two now differ by 0.6 to 6.6 ps, where run 23 showed 27 ps inside the
+tile alone on ``chain_so_3[365]`` (+1.3 ps in sign-off on the old views,
+-39.3 ps flat). The rest is within the 4 to 6 ps by which the flat tile
+reads worse than the tile alone (document Tile port budgets). Flat timing
+fails: setup -25.0 ps at SS in func (``tile_stim_valid[0]`` into
+``u_tile3``), hold -0.9 ps at FF in func and shift
+(``u_tile5/resp_data[22]`` into the spine), PASS in shift at SS.
+
+Skew passes in every mode and corner: ``mem_clk`` 84.2 ps at SS and
+59.5 ps at FF over 34,787 registers, the shift clock 85.3 and 59.5 ps, and
+``fab_clk`` 7.7 ps within its 62 registers (run 23: 122.5 ps, 120.4 ps
+within ``fab_clk``). The head pack is the fix: every ``fab_clk`` register
+is in the head.
+
+IR maps pass every item: the top's own cells reach 1.630% VDD and 1.726%
+VSS at ``max_length20712`` (218.9, 75.3 um) against 1.8% (run 23: 1.805%
+and 2.027%); the tile instances' top shares are 0.730 to 1.522% and every
+sum at 1.25 times the power is within 1.143 to 2.218% against 3.0%; the
+tile's own share is 0.424% VDD and 0.538% VSS in every instance. Vt mix,
+utilization and channels pass. The maps were written to a scratch folder,
+not over ``runs/ir_maps``.
