@@ -22,6 +22,58 @@ foreach layer {M1 M2 M3 M4 M5} {
     set top [expr {$layer in {M3 M5} ? $height - $strip : $height}]
     append obs [format "    LAYER %s ;\n      RECT 0 %.3f %.3f %.3f ;\n" $layer $bottom $width $top]
 }
+
+# Block the tile's own wires inside the open strips
+# The tile's router reaches some pins with a jog that lies in the strips
+# beside the pin shape. Left out of the abstract, the top's router ran a
+# wire over two of them on top run 24: an LVS short from a spine net to
+# u_tile5's resp_data[24] jog (tile x = 66.11 um) and an M5 spacing error
+# at its scan_out_3 jog (x = 56.27 um). The tool's abstract without bloat
+# names each such shape; each is blocked across the whole strip depth in
+# its own columns, which leaves every pin's column open.
+write_abstract_lef $output.shapes
+set source [open $output.shapes]
+set shapes [read $source]
+close $source
+file delete $output.shapes
+proc lef_rects {text} {
+    set rects {}
+    set layer ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            lappend rects [list $layer $x1 $y1 $x2 $y2]
+        }
+    }
+    return $rects
+}
+set obs_at [string first "  OBS\n" $shapes]
+if {$obs_at < 0} {
+    error "abstract: no OBS section in the tool's unbloated LEF"
+}
+set pin_rects [lef_rects [string range $shapes 0 $obs_at]]
+set strip_blocks 0
+foreach rect [lef_rects [string range $shapes $obs_at end]] {
+    lassign $rect layer x1 y1 x2 y2
+    if {$layer ni {M3 M5}} continue
+    foreach {low high} [list 0 $strip [expr {$height - $strip}] $height] {
+        if {$y2 <= $low || $y1 >= $high} continue
+        # Across the strip, unless a pin of the layer shares the column
+        set from $low
+        set to $high
+        foreach pin $pin_rects {
+            lassign $pin pin_layer px1 py1 px2 py2
+            if {$pin_layer eq $layer && $px1 < $x2 && $px2 > $x1 && $py1 < $high && $py2 > $low} {
+                set from [expr {max($y1, $low)}]
+                set to [expr {min($y2, $high)}]
+                break
+            }
+        }
+        append obs [format "    LAYER %s ;\n      RECT %.3f %.3f %.3f %.3f ;\n" $layer $x1 $from $x2 $to]
+        incr strip_blocks
+    }
+}
 append obs "  END\n"
 
 # Splice them into the tool's LEF
@@ -38,4 +90,4 @@ set target [open $output w]
 puts -nonewline $target $lef
 close $target
 file delete $output.full
-puts "abstract: $output, [format %.3f $width] x [format %.3f $height] um, M6 open between the straps"
+puts "abstract: $output, [format %.3f $width] x [format %.3f $height] um, M6 open between the straps, $strip_blocks tile shapes blocked in the pin strips"
