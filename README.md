@@ -15,21 +15,30 @@ port on the fabric clock for the MISR enables and the signatures.
 **Status: the tile is signed off, the top is not.** The tile gives
 SIGNOFF PASS at its own level with chain-side hold budgets of its own
 (tile run 20, `runs/scc_tile_signoff.txt`). The top's latest sign-off is
-run 23 (run 22's database through the last ECO stage, commit 5ae0420):
-routed with no router marker, routing, LVS, DRC and slew passing, setup
-met at every corner, and hold at FF open (-16.8 ps on 59 endpoints: the
-scan pipeline's first flops, 35 `chain_so` inputs and two FIFO select
-registers). The sign-off itself reads SIGNOFF FAIL with 25 passed,
-because the pending rows of routing, LVS and slew were still in place
-when it ran; removed, those three pass (`--only`, SIGNOFF PARTIAL with all three passing, 3 min 18 s). Flat timing,
-skew and the top's own IR drop fail on runs 22 and 23, whose placement put
-four `fab_clk` registers in the spine; run 24 keeps them in the head, and
-its ECO, in its own view before its reroute, read +6.9 ps of setup and
--1.8 ps of hold; after that reroute (3 markers, then none after the slew
-stage) it read -33.5 ps of setup and +4.0 ps of hold, and its last ECO
-stage and sign-off had not finished when this was written (`runs/top_22_chain_pads.rst`,
-`runs/top_24_fab_head.rst`). Run 21 (release 1.0) is the last top with
-skew and IR met. The misses are listed in `signoff/pending`.
+run 24 (commit 57021e8 with 9a99b3a's equivalent pad procedures, tile run
+20; `runs/top_24_fab_head.rst`), read with the tile's corrected timing
+views: SIGNOFF FAIL with 26 passed. Routing (no router marker), slew,
+IR, clocks, crossings, bench, coverage, mutants and equivalence pass;
+skew and IR maps across the hierarchy pass (84.2 ps; the top's own cells
+1.630% VDD and 1.726% VSS). Open: setup at SS (-20.8 ps on 547 endpoints,
+535 of them `chain_so` inputs), hold at FF (-1.4 ps on 8 `chain_so`
+inputs), flat timing on the same paths, and one LVS short and two M5
+spacings at `u_tile5`'s north edge, traced to tile wires that the tile's
+abstract left unblocked (fixed in commit 7dd5776, after run 24 was
+routed).
+
+The tile's Liberty views as `write_timing_model` writes them leave the
+tile's derates out of every setup and hold arc and take every pin at a
+zero transition. Up to run 23 the top was built and signed off on those
+views, which read `chain_so` setup 27 ps better than the flat tile. From
+commit ef47966 the views carry the derated checks as tables over the input
+transition, checked against the model to 0.000 ps without derate
+(`doc/tile_budgets.rst`, Timing views); on run 24 sign-off and flat timing
+then agree within 0.6 to 6.6 ps on every tile. Run 23's "setup met" was
+read on the old views; flat timing on run 23 with the corrected port
+reference reads -28.2 ps at SS (`build/hier23b`). Run 25 is
+the first top built from the corrected views. The misses are listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -76,14 +85,14 @@ CI.
 | top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,323 synthesized (sign-off's count) after clock-gating the FIFO; 7,351 on top-22 with one tile reset register per column | top sign-off; top-22 sign-off; runs/top_cells.rst |
 | top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top sign-off, top-21 |
 | top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst |
-| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) | top sign-off, top-21; top-22 and top-23 sign-offs |
-| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). Met at SS and TT | top sign-off, top-21; top-22 and top-23 sign-offs |
+| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) on the tile views without derates. top-24, on the corrected views: -20.8 ps on 547 endpoints (535 `chain_so` inputs, worst -16.1 ps; the far tiles' `stim` and `cfg` pins, -20.8 ps) | top sign-off, top-21; top-22, top-23 and top-24 sign-offs |
+| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). top-24, on the corrected views: -1.4 ps in func at FF (8 `chain_so` inputs), -0.2 ps in shift (1). Met at SS and TT | top sign-off, top-21; top-22, top-23 and top-24 sign-offs |
 | top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over | top sign-off, top-21; top-22 and top-23 sign-offs |
-| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS | `make flat-timing`, hierarchy runs 7 (top-21), 8 (top-22) and 9 (top-23), runs/hier_flat_timing.rst |
-| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine | `make skew`, hierarchy runs 7, 8 and 9, runs/hier_skew.rst |
+| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met | `make flat-timing`, hierarchy runs 7 (top-21), 8 (top-22), 9 (top-23) and 10 (top-24), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst |
+| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass | `make skew`, hierarchy runs 7 to 10, runs/hier_skew.rst, runs/top_24_fab_head.rst |
 | top port clock skew | 50 ps | within the limit at every corner | top sign-off, top-21 |
-| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7, 8 and 9, runs/hier_ir_maps.rst; top sign-off |
-| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short | top sign-off, top-21; top-22 and top-23 sign-offs |
+| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off |
+| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776) | top sign-off, top-21; top-22, top-23 and top-24 sign-offs |
 | Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22 | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22) |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy runs 7 (top-21) and 8 (top-22, the same widths) |
 
@@ -148,8 +157,13 @@ The closure work is tracked by class. Top figures come from runs 21 and
   short of setup; flat timing still reads them at -31.2 ps of setup at SS
   and -11.8 ps (func) and -14.4 ps (shift) of hold at FF, with the tiles'
   band flops 14 to 34 ps after the top's mean at SS where the views put
-  them within the trim: the views and the flat tile disagree by more than
-  the derate that the pads allow for, which is not traced. The ECO also
+  them within the trim. The disagreement is traced: the tile's views left
+  out the tile's derates and took every pin at a zero transition (27 ps of
+  setup inside the tile on run 23's `chain_so_3[365]`), and flat timing took
+  its port reference over all 34,787 registers instead of the top's own
+  (13.3 ps later at SS). Both are fixed (commit ef47966); on run 24 the two
+  analyses agree within 0.6 to 6.6 ps, and the window is narrow but open on
+  every input (setup at SS plus twice the hold at FF is +3.6 ps or more). The ECO also
   read its wires once for all corners up to run 21, which gave FF delays
   about 3% short; it reads them for each corner since run 22. The tile's
   own ECO (`flow/scc_tile/eco.tcl`) still reads its wires once for both
@@ -170,7 +184,8 @@ The closure work is tracked by class. Top figures come from runs 21 and
   clock (hierarchy run 8). The `fab_clk` spread is placement: the placer
   put `u_cdc.sig_send_index[0..2]` and `u_cdc.u_sig_ack_sync.stage1` in
   the spine at x = 151 to 215 um, where run 21 kept every `fab_clk`
-  register in the head; keeping them there is the fix, not yet made.
+  register in the head; the head pack keeps them there since 57021e8, and
+  run 24 meets skew (84.2 ps at SS, 7.7 ps within `fab_clk`).
   The tree stage balances every group to one target on an M5 estimate,
   and the balance stage does it again on the routed estimate. Every stage
   after the tree reads its SDC once the wires are estimated, because the
@@ -199,7 +214,8 @@ The closure work is tracked by class. Top figures come from runs 21 and
   (`runs/hier_ir_maps.rst`). On run 22, with the higher clock insertion,
   the top's own cells reach 1.805% VDD and 2.027% VSS at spine clock delay
   buffers near x = 215 um (hierarchy run 8), beside the `fab_clk`
-  registers that the placer moved into the spine (above); not fixed yet. The maps take the south drivers' activity from the timer's
+  registers that the placer moved into the spine (above); run 24, with
+  them in the head, reaches 1.630% VDD and 1.726% VSS and passes. The maps take the south drivers' activity from the timer's
   propagation, which overstates them about 3.7 times against the
   workload's port activity; this was left as it is.
 * Routing, LVS and DRC (met on runs 21 and 23): the head's router markers
