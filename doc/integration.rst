@@ -87,9 +87,26 @@ SDC's BUFx2 driver on every input. ``write_timing_model`` would otherwise
 add that driver's delay into every arc, and the level above times its own
 drivers into the view's input pins. The tile's SDCs also leave out their
 output loads there, since ``write_timing_model`` builds the load into every
-output arc. The top's SDCs keep their 4 fF output load. The views are
-written without the SDC's 5% derates. The top's views are timed through the
-tile's views of the same corner.
+output arc. The top's SDCs keep their 4 fF output load. The top's views are
+timed through the tile's views of the same corner.
+
+``write_timing_model`` leaves the SDC's 5% derates out of its setup and
+hold arcs, and takes every pin at a zero transition. Since commit ef47966
+each Liberty session therefore also sets the tile's ``clk`` to the
+transition that the top's tree gives it (``flow/scc_tile/clock_pin.tcl``:
+30 ps at SS, 20 ps at TT, 15 ps at FF) before writing the model, and
+``scripts/view_checks.tcl`` measures every input's setup and hold check
+from the derated paths of the same session at data transitions of 0, 20,
+40, 80 and 160 ps. ``scripts/view_patch.py`` puts these into the model as
+tables over the constrained pin's transition (template
+``view_check_slew``), and fails unless the same measurement without derate
+at a zero transition equals the model's own value. On tile run 20 all 1,112
+checks at each corner agree with the model to 0.000 ps, and the hand-off
+tile views written by ``make views`` (into ``build/views_t20``) are line
+for line the tile flow's own (``build/tile20_views2``). The delay arcs
+(clock-to-output and the clock tree paths) are derated by the level above
+as cell delays. The top's clock ports stay at a zero transition in the
+top's views.
 
 Constraints
 ~~~~~~~~~~~
@@ -282,6 +299,14 @@ Known limits of the tile's views
   of views run 3, copied from views run 2, are identical, line for line,
   to the tile flow's own views of run 20, on which top runs 20 and 21 were
   built.
+
+* The views' setup and hold checks are tables over the data transition at
+  the tile's clock pin transition of ``flow/scc_tile/clock_pin.tcl``; a
+  clock pin driven more slowly than that delays the tile's insertion beyond
+  the view's (on top run 23, 67 and 69 ps at ``u_tile0`` and ``u_tile4`` at
+  SS; the top's clock trim keeps each pin within 35 ps since run 25).
+  Figures in this document that name views run 3 or earlier come from the
+  views without derates.
 
 * The chain port budgets do not carry the top's derates. Their clock window
   (-10 to +6 ps around the top's mean) leaves out the 5% derates that the
