@@ -409,3 +409,55 @@ u_tile7     -38.0       -7.2        -10.9        +14.4        +7.3
 
 The last ECO stage met the tile output ``sig_misr[4]`` into ``sig_data``,
 and every remaining miss is a ``chain_so`` input, as in run 8.
+
+Port reference over the top's own registers (commit ef47966)
+------------------------------------------------------------
+
+Up to run 9 the top's SDC, read flat, chose its port reference register
+with ``at_mean_arrival`` over every register of the session, the tiles'
+30,168 included: on run 23 the mean came 13.3 ps later at SS (751.1
+against 737.8 ps) and at FF a tile register (``u_tile4``) became the
+reference. Sign-off, which sees each tile as a Liberty view, takes the
+mean over the top's own 4,619 registers. The top's SDCs now call
+``level_mean_arrival``, which uses ``own_mean_arrival`` from
+``scripts/flat_load.tcl`` where it exists: the same choice and signoff's
+own latency measurement, over the registers outside the tiles. Each
+session prints its reference. On run 23's databases (``build/hier23b``,
+func only) it chose sign-off's register at SS
+(``u_resp_merge.fifo_word_inverted[2924]``), and read setup -28.2 ps at
+SS (was -39.3 ps) and hold -17.1 ps at FF (was -12.2 ps).
+
+Hierarchy run 10, top run 24
+----------------------------
+
+The arguments of run 8 with ``HIER_TOP_DB=build/hubli_scc24/final.odb``,
+``HIER_SIGNOFF_OUT=build/signoff24`` and ``HIER_BUILD=build/hier24``; run
+24's sign-off read the tile through the corrected views
+(``runs/top_24_fab_head.rst``).
+
+.. code-block:: text
+
+   flat: mem_clk reference u_resp_merge.write_select[6]$_SDFFE_PN0P_/CLK, 0.0 ps from the mean of 4619 top registers (670.8 ps at default; 675.3 ps over all 34787)
+   flat-timing: func SS whole design: setup -25.0 ps (tile_stim_valid[0]$_DFF_P_/QN -> u_tile3/u_stream_rx.word_valid$_SDFF_PN0_/D), hold 5.4 ps
+   flat-timing: func FF whole design: setup 151.8 ps, hold -0.9 ps (u_tile5/resp_data[22]$_DFFE_PP_/QN -> u_resp_merge.column_data[182]$_DFF_P_/D)
+   flat-timing: shift SS whole design: setup 918.3 ps, hold 3.4 ps
+   flat-timing: shift FF whole design: setup 960.4 ps, hold -0.9 ps (u_tile5/resp_data[22]$_DFFE_PP_/QN -> u_resp_merge.column_data[182]$_DFF_P_/D)
+   flat-timing: FAIL in func/SS func/FF shift/FF
+
+==========  ==========  ==========  ===========  ===========
+instance    chain_so    chain_so    band offset  band offset
+            setup SS    hold FF     SS (ps)      FF (ps)
+==========  ==========  ==========  ===========  ===========
+u_tile0     -10.4       +0.9        +15.2        +2.9
+u_tile1     -7.6        +1.9        +9.8         -0.0
+u_tile2     -17.4       +0.5        +10.4        +5.1
+u_tile3     -20.0       -0.4        +11.6        +7.8
+u_tile4     -22.5       -0.1        +7.7         +5.9
+u_tile5     -8.6        +1.2        +11.1        +1.6
+u_tile6     -15.6       +1.3        +14.2        +6.1
+u_tile7     -16.6       -0.0        +15.7        +7.1
+==========  ==========  ==========  ===========  ===========
+
+Sign-off on the corrected tile views reads the same inputs 0.6 to 6.6 ps
+better in setup (``runs/top_24_fab_head.rst``); before the correction the
+gap was 27 ps inside the tile alone.
