@@ -62,9 +62,9 @@ built from commit 972609c with tile run 20 (`runs/top_22_chain_pads.rst`),
 and hierarchy run 8 the hierarchy checks on it. "top-23 sign-off" is the
 same on run top-23, run 22's database through the last ECO stage of commit
 5ae0420 (`--out build/signoff23/hubli_scc`, `runs/hubli_scc_signoff.txt`),
-and hierarchy run 9 the checks on it. `make ci` passed on commit
-972609c in a clean clone with an empty `build/` (37 min 27 s, beside a
-route run), on 6ea97a5 (17 min 42 s), and on a1ebf2b in the repository's
+and hierarchy run 9 the checks on it. `.ci/run` (`make ci`) passed on commit
+0ce9092 in a clean clone with an empty `build/` and an empty `HOME` (20 min
+30 s, beside a route run), on 972609c (37 min 27 s), on 6ea97a5 (17 min 42 s), and on a1ebf2b in the repository's
 CI.
 
 | target | specification | measured | run |
