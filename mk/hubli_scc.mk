@@ -121,8 +121,15 @@ $(TOP_BUILD)/8_5_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $
 $(TOP_BUILD)/8_5_final_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco_final.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_4_slew.odb $(TOP_BUILD)/8_5_parasitics.spef $(TOP_TIMING))
 	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_4_slew_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_final.tcl,$(TOP_BUILD)/8_4_slew.odb)
 
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_SETUP))
-	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_5_final_eco.odb)
+# Balance the port-buffered inputs between setup and hold
+$(TOP_BUILD)/8_6_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_SETUP))
+	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_5_final_eco.odb)
+
+$(TOP_BUILD)/8_6_chain_balance.odb: $(call top_stamp,$(TOP_FLOW)/chain_balance.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_6_parasitics.spef $(TOP_TIMING))
+	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_5_final_eco_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_balance.tcl,$(TOP_BUILD)/8_5_final_eco.odb)
+
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_6_chain_balance.odb $(TOP_SETUP))
+	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_6_chain_balance.odb)
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS
 $(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/gds.py flow/common/gds_kit.py $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/scc_tile.lef)

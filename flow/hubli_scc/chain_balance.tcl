@@ -1,0 +1,89 @@
+# hubli_scc balance of the port-buffered inputs on the routed database
+
+# On top run 25, built on the tile views with derates, sign-off left 444
+# chain_so inputs short of setup at SS and 693 short of hold at FF, and no
+# input short of both: every setup-short input had 5.1 ps or more of hold,
+# every hold-short input 10.6 ps or more of setup. The hold-short inputs'
+# port buffers were BUFx6f, BUFx3 and BUFx2 in LVT (684 of 693): the setup
+# repair at global route had sized them up and swapped their Vt, and the
+# pads of chain_pad.tcl and eco_final.tcl skip a buffer whose master is not
+# on their ladder. The setup-short inputs carried HB2xp67 pads (412 of
+# 444), chosen while their tile's clock stood elsewhere.
+#
+# This stage gives each short input's port buffer the fastest master of a
+# wider ladder, from BUFx6f in LVT down to HB2xp67, that meets hold at FF
+# with balance_margin and keeps setup at SS, or else the one with the best
+# of the two, and routes the changed buffers' nets again. It changes no
+# other cell.
+
+source flow/hubli_scc/load.tcl
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set ::clock_tree_built 1
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/8_6_parasitics.spef
+}
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set balance_margin 2
+puts "chain balance: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set eco_log $build_dir/8_6_chain_balance.log
+source flow/hubli_scc/eco_snapshot.tcl
+source flow/hubli_scc/chain_pad.tcl
+
+# The ladder, fastest first
+set pad_ladder {}
+foreach name {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
+              BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "chain balance: no master $name"
+    }
+    lappend pad_ladder $master
+}
+
+# Endpoints short of setup at SS or of hold at FF
+global_route -start_incremental
+set short {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    dict set short [get_full_name [get_property $path endpoint]] 1
+}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $balance_margin \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    dict set short [get_full_name [get_property $path endpoint]] 1
+}
+set considered 0
+set changed {}
+set met 0
+foreach name [dict keys $short] {
+    set buffer [ladder_driver $name]
+    if {$buffer eq "NULL"} continue
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] == 0} continue
+    incr considered
+    lassign [pad_buffer $buffer [get_pins $name] $balance_margin] swapped ok
+    if {$swapped} {
+        lappend changed [$buffer getName]
+    }
+    incr met $ok
+}
+puts "chain balance: [dict size $short] short endpoints, $considered driven by a port buffer, [llength $changed] buffers changed, $met met both"
+puts "chain balance: after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Route the changed buffers' nets without a pass bound
+set drc_before $::env(ECO_DRC)
+if {![file exists $drc_before]} {
+    set drc_before [file join [file dirname $drc_before] none.rpt]
+    close [open $drc_before w]
+}
+set drc_after $build_dir/8_6_chain_balance_drc.rpt
+set eco_route_unbounded 1
+source flow/hubli_scc/eco_route.tcl
+
+write_db $build_dir/8_6_chain_balance.odb
+puts "chain balance: written"
