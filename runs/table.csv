@@ -99,3 +99,8 @@ top-24,hubli_scc,slew stage: the ECO's rerouted wires as it read them (3 markers
 top-24,hubli_scc,last ECO stage (its own view on the old tile views; 0 markers after its reroute),6.3,,5.4,,0,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,sign-off on the corrected tile views (func SS setup; func FF hold; LVS 1 short; DRC 2 M5.S.2),-20.8,-2771,-1.4,,2,,corrected views of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,flat timing (hierarchy run 10; func SS setup; FF hold),-25.0,,-0.9,,,,netlist and SPEF of run tile-20,runs/top_24_fab_head.rst
+top-25,hubli_scc,global route after repair (corrected tile views),-30.7,-4649,-3.0,,,,corrected views of run tile-20,runs/top_25_views.rst
+top-25,hubli_scc,detailed route,,,,,0,,corrected views of run tile-20,runs/top_25_views.rst
+top-25,hubli_scc,last ECO stage (its own view),-8.4,,-13.0,,0,,corrected views of run tile-20,runs/top_25_views.rst
+top-25,hubli_scc,sign-off (func SS setup; func FF hold; LVS 1 short at a tile pin jog),-12.1,-1352,-13.4,,1,,corrected views of run tile-20,runs/top_25_views.rst
+top-25,hubli_scc,flat timing (hierarchy run 11; func SS setup; func FF hold),-12.1,,-12.9,,,,netlist and SPEF of run tile-20,runs/top_25_views.rst
