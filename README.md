@@ -67,7 +67,12 @@ built from commit 972609c with tile run 20 (`runs/top_22_chain_pads.rst`),
 and hierarchy run 8 the hierarchy checks on it. "top-23 sign-off" is the
 same on run top-23, run 22's database through the last ECO stage of commit
 5ae0420 (`--out build/signoff23/hubli_scc`, `runs/hubli_scc_signoff.txt`),
-and hierarchy run 9 the checks on it. `.ci/run` (`make ci`) passed on commit
+and hierarchy run 9 the checks on it. "top-24 sign-off" is the same on
+run top-24 (commit 57021e8, `--out build/signoff24/hubli_scc`) but with
+the tile's corrected views (`-D tile_views=build/tile20_views2`, commit
+ef47966), and hierarchy run 10 the checks on it; "top-25 sign-off" is the
+same on run top-25, built from commit ef47966 on those views
+(`build/signoff25`), and hierarchy run 11 the checks on it. `.ci/run` (`make ci`) passed on commit
 0ce9092 in a clean clone with an empty `build/` and an empty `HOME` (20 min
 30 s, beside a route run), on 972609c (37 min 27 s), on 6ea97a5 (17 min 42 s), and on a1ebf2b in the repository's
 CI.
