@@ -124,3 +124,8 @@ Hierarchy run 11
   -13.4 ps by tile).
 * Skew passes: ``mem_clk`` and the shift clock 79.2 ps at SS and 50.8 ps
   at FF, ``fab_clk`` 3.7 ps.
+* IR maps pass: the top's own cells 1.564% VDD at ``clock_delay_110``
+  and 1.793% VSS at ``clkbuf_0_mem_clk`` (208.5, 75.6 um) against 1.8%;
+  every instance's top share and sum within its limits (sums at 1.25 times
+  the power up to 2.222%), the tile's own share 0.424% VDD and 0.538% VSS.
+  Vt mix, utilization and channels pass.
