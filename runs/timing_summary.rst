@@ -5,16 +5,19 @@ Timing of both levels by mode and corner
 its own SDC, one OpenSTA session per mode and corner, and writes the worst
 setup and hold slack, the number of failing endpoints and the ten worst
 endpoints each way to ``runs/timing/LEVEL_MODE_CORNER.txt``. The tile is
-tile run 20 and the top run top-23 with the tile's views of run 20
-(``make timing-excerpts EXCERPT_OUT=<folder> EXCERPT_TILE_SIGNOFF=
-build/signoff20/scc_tile EXCERPT_TOP_SIGNOFF=build/signoff23/hubli_scc
-EXCERPT_TILE_VIEWS=build/tile20_views``, its files copied into
+tile run 20 and the top run top-25b (run 25 through the chain balance
+stage, ``runs/top_25_views.rst``) with the tile's corrected views of run
+20 (``make timing-excerpts EXCERPT_OUT=<folder> EXCERPT_TILE_SIGNOFF=
+build/signoff20/scc_tile EXCERPT_TOP_SIGNOFF=build/signoff25b/hubli_scc
+EXCERPT_TILE_VIEWS=build/tile20_views2``, its files copied into
 ``runs/timing``; the tile's files are unchanged from the run on top-21).
 These sessions are the project's own, not sign-off's: in shift the SDC
 holds ``scan_en`` at 1, so OpenSTA passes no clock through the clock gates
-and the gated registers are not timed, where sign-off times them. At FF
-the top's func hold reads -16.9 ps here (61 endpoints) against sign-off's
--16.8 ps (59), and shift -15.3 ps (35) against -16.6 ps (55).
+and the gated registers are not timed, where sign-off times them. They
+also read fewer misses than sign-off on top-25b, which was not traced: at
+SS the top's func setup reads -8.5 ps here (17 endpoints) against
+sign-off's -12.4 ps (123), at FF func hold -4.3 ps (128) against -4.4 ps
+(136), and shift hold -3.9 ps (96) against -4.3 ps (129).
 
 =========  =====  ======  ===========  ==========  ===========  ==========
 level      mode   corner  setup (ps)   failing     hold (ps)    failing
@@ -25,15 +28,14 @@ scc_tile   func   FF      +141.4       0           +1.2         0
 scc_tile   shift  SS      +6389.3      0           +31.8        0
 scc_tile   shift  TT      +6554.3      0           +17.7        0
 scc_tile   shift  FF      +6640.9      0           +6.4         0
-hubli_scc  func   SS      +3.0         0           +14.8        0
-hubli_scc  func   TT      +108.2       0           +1.9         0
-hubli_scc  func   FF      +162.1       0           -16.9        61
-hubli_scc  shift  SS      +934.9       0           +9.6         0
-hubli_scc  shift  TT      +957.6       0           +2.1         0
-hubli_scc  shift  FF      +967.4       0           -15.3        35
+hubli_scc  func   SS      -8.5         17          +15.0        0
+hubli_scc  func   TT      +98.5        0           +4.5         0
+hubli_scc  func   FF      +153.8       0           -4.3         128
+hubli_scc  shift  SS      +917.0       0           +1.8         0
+hubli_scc  shift  TT      +947.2       0           +1.9         0
+hubli_scc  shift  FF      +960.0       0           -3.9         96
 =========  =====  ======  ===========  ==========  ===========  ==========
 
-The top's setup is met at every corner on run top-23, and its hold
-misses at FF are the scan pipeline's first flops, ``chain_so`` inputs and
-two FIFO select registers (``runs/top_22_chain_pads.rst``, run 23). Run
-top-23 has no shift ECO after routing.
+The top's remaining misses on top-25b are ``chain_so`` inputs and the scan
+pipeline's first flops, where no buffer of the chain balance stage's ladder
+meets both setup at SS and hold at FF.

@@ -129,3 +129,44 @@ Hierarchy run 11
   every instance's top share and sum within its limits (sums at 1.25 times
   the power up to 2.222%), the tile's own share 0.424% VDD and 0.538% VSS.
   Vt mix, utilization and channels pass.
+
+Run 25b: the chain balance stage
+--------------------------------
+
+Run 25b is run 25's database through the stage ``chain_balance.tcl``
+(commit after run 25; ``build/hubli_scc25b``, a copy of run 25 with its
+stamps renamed, then ``make build/hubli_scc25b/final.gds`` with run 25's
+arguments and ``TOP_BUILD=build/hubli_scc25b``): extraction of the last
+ECO stage's database, then each endpoint short of setup at SS or of hold
+at FF within 2 ps whose driver is a port buffer takes the fastest master of
+the ladder BUFx6f LVT, BUFx4f LVT, BUFx3 LVT, BUFx2 LVT, BUFx2, HB1xp67,
+HB2xp67 that meets both, or else the best of the two.
+
+* In its own view: 1,688 short endpoints, 1,675 driven by a port buffer,
+  1,430 buffers changed, 1,026 meeting both; setup -12.8 ps before and
+  after, hold from -13.9 to -4.8 ps.
+* Its unbounded reroute of the changed nets went from 1,835 markers after
+  the first pass to 87, 59, 4, 4 and none; 436.4 mm of wire.
+
+Sign-off (``--out build/signoff25b/hubli_scc``, the same views):
+
+==========  ==============================================  ==============================================
+mode, cnr   worst setup (endpoints, TNS)                    worst hold (endpoints, TNS)
+==========  ==============================================  ==============================================
+func SS     -12.4 ps (123, -0.24 ns): ``scan_in[32]`` to    +11.8 ps
+            its scan pipeline flop; 120 ``chain_so``
+            inputs, one ``sig_data`` register
+func TT     +98.3 ps                                        +4.7 ps
+func FF     +153.3 ps                                       -4.4 ps (136, -0.18 ns): 128 ``chain_so``
+                                                            inputs (44 of ``u_tile4``), 8 scan pipeline
+                                                            first flops
+shift SS    +917.0 ps                                       +2.0 ps
+shift TT    +947.2 ps                                       +5.1 ps
+shift FF    +960.0 ps                                       -4.3 ps (129, -0.16 ns)
+==========  ==============================================  ==============================================
+
+Against run 25 the stage took the setup TNS from -1.35 to -0.24 ns and the
+hold TNS at FF from -2.24 to -0.18 ns, and met hold at SS and TT. The
+inputs still short are those where no master of the ladder meets both: a
+step between two masters moves hold at FF by a few ps and setup at SS by
+about twice that.
