@@ -104,3 +104,6 @@ top-25,hubli_scc,detailed route,,,,,0,,corrected views of run tile-20,runs/top_2
 top-25,hubli_scc,last ECO stage (its own view),-8.4,,-13.0,,0,,corrected views of run tile-20,runs/top_25_views.rst
 top-25,hubli_scc,sign-off (func SS setup; func FF hold; LVS 1 short at a tile pin jog),-12.1,-1352,-13.4,,1,,corrected views of run tile-20,runs/top_25_views.rst
 top-25,hubli_scc,flat timing (hierarchy run 11; func SS setup; func FF hold),-12.1,,-12.9,,,,netlist and SPEF of run tile-20,runs/top_25_views.rst
+top-25b,hubli_scc,chain balance stage (its own view; 1430 port buffers changed),-12.8,,-4.8,,0,,corrected views of run tile-20,runs/top_25_views.rst
+top-25b,hubli_scc,sign-off (func SS setup; func FF hold; LVS 1 short at a tile pin jog),-12.4,-237,-4.4,,1,,corrected views of run tile-20,runs/top_25_views.rst
+top-25b,hubli_scc,flat timing (hierarchy run 12; func SS setup; func FF hold),-12.4,,-6.1,,,,netlist and SPEF of run tile-20,runs/top_25_views.rst

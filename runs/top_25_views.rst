@@ -170,3 +170,18 @@ hold TNS at FF from -2.24 to -0.18 ns, and met hold at SS and TT. The
 inputs still short are those where no master of the ladder meets both: a
 step between two masters moves hold at FF by a few ps and setup at SS by
 about twice that.
+
+SIGNOFF OPEN, 27 passed; open: lvs and slack, each under its row in
+``signoff/pending``. Routing, DRC, slew, IR, clocks, crossings, bench,
+coverage, mutants and equivalence pass. LVS keeps run 25's one short at
+``u_tile5``'s ``scan_out_3`` jog, which the stage did not touch.
+
+Hierarchy run 12 (``HIER_SIGNOFF_OUT=build/signoff25b``,
+``HIER_BUILD=build/hier25b``):
+
+* Flat timing fails: setup -12.4 ps at SS (``scan_in[32]``; ``chain_so``
+  -0.7 to -7.0 ps by tile), hold -6.1 ps at FF in func and -4.8 ps in
+  shift (``chain_so`` -2.4 to -6.1 ps by tile), -1.4 ps in shift at SS;
+  func at SS meets hold.
+* Skew passes: 79.5 ps at SS and 50.9 ps at FF for ``mem_clk`` and the
+  shift clock, 3.8 ps within ``fab_clk``.
