@@ -106,7 +106,7 @@ CI.
 | Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22 | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22) |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy runs 7 (top-21) and 8 (top-22, the same widths) |
 
-![Routed top, run top-21: head at the west, eight tiles, spine between the rows](runs/hubli_scc_routed.png)
+![Routed top, run top-25b: head at the west, eight tiles, spine between the rows](runs/top_25_routed.png)
 
 ## Release 1.0
 
@@ -238,12 +238,23 @@ The closure work is tracked by class. Top figures come from runs 21 and
   in the head); the slew stage brought them to 5, one a short. The last
   ECO stage routes without a bound, and run 23 ended with no marker and
   LVS clean. The ECO and slew stages keep their seven-pass bound.
-* Hold at FF (open on run 23): -16.8 ps in func and -16.6 ps in shift on
-  the scan pipeline's first flops (their leaf comes about 100 ps after the
-  reference register at FF, and the input already carries an HB4xp67 and
-  three buffers), 35 `chain_so` inputs that the trim left no room to pad,
-  and the FIFO's `write_select` and `head_select` registers. Setup is met
-  at every corner on run 23.
+* Setup and hold on the `chain_so` inputs (open on run 25b): built on the
+  corrected views, run 25's global route stage sized up the port buffers of
+  inputs short of setup (BUFx6f, BUFx3, BUFx2 in LVT), which the pads then
+  skipped, and sign-off read -12.1 ps of setup and -13.4 ps of hold at FF
+  with no input short of both. The chain balance stage (`chain_balance.tcl`,
+  after the last ECO stage) gives each short input's port buffer the fastest
+  master of a wider ladder that meets both; on run 25b it left -12.4 ps of
+  setup on 123 endpoints and -4.4 ps of hold on 136, where no master of the
+  ladder meets both. The pad ladder of the global route stage and the ECO
+  (`chain_pad.tcl`) is not yet the wider one, and the setup repair at global
+  route still sizes these port buffers.
+* Tile pin jogs (open on runs 24, 25 and 25b): the tile's abstract left M3
+  and M5 open 0.3 um deep along the north and south edges, and the tile's
+  router reaches some pins with a jog there; the top's router ran wires
+  over two of them (LVS shorts on runs 24 and 25, M5 spacing on run 24).
+  Commit 7dd5776 blocks every such shape in the abstract (141 on tile run
+  20); no top has been routed with it yet.
 * Hold repair: `repair_timing -hold` inserts no hold cell where a port
   buffer drives the endpoint, because it keeps a cell only where the
   driver's slew does not rise (run 21 trial: 1,051 hold cells elsewhere,
