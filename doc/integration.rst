@@ -633,6 +633,15 @@ Known limits of the top's views
   include the SDC's 4 fF load, which the tile's no longer do.
 * The abstract has no antenna data, and its only supply pins are the bump
   pads on M9.
+* The abstract leaves a strip open along each edge on the pin layers (M3
+  and M5 north and south, M4 and M6 west), and the top's own wires inside
+  those strips are not blocked in it: top run 25b's DEF has wire segments
+  of about 2,100 nets within 0.3 um of the north and of the south edge on
+  M3 and M5, most of them the pins' own connections. The tile's abstract
+  had the same gap, which gave the top's LVS shorts of runs 24 and 25;
+  commit 7dd5776 closes it for the tile only. A router placing the top
+  must keep its wires out of these strips except at the pins, or the top's
+  abstract must take the same fix first.
 * The netlist has no fill, tap or decap cells, and instantiates
   ``scc_tile`` eight times: read it with the tile's netlist, and with the
   tile's SPEF for each instance. Use the GDS, which holds the tile's
