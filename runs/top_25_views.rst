@@ -185,3 +185,13 @@ Hierarchy run 12 (``HIER_SIGNOFF_OUT=build/signoff25b``,
   func at SS meets hold.
 * Skew passes: 79.5 ps at SS and 50.9 ps at FF for ``mem_clk`` and the
   shift clock, 3.8 ps within ``fab_clk``.
+* IR maps pass: the top's own cells 1.564% VDD and 1.792% VSS at
+  ``clkbuf_0_mem_clk`` against 1.8%, every instance within its limits.
+
+``make views-top`` on run 25b (``VIEWS_OUT=build/views_t20``) wrote the
+top's abstract, netlist and SPEF and the SS model, and was stopped in the
+derated checks: the top has 8,894 input checks, and one pass of
+``view_checks.tcl`` took about 10 minutes on two threads, so the six passes
+of three corners would take about three hours. The top's hand-off Liberty
+views with derated checks were therefore not written; those of views run 3
+(top run 21, without derates) are the last.
