@@ -268,7 +268,12 @@ The closure work is tracked by class. Top figures come from runs 21 and
   (runs/xmask_reset_proof.rst, runs/marker_proof.rst). The bars are met.
 * Hand-off views: `make views` builds every view of both levels
   (`runs/views.rst`, views run 3 on top run 21) and `doc/integration.rst`
-  describes them. The top's Liberty views give `mem_clk` a clock tree path
+  describes them. Since ef47966 its Liberty views carry the derated checks;
+  the tile's were rebuilt so (`make views-tile`, `build/views_t20`, line
+  for line the tile flow's own), the top's were not: its 8,894 input checks
+  take about an hour a corner on two threads, and the run on 25b was
+  stopped (`runs/top_25_views.rst`). The top's abstract leaves its own
+  wires in its pin strips unblocked, as the tile's did before 7dd5776. The top's Liberty views give `mem_clk` a clock tree path
   whose low end is the earliest tile clock pin, without the tile's own
   insertion, at every corner; the cause was not traced, and the notes say
   to take the insertion from the views' reports instead.
