@@ -304,7 +304,8 @@ Known limits of the tile's views
   the tile's clock pin transition of ``flow/scc_tile/clock_pin.tcl``; a
   clock pin driven more slowly than that delays the tile's insertion beyond
   the view's (on top run 23, 67 and 69 ps at ``u_tile0`` and ``u_tile4`` at
-  SS; the top's clock trim keeps each pin within 35 ps since run 25).
+  SS, and 66 to 67 ps at seven pins on top run 25b, whose ECO trim has no
+  limit on it).
   Figures in this document that name views run 3 or earlier come from the
   views without derates.
 

@@ -189,8 +189,13 @@ From tile run 20's views of this build (``flow/scc_tile/views.tcl``):
   (``flow/scc_tile/clock_pin.tcl``: 30 ps at SS, 20 ps at TT, 15 ps at FF)
   before the model is written, and ``scripts/tile_insertion.tcl`` measures
   the tile's insertion for the top's tree at the same transitions. The
-  top's clock trim keeps each tile pin within 35 ps at SS
-  (``flow/hubli_scc/clock_trim.tcl``).
+  top's balance stage keeps each tile pin within 35 ps at SS when it trims
+  (``flow/hubli_scc/clock_trim.tcl``), but the ECO's slack trim
+  (``clock_slack.tcl``) has no such limit: on top run 25b seven tile pins
+  have 66 to 67 ps at SS and 31 to 32 ps at FF, and ``u_tile4`` 46.9 and
+  22.6 ps. The tiles' insertion there is later than the views give; flat
+  timing, which sees the real transitions, reads the ``chain_so`` inputs
+  within a few ps of sign-off all the same.
 * ``scripts/view_checks.tcl`` then measures, in the same session and with
   the same SDC, each input's setup and hold check from the derated paths at
   data transitions of 0, 20, 40, 80 and 160 ps. With clock reconvergence

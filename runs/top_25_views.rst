@@ -7,8 +7,8 @@ from tile run 20; document Tile port budgets, section Timing views). It
 starts from the floorplan of commit ef47966's flow with the same netlist as
 run 24 (``build/hubli_scc24/synth.v``), so that the views, the tile
 insertion in ``config.tcl`` (193.6 ps at SS and 106.1 ps at FF at the clock
-pin's transition, was 183.1 and 102.6 ps), the clock trim's 35 ps limit on
-the tile pins' transition and the removal of the pads' 5% tile margin are
+pin's transition, was 183.1 and 102.6 ps), the balance stage trim's 35 ps
+limit on the tile pins' transition and the removal of the pads' 5% tile margin are
 the changes against run 24. It was routed with the tile abstract before
 commit 7dd5776.
 
@@ -195,3 +195,15 @@ derated checks: the top has 8,894 input checks, and one pass of
 of three corners would take about three hours. The top's hand-off Liberty
 views with derated checks were therefore not written; those of views run 3
 (top run 21, without derates) are the last.
+
+Tile clock pin transitions
+--------------------------
+
+Read on run 25b's final database with sign-off's SPEF: 66.1 to 67.0 ps at
+SS and 31.2 to 31.6 ps at FF at seven tile clock pins, 46.9 and 22.6 ps at
+``u_tile4``, against the views' 30 and 15 ps. The 35 ps limit of commit
+ef47966 acts in the balance stage's trim only; the ECO's slack trim
+(``clock_slack.tcl``) swaps the two buffers nearest each tile pin without
+it and chose weak drives. The limit did not hold at the end of the flow;
+flat timing, which sees the real transitions, still reads the ``chain_so``
+inputs within a few ps of sign-off.
