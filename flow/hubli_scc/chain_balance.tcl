@@ -44,33 +44,11 @@ foreach name {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP
     lappend pad_ladder $master
 }
 
-# Endpoints short of setup at SS or of hold at FF
+# Endpoints short of hold at FF or of setup at SS
 global_route -start_incremental
-set short {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    dict set short [get_full_name [get_property $path endpoint]] 1
-}
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max $balance_margin \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    dict set short [get_full_name [get_property $path endpoint]] 1
-}
-set considered 0
-set changed {}
-set met 0
-foreach name [dict keys $short] {
-    set buffer [ladder_driver $name]
-    if {$buffer eq "NULL"} continue
-    set input [[$buffer findITerm A] getNet]
-    if {$input eq "NULL" || [llength [$input getBTerms]] == 0} continue
-    incr considered
-    lassign [pad_buffer $buffer [get_pins $name] $balance_margin] swapped ok
-    if {$swapped} {
-        lappend changed [$buffer getName]
-    }
-    incr met $ok
-}
-puts "chain balance: [dict size $short] short endpoints, $considered driven by a port buffer, [llength $changed] buffers changed, $met met both"
+set short [short_endpoints $balance_margin]
+lassign [pad_port_inputs $short $balance_margin] considered changed met
+puts "chain balance: [llength $short] short endpoints, $considered driven by a port buffer, [llength $changed] buffers changed, $met met both"
 puts "chain balance: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -79,22 +79,51 @@ proc pad_buffer {buffer pin margin} {
     return [list [expr {$best ne $original}] $met]
 }
 
-# Pad one tile's chain_so inputs that are short of hold or setup, and
-# return their count, the buffers changed and those left short
-proc pad_chain_inputs {tile margin} {
-    set pins [get_pins $tile/chain_so*]
+# Endpoints short of hold at FF within margin or of setup at SS, by name,
+# among pins, or among every endpoint where pins is empty
+proc short_endpoints {margin {pins {}}} {
+    set to [expr {[llength $pins] ? [list -to $pins] : {}}]
     set names {}
-    foreach path [find_timing_paths -path_delay min -corner fast -to $pins \
+    foreach path [find_timing_paths -path_delay min -corner fast {*}$to \
                       -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
         dict set names [get_full_name [get_property $path endpoint]] 1
     }
-    foreach path [find_timing_paths -path_delay max -corner slow -to $pins \
+    foreach path [find_timing_paths -path_delay max -corner slow {*}$to \
                       -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
         dict set names [get_full_name [get_property $path endpoint]] 1
     }
+    return [dict keys $names]
+}
+
+# Pad the endpoints of names whose driver is a buffer of pad_ladder fed by
+# a port, and return how many such endpoints there were, the buffers
+# changed and how many met the margin and setup
+proc pad_port_inputs {names margin} {
+    set considered 0
+    set changed {}
+    set met 0
+    foreach name $names {
+        set buffer [ladder_driver $name]
+        if {$buffer eq "NULL"} continue
+        set input [[$buffer findITerm A] getNet]
+        if {$input eq "NULL" || [llength [$input getBTerms]] == 0} continue
+        incr considered
+        lassign [pad_buffer $buffer [get_pins $name] $margin] swapped ok
+        if {$swapped} {
+            lappend changed [$buffer getName]
+        }
+        incr met $ok
+    }
+    return [list $considered $changed $met]
+}
+
+# Pad one tile's chain_so inputs that are short of hold or setup, and
+# return their count, the buffers changed and those left short
+proc pad_chain_inputs {tile margin} {
+    set names [short_endpoints $margin [get_pins $tile/chain_so*]]
     set changed 0
     set left 0
-    foreach name [dict keys $names] {
+    foreach name $names {
         set buffer [ladder_driver $name]
         if {$buffer eq "NULL"} {
             incr left
@@ -106,7 +135,7 @@ proc pad_chain_inputs {tile margin} {
             incr left
         }
     }
-    return [list [dict size $names] $changed $left]
+    return [list [llength $names] $changed $left]
 }
 
 # Pad every tile

@@ -39,16 +39,7 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_ma
                   -group_path_count 100000 -endpoint_path_count 1] {
     lappend short [get_full_name [get_property $path endpoint]]
 }
-set padded {}
-foreach name $short {
-    set buffer [ladder_driver $name]
-    if {$buffer eq "NULL"} continue
-    set input [[$buffer findITerm A] getNet]
-    if {$input eq "NULL" || [llength [$input getBTerms]] == 0} continue
-    if {[lindex [pad_buffer $buffer [get_pins $name] $hold_margin] 0]} {
-        lappend padded [$buffer getName]
-    }
-}
+set padded [lindex [pad_port_inputs $short $hold_margin] 1]
 puts "eco final: [llength $short] endpoints short of hold, [llength $padded] port buffers padded"
 
 # Leave the padded port buffers and the chain_so port buffers alone
