@@ -51,8 +51,7 @@ on commit d2dc64d (tile run 20, `runs/scc_tile_5_south_ties.rst`), which
 gave SIGNOFF PASS. "top sign-off" is `signoff run signoff/hubli_scc.toml
 -D top_build=build/hubli_scc21 -D tile_views=build/tile20_views -D
 tile_gds=build/tile20_views/scc_tile.gds --record` on run top-21, built
-from commit 4242b92 with tile run 20 (`runs/top_21_head_bits.rst`,
-`runs/hubli_scc_signoff.txt`), with its routing, LVS and DRC run again
+from commit 4242b92 with tile run 20 (`runs/top_21_head_bits.rst`), with its routing, LVS and DRC run again
 with `--only` once their pending rows were removed. Runs top-17 and
 top-20 are named where their figures stand (`runs/top_17_balance.rst`,
 `runs/top_19_routed_balance.rst`); runs top-11 to top-16 are recorded in
@@ -64,7 +63,7 @@ same on top-20. "top-22 sign-off" is the same command on run top-22
 built from commit 972609c with tile run 20 (`runs/top_22_chain_pads.rst`),
 and hierarchy run 8 the hierarchy checks on it. "top-23 sign-off" is the
 same on run top-23, run 22's database through the last ECO stage of commit
-5ae0420 (`--out build/signoff23/hubli_scc`, `runs/hubli_scc_signoff.txt`),
+5ae0420 (`--out build/signoff23/hubli_scc`),
 and hierarchy run 9 the checks on it. "top-24 sign-off" is the same on
 run top-24 (commit 57021e8, `--out build/signoff24/hubli_scc`) but with
 the tile's corrected views (`-D tile_views=build/tile20_views2`, commit
@@ -72,7 +71,9 @@ ef47966), and hierarchy run 10 the checks on it; "top-25 sign-off" is the
 same on run top-25, built from commit ef47966 on those views
 (`build/signoff25`), and hierarchy run 11 the checks on it; "top-25b sign-off" is
 the same on run 25's database through the chain balance stage of commit
-8e41a20 (`build/signoff25b`), and hierarchy run 12 the checks on it. `.ci/run` (`make ci`) passed on commit
+8e41a20 (`build/signoff25b`), and hierarchy run 12 the checks on it.
+`runs/hubli_scc_signoff.txt` holds the output of the top-25b sign-off;
+the earlier sign-offs' outputs are in that file's history. `.ci/run` (`make ci`) passed on commit
 0ce9092 in a clean clone with an empty `build/` and an empty `HOME` (20 min
 30 s, beside a route run), on 972609c (37 min 27 s), on 6ea97a5 (17 min 42 s), and on a1ebf2b in the repository's
 CI.
@@ -186,7 +187,8 @@ The closure work is tracked by class. Top figures come from runs 21 and
   the two spine registers of each column and the head's copy apart, and
   run 22 placed each last stage within 7 um of its tiles' `rst_n` pins; no
   `rst_n` path misses in sign-off or flat timing.
-* Clock skew across the hierarchy (met on run 21, fails on run 22): 76.4
+* Clock skew across the hierarchy (met on runs 21, 24, 25 and 25b; failed
+  on runs 22 and 23): 76.4
   ps at SS and 55.6 ps at FF in both modes on run 21 (hierarchy run 7;
   327.0 ps at SS on run 16). On run 22 the balance target rose to 779.8 ps
   at SS (run 21: 721.6 ps) and the spread is 120.7 ps at SS for `mem_clk`,
@@ -215,7 +217,8 @@ The closure work is tracked by class. Top figures come from runs 21 and
   over 320 ps at SS after `tile_stim_data[156]` grew from 16.5 to 20.8 fF;
   run 22, after the slew stage: two at 328.4 ps). The last ECO stage
   (`eco_final.tcl`) repairs with a 15% margin, and run 23 has no pin over.
-* IR (met on run 21, the top's own cells fail on run 22): the spine hot
+* IR (met on runs 21, 24, 25 and 25b; the top's own cells failed on runs
+  22 and 23; 1.792% VSS against 1.8% on run 25b): the spine hot
   spot of run 16 is fixed in the top's power grid, and tile run 20 ties
   the rows of its south drivers at half the strap pitch. On run 21 the
   maps pass every item (hierarchy run 7), the top's own cells reaching
@@ -228,7 +231,8 @@ The closure work is tracked by class. Top figures come from runs 21 and
   them in the head, reaches 1.630% VDD and 1.726% VSS and passes. The maps take the south drivers' activity from the timer's
   propagation, which overstates them about 3.7 times against the
   workload's port activity; this was left as it is.
-* Routing, LVS and DRC (met on runs 21 and 23): the head's router markers
+* Routing, LVS and DRC (met on runs 21 and 23; routing and DRC met on runs
+  25 and 25b, LVS open there on a tile pin jog, see below): the head's router markers
   of runs 19 and 20 came from the head pack spreading each FIFO bit's 13
   entry flops over the whole head width; the pack now keeps each bit's
   flops together (`doc/top_floorplan.rst`, Head). The route stage has no
