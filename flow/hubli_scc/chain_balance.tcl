@@ -10,11 +10,12 @@
 # on their ladder. The setup-short inputs carried HB2xp67 pads (412 of
 # 444), chosen while their tile's clock stood elsewhere.
 #
-# This stage gives each short input's port buffer the fastest master of a
-# wider ladder, from BUFx6f in LVT down to HB2xp67, that meets hold at FF
-# with balance_margin and keeps setup at SS, or else the one with the best
-# of the two, and routes the changed buffers' nets again. It changes no
-# other cell.
+# This stage gives each short input's port buffer the master of
+# chain_pad.tcl's ladder that centres it between hold at FF with
+# balance_margin and setup at SS (pad_buffer), and routes the changed
+# buffers' nets again. It changes no other cell. On run 25b it took the
+# first master from BUFx6f in LVT down to HB2xp67 that met both, from a
+# ladder of its own.
 
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -32,17 +33,6 @@ report_worst_slack -min -digits 1
 set eco_log $build_dir/8_6_chain_balance.log
 source flow/hubli_scc/eco_snapshot.tcl
 source flow/hubli_scc/chain_pad.tcl
-
-# The ladder, fastest first
-set pad_ladder {}
-foreach name {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L
-              BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-        error "chain balance: no master $name"
-    }
-    lappend pad_ladder $master
-}
 
 # Endpoints short of hold at FF or of setup at SS
 global_route -start_incremental

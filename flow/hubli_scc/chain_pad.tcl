@@ -6,12 +6,9 @@
 # input loads the port buffer more than the tile pin does (in a trial ECO
 # on top run 21 it inserted 1,051 hold cells elsewhere and none here, and
 # these inputs kept -10.4 ps of hold at FF with 42 to 50 ps of setup at SS).
-# A hold cell no wider than the port buffer takes the buffer's place
-# instead, so that only the buffer's own wires change: the first master of
-# pad_ladder, in order of delay, that meets the hold margin at FF and keeps
-# the setup at SS, or else the one with the best of the two. The global
-# route stage pads before any wire is drawn, and the ECO pads what the
-# routed wires and its clock trim leave.
+# The port buffer's master is chosen instead, so that only the buffer's own
+# wires change. The global route stage pads before any wire is drawn, and
+# the ECO stages pad what the routed wires and the clock trim leave.
 
 # The tile's views carry the tile's own derates and the input transition
 # (scripts/view_checks.tcl), so the padding takes the SDC's uncertainty
@@ -19,9 +16,24 @@
 # on top of it while padding, which stood in for the derates that the views
 # left out.
 
+# The masters a port buffer may take, in steps of a few ps
+# On run 25 the window of a chain_so input (setup at SS plus twice the hold
+# at FF) was 4.5 ps or more, and the ladder of run 25 (BUFx2, HB1xp67 and
+# HB2xp67 in RVT) moved hold at FF by a few ps and setup at SS by about
+# twice that a step, so that 1,988 inputs stayed short after the ECO; the
+# wider ladder of the chain balance stage (BUFx6f to BUFx2 in LVT, then the
+# RVT ladder) left 259 on run 25b. Both Vts of each drive give the steps in
+# between, and the HB3xp67 and HB4xp67 masters let a scan input's hold cell
+# in front of its first pipeline flop step down.
 set pad_ladder {}
-foreach name {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R} {
-    lappend pad_ladder [[ord::get_db] findMaster $name]
+foreach size {BUFx6f BUFx4f BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach vt {L R} {
+        set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+        if {$master eq "NULL"} {
+            error "chain pad: no master ${size}_ASAP7_75t_$vt"
+        }
+        lappend pad_ladder $master
+    }
 }
 
 # Setup at SS and hold at FF of one pin
@@ -51,32 +63,62 @@ proc ladder_driver {name} {
     return $buffer
 }
 
-# Give one buffer the first master of pad_ladder that meets the hold margin
-# at its endpoint pin and keeps the setup, or else the best of the two, and
-# return whether its master changed and whether the margin was met
+# Give one buffer the master of pad_ladder that centres its endpoint pin
+# between the hold margin at FF and setup at SS: the highest of the smaller
+# of the setup and the hold beyond the margin, so that a master meeting
+# both is taken only where one does, and the buffer keeps its master unless
+# another scores 0.2 ps better. Return whether its master changed and
+# whether the margin and setup were met. Until run 25b the first master in
+# order of delay that met both was taken, which left setup at 0 where the
+# window allowed more.
 proc pad_buffer {buffer pin margin} {
     global pad_ladder
     set original [$buffer getMaster]
+    lassign [pin_slacks $pin] setup hold
     set best $original
-    set best_score -1e30
-    set met 0
+    set best_score [expr {min($hold - $margin, $setup)}]
+    set best_slacks [list $setup $hold]
     foreach master $pad_ladder {
-        if {[$master getWidth] > [$original getWidth] && [$master getWidth] > [[lindex $pad_ladder 0] getWidth]} continue
+        if {$master eq $original} continue
         $buffer swapMaster $master
         lassign [pin_slacks $pin] setup hold
-        if {$hold >= $margin && $setup >= 0} {
-            set best $master
-            set met 1
-            break
-        }
         set score [expr {min($hold - $margin, $setup)}]
         if {$score > $best_score + 0.2} {
             set best $master
             set best_score $score
+            set best_slacks [list $setup $hold]
         }
     }
     $buffer swapMaster $best
-    return [list [expr {$best ne $original}] $met]
+    lassign $best_slacks setup hold
+    return [list [expr {$best ne $original}] [expr {$hold >= $margin && $setup >= 0}]]
+}
+
+# Whether a buffer is fed by a port, directly or through other buffers of
+# pad_ladder that drive nothing else (a scan input's port buffer between
+# two hold cells)
+proc port_fed {buffer} {
+    global pad_ladder
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set net [[$buffer findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [$driver getMaster] ni $pad_ladder || [llength [$net getITerms]] != 2} {
+            return 0
+        }
+        set buffer $driver
+    }
+    return 0
 }
 
 # Endpoints short of hold at FF within margin or of setup at SS, by name,
@@ -96,7 +138,7 @@ proc short_endpoints {margin {pins {}}} {
 }
 
 # Pad the endpoints of names whose driver is a buffer of pad_ladder fed by
-# a port, and return how many such endpoints there were, the buffers
+# a port (port_fed), and return how many such endpoints there were, the buffers
 # changed and how many met the margin and setup
 proc pad_port_inputs {names margin} {
     set considered 0
@@ -105,8 +147,7 @@ proc pad_port_inputs {names margin} {
     foreach name $names {
         set buffer [ladder_driver $name]
         if {$buffer eq "NULL"} continue
-        set input [[$buffer findITerm A] getNet]
-        if {$input eq "NULL" || [llength [$input getBTerms]] == 0} continue
+        if {![port_fed $buffer]} continue
         incr considered
         lassign [pad_buffer $buffer [get_pins $name] $margin] swapped ok
         if {$swapped} {

@@ -43,8 +43,13 @@ proc chain_slack {tile} {
 # hold at FF among the masters that keep that score, so that the hold
 # repair has the least to do. Run 21 weighed the worst setup and the worst
 # hold alike, which left both short on different inputs.
+# A master that puts the tile's clock pin over tile_clock_slew_limit at SS
+# is passed over, as in the balance stage's trim (clock_trim.tcl): on run
+# 25b this trim left seven tile pins at 66 to 67 ps, where the tile's views
+# take 30 ps.
 proc trim_chain_slack {tile chain} {
-    global trim_masters
+    global trim_masters tile_clock_slew_limit
+    set clock_pin [[[ord::get_db_block] findInst $tile] findITerm clk]
     lassign [chain_slack $tile] setup hold score
     set first [list $setup $hold]
     foreach delay [lrange $chain 0 1] {
@@ -56,6 +61,7 @@ proc trim_chain_slack {tile chain} {
         foreach master $trim_masters {
             if {[$master getWidth] > $width || $master eq [$delay getMaster]} continue
             $delay swapMaster $master
+            if {[pin_slew $clock_pin] > $tile_clock_slew_limit} continue
             lassign [chain_slack $tile] trial_setup trial_hold trial_score
             set trial_score [expr {min($trial_score, 0.0)}]
             if {$trial_score > $best_score + 0.2 || \

@@ -43,9 +43,16 @@ repair_design -slew_margin 15
 set_case_analysis 0 [get_ports scan_en]
 
 # Leave a margin for detailed routing, which took 40 ps of setup in run 13
+# The chain_so port buffers are left to the pads below: on run 25 this
+# repair sized 684 of them up to BUFx6f, BUFx3 and BUFx2 in LVT against
+# the setup misses at global route, and those inputs ended 13.4 ps short of
+# hold at FF at sign-off, outside the pads' ladder.
+set chain_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_tile*/chain_so*]] -filter "direction==output"]]
+set_dont_touch $chain_buffers
 repair_timing -setup -skip_gate_cloning -setup_margin 20
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+unset_dont_touch $chain_buffers
 
 # Pad the tiles' chain_so inputs, where the hold repair inserts nothing
 source flow/hubli_scc/chain_pad.tcl
