@@ -21,42 +21,65 @@
 # Measured again with no derate at zero transition, these must equal the
 # model's own values; view_patch.py compares them and fails on a difference.
 
-# {rise fall} check of one input, or "" where no path is constrained
-# The setup check counts from the capture clock's next edge, one period on.
-proc view_check {port check} {
-    set values {}
-    foreach edge {rise fall} {
-        set ends [find_timing_paths -${edge}_from $port -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
-                      -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} {
-            lappend values ""
-            continue
-        }
-        set end [lindex $ends 0]
-        set endpoint [get_property $end endpoint]
-        if {[get_property $endpoint is_port]} {
-            error "view_checks: [get_full_name $port] reaches the port [get_full_name $endpoint] without a register"
-        }
-        set slack [get_property $end slack]
-        set period [get_property [get_property $end endpoint_clock] period]
-        set start [lindex [get_property $end points] 0]
-        set arrival [get_property $start arrival]
-        if {[get_full_name [get_property $start pin]] ne [get_full_name $port]} {
-            error "view_checks: the path from [get_full_name $port] starts at [get_full_name [get_property $start pin]]"
-        }
-        if {$check eq "setup"} {
-            lappend values [expr {$period - ($arrival + $slack)}]
-        } else {
-            lappend values [expr {$arrival - $slack}]
+# One edge's check of one input from its worst path, as {check arrival
+# period}, or "" where no path is constrained. Among the path groups that
+# the input reaches, the path of least slack counts. The setup check counts
+# from the capture clock's next edge, one period on.
+proc view_path {port check edge} {
+    set ends [find_timing_paths -${edge}_from $port -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
+                  -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return ""
+    }
+    set end [lindex $ends 0]
+    foreach other [lrange $ends 1 end] {
+        if {[get_property $other slack] < [get_property $end slack]} {
+            set end $other
         }
     }
-    return $values
+    set endpoint [get_property $end endpoint]
+    if {[get_property $endpoint is_port]} {
+        error "view_checks: [get_full_name $port] reaches the port [get_full_name $endpoint] without a register"
+    }
+    set slack [get_property $end slack]
+    set period [get_property [get_property $end endpoint_clock] period]
+    set start [lindex [get_property $end points] 0]
+    set arrival [get_property $start arrival]
+    if {[get_full_name [get_property $start pin]] ne [get_full_name $port]} {
+        error "view_checks: the path from [get_full_name $port] starts at [get_full_name [get_property $start pin]]"
+    }
+    return [list [check_value $check $arrival $slack $period] $arrival $period]
+}
+
+proc check_value {check arrival slack period} {
+    if {$check eq "setup"} {
+        return [expr {$period - ($arrival + $slack)}]
+    }
+    return [expr {$arrival - $slack}]
+}
+
+# One edge's check of one input from the input's own worst slack, with the
+# arrival and period that view_path gave in the first pass. The input's
+# transition moves neither the arrival at the port nor the capture clock,
+# so only the slack changes between the derated passes; the slack of the
+# port's own vertex is the least over every path from it, which view_path
+# takes too. A path search a port costs about 10 minutes a pass on the
+# top's 8,894 inputs; the vertex slack costs a timing update.
+proc vertex_check {port check edge arrival period} {
+    set slack [get_property $port slack_[expr {$check eq "setup" ? "max" : "min"}]_$edge]
+    if {abs($slack) > 1e20} {
+        error "view_checks: [get_full_name $port] has no $check slack on its $edge edge, which its first pass had"
+    }
+    return [check_value $check $arrival $slack $period]
 }
 
 # Measure every data input at each transition and write the table
 # clock_ports: the clock inputs, left out; slews: data transitions in the
-# session's unit
-proc view_checks {clock_ports slews output} {
+# session's unit. The first derated pass and the plain pass search each
+# input's worst path (view_path); the other derated passes take the vertex
+# slack (vertex_check), and one input in sample of those is searched again
+# and must agree within 0.01 ps, else the script stops.
+proc view_checks {clock_ports slews output {sample 25}} {
     global sta_crpr_enabled
     set inputs {}
     foreach port [all_inputs] {
@@ -74,6 +97,8 @@ proc view_checks {clock_ports slews output} {
         lappend passes [list derated $slew]
     }
     lappend passes [list plain 0]
+    set first 1
+    set found {}
     foreach pass $passes {
         lassign $pass name slew
         if {$name eq "plain"} {
@@ -81,16 +106,49 @@ proc view_checks {clock_ports slews output} {
             set_timing_derate -late 1.0
         }
         set_input_transition $slew $inputs
+        set by_vertex [expr {$name eq "derated" && !$first}]
         set count 0
+        set compared 0
+        set index 0
         foreach port $inputs {
+            incr index
+            set port_name [get_full_name $port]
             foreach check {setup hold} {
-                set values [view_check $port $check]
+                set values {}
+                foreach edge {rise fall} {
+                    set key [list $port_name $check $edge]
+                    if {!$by_vertex} {
+                        set measured [view_path $port $check $edge]
+                        if {$first} {
+                            dict set found $key [lrange $measured 1 2]
+                        }
+                        lappend values [lindex $measured 0]
+                        continue
+                    }
+                    set first_pass [dict get $found $key]
+                    if {![llength $first_pass]} {
+                        lappend values ""
+                        continue
+                    }
+                    set value [vertex_check $port $check $edge {*}$first_pass]
+                    if {$index % $sample == 0} {
+                        set searched [lindex [view_path $port $check $edge] 0]
+                        if {$searched eq "" || abs($searched - $value) > 0.01} {
+                            error "view_checks: $port_name $check $edge at $slew: $value by the vertex slack, '$searched' by the path"
+                        }
+                        incr compared
+                    }
+                    lappend values $value
+                }
                 if {[lindex $values 0] eq "" && [lindex $values 1] eq ""} continue
-                puts $table [join [list $name $slew [get_full_name $port] $check {*}$values] "\t"]
+                puts $table [join [list $name $slew $port_name $check {*}$values] "\t"]
                 incr count
             }
         }
-        puts "view_checks: $name pass at $slew: $count checks"
+        if {$name eq "derated"} {
+            set first 0
+        }
+        puts "view_checks: $name pass at $slew: $count checks[expr {$by_vertex ? ", by the vertex slack, $compared compared with the path" : ""}]"
     }
     close $table
 }
