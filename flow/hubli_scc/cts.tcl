@@ -123,10 +123,16 @@ for {set round 0} {$round < 3} {incr round} {
     puts [format "clock balance, round %d: latest tile %.1f ps, target %.1f ps at SS, %d groups" \
         $round $latest_tile $target [dict size $groups]]
 
-    # Feed each late leaf from above an on-time leaf
+    # Feed each late leaf from above the nearest leaf that is not late
+    # An early leaf takes its delay buffers in front of its own pin, so a
+    # late leaf fed from above it comes early too, and the next round
+    # delays it as a group of its own. Until run 26 only a leaf within
+    # balance_step of the target could feed: in round 0 every leaf was
+    # early, and in round 1 of run 26 the one leaf on time fed 16 late
+    # leaves from 177 to 407 um away, which came 75 to 745 ps later still.
     set on_time {}
     dict for {key entry} $groups {
-        if {[lindex $entry 0] eq "leaf" && abs([group_arrival $entry slow] - $target) <= $balance_step} {
+        if {[lindex $entry 0] eq "leaf" && [group_arrival $entry slow] - $target <= $balance_step} {
             lappend on_time $key
         }
     }
