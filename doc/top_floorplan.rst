@@ -239,7 +239,12 @@ round held the insertion to 650 ps but left the groups 61 ps apart at SS,
 so the rising target stays. The extra insertion costs hold on paths whose
 launch and capture clocks part near the root, since the early and late
 derates apply to the whole of both. A leaf left out gets a buffer of its own, fed one level above
-the nearest leaf that is on time and placed halfway between the two. In run
+the nearest leaf that is not late and placed halfway between the two; the
+next round delays it as a group of its own. Until run 26 only a leaf on
+time could feed, and on run 26's first tree the one leaf on time in the
+second round fed 16 late leaves from 177 to 407 um away, which came later
+still (the stage read -248.1 ps of setup); fed from the nearest leaf that
+is not late, 2.5 to 34 um away, the stage read -30.0 ps. In run
 16 the tree builder hung the scan-out pipeline flops in the south west
 corner from a branch in the middle of the spine through seven wire
 repeaters, and they came 170 ps late (761 ps against a mean of 579 ps at
@@ -361,17 +366,34 @@ common shift of the tile clock cannot serve both groups, and the resizer
 inserts no hold cell on these inputs, because it keeps a hold cell only
 where the driver's slew does not rise.
 
-So ``chain_pad.tcl`` gives each input that is short a slower port buffer
-in the buffer's own place: BUFx2, HB1xp67 or HB2xp67, whichever first
-meets the hold margin at FF and keeps setup at SS, or else the best of the
-two. The global route stage pads before any signal wire is drawn, and the
-ECO pads again after its trim. While padding, the tile clock pins carry 5%
-of the tile's mean insertion on top of the clock uncertainty (9.2 ps for
-setup, 5.1 ps for hold), because the tile's timing views carry no derate
-on the tile's own insertion and flat timing does. The ECO's trim of the
-two clock buffers next to each tile first lets every input meet setup at
-SS once its hold is padded, at about 2.5 ps of SS delay for each ps of FF
-delay of a hold cell, and then takes the best hold.
+So ``chain_pad.tcl`` gives each input that is short a port buffer of
+another master in the buffer's own place. Its ladder holds BUFx6f, BUFx4f,
+BUFx3, BUFx2, HB1xp67, HB2xp67, HB3xp67 and HB4xp67, each in LVT and RVT,
+and the master taken is the one with the highest of the smaller of the
+setup at SS and the hold at FF beyond the margin, so that the input sits
+in the middle of its window (``pad_buffer``). The global route stage pads
+before any signal wire is drawn, with its setup and hold repair kept off
+these buffers, the ECO pads again after its trim, the last ECO stage pads
+the inputs short of hold (the scan inputs too, whose port buffer may sit
+between two hold cells), and the chain balance stage pads every input
+short of either on the routed wires. The ECO's trim of the two clock
+buffers next to each tile first lets every input meet setup at SS once its
+hold is padded, at about 2.5 ps of SS delay for each ps of FF delay of a
+hold cell, then takes the best hold, and passes over any master that puts
+the tile's clock pin over 35 ps of transition at SS.
+
+Until run 25b the ladder was BUFx2, HB1xp67 and HB2xp67 in RVT, and the
+first master that met both was taken. On the tile views with derates the
+step between two of those masters moved hold at FF by a few ps and setup
+at SS by about twice that, and run 25's global route setup repair had
+sized 684 of the buffers up outside the ladder. On run 25b's last ECO
+database (before its chain balance stage, no reroute, the flow's own
+view) the present ladder and choice met both on 1,602 of the 1,677 short
+inputs and left setup at -9.2 ps (32 endpoints) and hold at -4.1 ps (13),
+where the old ladder's balance stage met both on 1,026 and left -12.8 and
+-4.8 ps. Until run 24 the tile clock pins
+carried 5% of the tile's mean insertion while padding, which stood in for
+the derates that the tile views then left out.
 
 Checks
 ------
