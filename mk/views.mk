@@ -77,7 +77,7 @@ $(VIEWS_TILE)/scc_tile_%.lib: $(VIEWS_TILE)/scc_tile_%.spef $(call views_stamp,$
 	$(call views_run,scc_tile $* Liberty,$(VIEWS_TILE)/logs/liberty_$*.log,\
 		$(call views_spef_env,$(VIEWS_TILE),$(VIEWS_TILE_DB),$*) VIEWS_CORNER=$* VIEWS_BLOCK_LIBS= \
 		VIEWS_SDC=$(VIEWS_SDC_DIR)/scc_tile_func.sdc VIEWS_OUTPUT=$(VIEWS_TILE)/model/scc_tile_$*.lib \
-		VIEWS_CHECKS=$(VIEWS_TILE)/model/scc_tile_$*_checks.tsv $(VIEWS_TCL) scripts/views_liberty.tcl)
+		VIEWS_CHECKS=$(VIEWS_TILE)/model/scc_tile_$*_checks.tsv VIEWS_CHECK_METHOD=search $(VIEWS_TCL) scripts/views_liberty.tcl)
 	$(call views_patch,$(VIEWS_TILE),scc_tile_$*)
 
 # Each mode's SDC, with the port delays resolved for every corner
@@ -123,7 +123,7 @@ $(VIEWS_TOP)/hubli_scc_%.lib: $(VIEWS_TOP)/hubli_scc_%.spef $(VIEWS_TILE)/scc_ti
 	$(call views_run,hubli_scc $* Liberty,$(VIEWS_TOP)/logs/liberty_$*.log,\
 		$(call views_spef_env,$(VIEWS_TOP),$(VIEWS_TOP_DB),$*) VIEWS_CORNER=$* $(VIEWS_TOP_BLOCKS) \
 		VIEWS_SDC=$(VIEWS_SDC_DIR)/hubli_scc_func.sdc VIEWS_OUTPUT=$(VIEWS_TOP)/model/hubli_scc_$*.lib \
-		VIEWS_CHECKS=$(VIEWS_TOP)/model/hubli_scc_$*_checks.tsv $(VIEWS_TCL) scripts/views_liberty.tcl)
+		VIEWS_CHECKS=$(VIEWS_TOP)/model/hubli_scc_$*_checks.tsv VIEWS_CHECK_METHOD=vertex $(VIEWS_TCL) scripts/views_liberty.tcl)
 	$(call views_patch,$(VIEWS_TOP),hubli_scc_$*)
 
 $(VIEWS_TOP)/hubli_scc_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/hubli_scc_$(corner).spef \

@@ -75,11 +75,18 @@ proc vertex_check {port check edge arrival period} {
 
 # Measure every data input at each transition and write the table
 # clock_ports: the clock inputs, left out; slews: data transitions in the
-# session's unit. The first derated pass and the plain pass search each
-# input's worst path (view_path); the other derated passes take the vertex
-# slack (vertex_check), and one input in sample of those is searched again
-# and must agree within 0.01 ps, else the script stops.
-proc view_checks {clock_ports slews output {sample 25}} {
+# session's unit; method: search or vertex. With search every pass searches
+# each input's worst path (view_path). With vertex the first derated pass
+# and the plain pass search, the other derated passes take the vertex slack
+# (vertex_check), and one input in sample of those is searched again and
+# must agree within 0.01 ps, else the script stops. On tile run 20 the two
+# methods' tables agree within 0.0003 ps at SS and FF, which moves the
+# fifth decimal of the views; the tile keeps search, so that its views stay
+# those that the top was built on.
+proc view_checks {clock_ports slews output {method search} {sample 25}} {
+    if {$method ni {search vertex}} {
+        error "view_checks: unknown method $method"
+    }
     global sta_crpr_enabled
     set inputs {}
     foreach port [all_inputs] {
@@ -106,7 +113,7 @@ proc view_checks {clock_ports slews output {sample 25}} {
             set_timing_derate -late 1.0
         }
         set_input_transition $slew $inputs
-        set by_vertex [expr {$name eq "derated" && !$first}]
+        set by_vertex [expr {$method eq "vertex" && $name eq "derated" && !$first}]
         set count 0
         set compared 0
         set index 0

@@ -41,4 +41,5 @@ puts "views: $name $corner model in $::env(VIEWS_OUTPUT)"
 # Derated input checks over the data transition (scripts/view_checks.tcl);
 # scripts/view_patch.py puts them into the model
 source scripts/view_checks.tcl
-view_checks [lsort -unique $clock_ports] {0 20 40 80 160} $::env(VIEWS_CHECKS)
+# VIEWS_CHECK_METHOD: search for the tile, vertex for the top (mk/views.mk)
+view_checks [lsort -unique $clock_ports] {0 20 40 80 160} $::env(VIEWS_CHECKS) $::env(VIEWS_CHECK_METHOD)
