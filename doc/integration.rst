@@ -309,6 +309,13 @@ Known limits of the tile's views
   Figures in this document that name views run 3 or earlier come from the
   views without derates.
 
+* The tile's views are written from its ``func`` SDC alone. In ``shift``
+  the tile times no ``chain_so`` path (``scan_en`` at 1 selects the
+  compactor capture flops' scan inputs; ``make chain-budgets`` reads no
+  ``chain_so`` slack in the tile's ``shift`` sessions), but a parent that
+  times ``shift`` through these views still applies the ``func`` checks at
+  the ``chain_so`` pins, so its ``shift`` misses there are pessimistic.
+
 * The chain port budgets do not carry the top's derates. Their clock window
   (-10 to +6 ps around the top's mean) leaves out the 5% derates that the
   top applies over the whole insertion of both the reference register and

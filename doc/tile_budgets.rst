@@ -149,6 +149,66 @@ in front of each capture flop, placed at global route where the wires are
 known (``pad_chain_inputs`` in ``flow/scc_tile/common.tcl``), because
 ``repair_timing -hold`` stops on these inputs without inserting a cell.
 
+Budgets that the top imposes
+----------------------------
+
+``make chain-budgets`` measures the budget that a routed top actually
+imposes on each chain and signature port (``scripts/chain_budgets.tcl``
+and ``scripts/chain_budgets.py``). One OpenSTA session per level, mode and
+corner reads the level's sign-off netlist and SPEF and writes the worst
+setup and hold slack through every budgeted port: at the tile on its ports,
+at the top on each instance's pins through the tile's views. The part of a
+path inside the tile is the same in both, so the top imposes, for a port
+with the tile's budget B:
+
+* max: B max + tile setup slack - top setup slack;
+* min: B min + top hold slack - tile hold slack.
+
+At the top every ``chain_so`` port buffer is first set to BUFx2 in RVT,
+the port buffer that the top places, so that the figures are read without
+the pads of the top's chain balance stage.
+
+Top run 25b with tile run 20 (``BUDGET_OUT=build/budgets25b``, tile views
+``build/tile20_views2``), ``func``:
+
+=============  ==============  ==========================  ==========================
+port group     tile budget     imposed at SS               imposed at FF
+=============  ==============  ==========================  ==========================
+``chain_so``   max 705 ps      717.6 to 734.0 ps           (not binding)
+``chain_so``   min -12 ps      -32.7 to -53.1 ps           -20.1 to -31.4 ps
+chain outputs  max 710 ps      714.0 ps at worst           673.7 ps
+chain outputs  min -16 ps      +43.5 ps at worst           +19.0 ps
+``sig_*``      max 690 ps      770.2 ps at worst           458.8 ps
+=============  ==============  ==========================  ==========================
+
+Inside one tile the ``chain_so`` figures lie within about 6 ps of each
+other; from tile to tile they move by up to 16 ps with the ECO's clock trim
+of each tile. The ``chain_so`` window that the top imposes is therefore
+about 29 ps later on the max side at SS and 20 to 41 ps earlier on the min
+side than the tile's, which is the top's 5% derates over both insertions
+(above). The tile's own ``chain_so`` paths are the ones that bind it at
+SS (``u_compactor.capture[463]``, ``[479]``, ``[486]``: +0.5 to +5.3 ps
+at 705 ps). Against the worst imposed figures (734.0 ps, -31.4 ps at FF,
+-53.1 ps at SS), 27 of the tile's 512 ``chain_so`` inputs would need up
+to 29.5 ps more setup at SS, 459 more hold at FF (up to 19.4 ps) and 94
+more hold at SS (up to 41.1 ps), and no input needs both; the inputs that
+need hold have 39.5 ps or more of setup at SS in the tile. The
+``sig_*`` outputs meet at the top although it takes 80 ps more than their
+budget, since the tile's own part of those paths is short.
+
+These are the figures for class 1 of the closure work: a tile rebuild
+with its ``chain_so`` budgets at about 735 ps max and -53 ps min would take
+the hold padding into the tile and leave the top's port buffers at BUFx2,
+but it needs about 30 ps more setup on the compactor's capture paths at
+SS, and it was not built. The top pads instead (document Top floorplan,
+section Chain inputs).
+
+In ``shift`` the tile times no ``chain_so`` path: ``scan_en`` at 1 selects
+the capture flops' scan inputs. The tile's views are written from its
+``func`` SDC alone, so in ``shift`` the top still applies the ``func``
+checks at the ``chain_so`` pins, and its ``shift`` misses there are
+pessimistic by the view.
+
 Drivers and loads
 -----------------
 
