@@ -196,12 +196,24 @@ need hold have 39.5 ps or more of setup at SS in the tile. The
 ``sig_*`` outputs meet at the top although it takes 80 ps more than their
 budget, since the tile's own part of those paths is short.
 
-These are the figures for class 1 of the closure work: a tile rebuild
-with its ``chain_so`` budgets at about 735 ps max and -53 ps min would take
-the hold padding into the tile and leave the top's port buffers at BUFx2,
-but it needs about 30 ps more setup on the compactor's capture paths at
-SS, and it was not built. The top pads instead (document Top floorplan,
-section Chain inputs).
+A tile rebuild with its ``chain_so`` budgets at about 735 ps max and
+-53 ps min would take the hold padding into the tile and leave the top's
+port buffers at BUFx2. A trial build (tile run 21: commit 128ad42 with the
+tile SDCs' ``chain_so`` budgets at 735 ps max and -54 ps min in both modes,
+the chain outputs at 715 ps max and ``sig_*`` at 775 ps max;
+``build/scc_tile21``, stopped in detailed routing, not committed) met setup
+at global route (+8.1 ps; tile run 20: -24.5 ps) but left hold at -43.8
+ps at FF, with all 512 ``chain_so`` inputs short after its 101 hold cells.
+Each input runs into its capture flop through its hold cell alone
+(``chain_so[10]`` through one HB4xp67 to ``u_compactor.capture[10]``,
+whose clock comes 28 ps after the tile's mean at FF), and one min budget
+serves both corners of the tile's sessions: -54 ps, which the top imposes
+at SS, asks FF for about 42 ps more hold than tile run 20 carries, where
+the top imposes -31 ps, and that much delay at FF costs about three times
+as much setup at SS. A min budget that follows the corner needs the tile's
+hold repair per corner, or a reference that scales with the insertion; it
+was not built. The top pads instead (document Top floorplan, section
+Chain inputs).
 
 In ``shift`` the tile times no ``chain_so`` path: ``scan_en`` at 1 selects
 the capture flops' scan inputs. The tile's views are written from its
