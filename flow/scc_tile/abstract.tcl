@@ -39,11 +39,14 @@ file delete $output.shapes
 proc lef_rects {text} {
     set rects {}
     set layer ""
+    set pin ""
     foreach line [split $text "\n"] {
-        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
             set layer $name
         } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
-            lappend rects [list $layer $x1 $y1 $x2 $y2]
+            lappend rects [list $layer $x1 $y1 $x2 $y2 $pin]
         }
     }
     return $rects
@@ -54,9 +57,30 @@ if {$obs_at < 0} {
 }
 set pin_rects [lef_rects [string range $shapes 0 $obs_at]]
 set strip_blocks 0
+# A tile shape that overlaps a pin shape of its layer is that pin's own
+# wire, since the tile is clean: it joins the pin's geometry instead of the
+# obstructions. On top run 26 an obstruction over scan_in[5]'s own jog
+# (M5, tile x = 78.77 um, 0.144 to 0.227 um from the south edge, beyond
+# the pin's 0.2 um) left eight end-of-line markers against the top's wires
+# to that pin on u_tile0 to u_tile3, which the router could not clear.
+set pin_extras {}
 foreach rect [lef_rects [string range $shapes $obs_at end]] {
     lassign $rect layer x1 y1 x2 y2
     if {$layer ni {M3 M5}} continue
+    set own ""
+    foreach pin $pin_rects {
+        lassign $pin pin_layer px1 py1 px2 py2 pin_name
+        if {$pin_layer eq $layer && $px1 < $x2 && $px2 > $x1 && $py1 < $y2 && $py2 > $y1} {
+            set own $pin_name
+            break
+        }
+    }
+    if {$own ne ""} {
+        if {$y1 < $strip || $y2 > $height - $strip} {
+            dict lappend pin_extras $own [list $layer $x1 $y1 $x2 $y2]
+        }
+        continue
+    }
     foreach {low high} [list 0 $strip [expr {$height - $strip}] $height] {
         if {$y2 <= $low || $y1 >= $high} continue
         # Across the strip, unless a pin of the layer shares the column
@@ -86,8 +110,29 @@ if {$start < 0 || $end < 0} {
     error "abstract: no OBS section in the tool's LEF"
 }
 set lef [string replace $lef $start [expr {$end + 5}] $obs]
+
+# Add the pins' own wires to their first port
+set pin_shapes 0
+dict for {pin rects} $pin_extras {
+    set at [string first "  PIN $pin\n" $lef]
+    if {$at < 0} {
+        error "abstract: no pin $pin in the tool's LEF"
+    }
+    set port [string first "    PORT\n" $lef $at]
+    if {$port < 0} {
+        error "abstract: pin $pin has no PORT"
+    }
+    set insert [expr {$port + [string length "    PORT\n"]}]
+    set text ""
+    foreach rect $rects {
+        lassign $rect layer x1 y1 x2 y2
+        append text [format "      LAYER %s ;\n        RECT %.3f %.3f %.3f %.3f ;\n" $layer $x1 $y1 $x2 $y2]
+        incr pin_shapes
+    }
+    set lef "[string range $lef 0 [expr {$insert - 1}]]$text[string range $lef $insert end]"
+}
 set target [open $output w]
 puts -nonewline $target $lef
 close $target
 file delete $output.full
-puts "abstract: $output, [format %.3f $width] x [format %.3f $height] um, M6 open between the straps, $strip_blocks tile shapes blocked in the pin strips"
+puts "abstract: $output, [format %.3f $width] x [format %.3f $height] um, M6 open between the straps, $strip_blocks tile shapes blocked in the pin strips, $pin_shapes pins' own shapes added to their pins"
