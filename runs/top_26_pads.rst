@@ -1,0 +1,114 @@
+Top run 26: the tile abstract's pin strips, centred pads and the tree feed
+===========================================================================
+
+Run 26 is the first top routed with the tile abstract that blocks the
+tile's own wires in its pin strips (commit 7dd5776), on the tile views of
+tile run 20 with derates (``build/tile20_views3``: ``make views-tile`` of
+commit 7dd5776, ``build/views_t20/scc_tile``, copied; Liberty and GDS
+byte-equal to ``build/tile20_views2``, LEF with the 141 blocked shapes).
+It starts from the floorplan with run 25's netlist
+(``build/hubli_scc25b/synth.v``, copied). Against run 25 it changes:
+
+* ``chain_pad.tcl`` (commit fc57746): the pads' ladder is BUFx6f, BUFx4f,
+  BUFx3, BUFx2, HB1xp67, HB2xp67, HB3xp67 and HB4xp67, each in LVT and RVT,
+  and each pad takes the master with the highest of the smaller of setup at
+  SS and hold at FF beyond the margin (was: the first of BUFx2, HB1xp67,
+  HB2xp67 in RVT that met both). A port buffer may sit behind other buffers
+  of its port (``port_fed``), as a scan input's between two hold cells. The
+  chain balance stage takes this ladder too (it had its own, BUFx6f LVT to
+  HB2xp67).
+* ``global_route.tcl`` (fc57746): the setup and hold repair leave the
+  ``chain_so`` port buffers to the pads.
+* ``clock_slack.tcl`` (fc57746): the ECO's trim passes over a master that
+  puts a tile clock pin over 35 ps of transition at SS.
+* ``cts.tcl`` (commit f3c6224, after the first start of this run): a late
+  leaf is fed from above the nearest leaf that is not late (below).
+
+.. code-block:: text
+
+   make build/hubli_scc26/final.gds TOP_BUILD=build/hubli_scc26 \
+       TOP_NETLIST=build/hubli_scc26/synth.v TOP_TILE_VIEWS=build/tile20_views3 \
+       TOP_TILE_GDS=build/tile20_views3/scc_tile.gds
+
+Trial before the run
+--------------------
+
+On run 25b's last ECO database (``8_5_final_eco.odb`` with its
+``8_6_parasitics.spef``, no reroute, the flow's own two-corner view) the
+new ladder and choice, applied as the chain balance stage applies them
+(margin 2 ps), met both on 1,602 of the 1,677 short port-buffered inputs
+and left setup at -9.2 ps on 32 endpoints (``u_tile7/chain_so[479]``, at
+BUFx6f LVT already) and hold at -4.1 ps on 13 (scan pipeline ``SI`` pins).
+Run 25b's own balance stage with the old ladder met both on 1,026 and left
+-12.8 and -4.8 ps in the same view (sign-off then read -12.4 ps on 123 and
+-4.4 ps on 136).
+
+The first tree
+--------------
+
+The first start of run 26 (commit fc57746) placed differently from run 25:
+the global placement is routability-driven, and the abstract's new
+blockages in the tile pin strips change its congestion estimate (setup at
+placement -27.7 ps on ``sig_data[22]``, run 25 +20.3 ps). In the tree
+stage's second round 16 register leaves of the spine came 69 to 135 ps
+late, and the only leaf within 25 ps of the target was
+``clkbuf_leaf_79_mem_clk_regs``: each late leaf was fed beside it, 177 to
+407 um away, through one buffer, and came later still (745 ps through
+``clock_feed_30`` alone). The stage read -248.1 ps of setup and -307.2 ps
+of hold, and the run was stopped in the balance stage. With the feed from
+the nearest leaf that is not late (commit f3c6224), the same 16 leaves are
+fed 2.5 to 34 um away, and the run went on from the tree stage.
+
+Stages
+------
+
+=========================  ==============  ==============  ===============================
+stage                      setup (ps)      hold (ps)       notes
+=========================  ==============  ==============  ===============================
+placement                  -27.7                           84% utilization; ``sig_data``
+                                                           select paths (run 25: +20.3)
+tree                       -30.0           -6.3            run 25: -34.2 and -3.7
+global route, repaired     -34.6           -1.4            TNS -7.78 ns (run 25: -4.65 ns)
+global route pads                                          2,087 ``chain_so`` inputs left
+                                                           short (run 25: 1,769)
+detailed route                                             8 markers after 49 passes,
+                                                           440.2 mm
+ECO, before repair         -45.1           -11.2
+ECO trim                                                   worst ``chain_so`` setup at SS
+                                                           -1.5 to -9.8 ps by tile, hold
+                                                           at FF -6.4 to -14.0 ps (run 25:
+                                                           -5.6 to +3.5, -4.9 to -12.5)
+ECO, after repair          -8.9            -5.5            1,577 inputs left short by the
+                                                           pads (run 25: 1,988)
+ECO reroute                                                318 markers after its seventh
+                                                           pass (run 25: none), after one
+                                                           pin without access point
+slew stage                 -11.7           -0.5            1,815 markers after seven passes
+                                                           (its retry after a pin without
+                                                           access point rerouted widely)
+last ECO stage             -9.3            -2.9            629 endpoints short of hold, 44
+                                                           port buffers padded; unbounded
+                                                           route to 8 markers, unchanged
+                                                           over its last passes
+chain balance              -10.8           -6.6            1,350 short endpoints, 1,348
+                                                           port-buffered, 1,211 buffers
+                                                           changed, 1,051 meeting both
+=========================  ==============  ==============  ===============================
+
+The eight markers left by the last ECO stage are end-of-line keep-outs on
+M5, two at each of ``u_tile0`` to ``u_tile3`` (the unmirrored row), at
+tile x = 78.77 um, 0.2 to 0.227 um inside the tile's south edge: the top's
+wire to the tile pin ``scan_in[5]`` ends at the pin (0 to 0.2 um), and the
+abstract of commit 7dd5776 had blocked the pin's own M5 jog beside it
+(0.144 to 0.227 um) as an obstruction, which the router treats as another
+net. In the merged layout the jog and the wire are one net. Commit 0cb3fe4
+adds such shapes to their pins instead (52 on tile run 20, 89 still
+blocked); no top has been routed with it.
+
+Status of this record
+---------------------
+
+Written while the chain balance stage's unbounded reroute was still
+running (8 markers or fewer over its last passes, four of them M6 shorts);
+final database, sign-off and hierarchy checks of run 26 follow below once
+they have run.
