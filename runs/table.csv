@@ -107,3 +107,8 @@ top-25,hubli_scc,flat timing (hierarchy run 11; func SS setup; func FF hold),-12
 top-25b,hubli_scc,chain balance stage (its own view; 1430 port buffers changed),-12.8,,-4.8,,0,,corrected views of run tile-20,runs/top_25_views.rst
 top-25b,hubli_scc,sign-off (func SS setup; func FF hold; LVS 1 short at a tile pin jog),-12.4,-237,-4.4,,1,,corrected views of run tile-20,runs/top_25_views.rst
 top-25b,hubli_scc,flat timing (hierarchy run 12; func SS setup; func FF hold),-12.4,,-6.1,,,,netlist and SPEF of run tile-20,runs/top_25_views.rst
+top-26,hubli_scc,tree stage (first start; leaves fed from one on-time leaf up to 407 um away),-248.1,,-307.2,,,,corrected views of run tile-20 with the 7dd5776 abstract,runs/top_26_pads.rst
+top-26,hubli_scc,global route (repaired; pads on a ladder of 16 masters),-34.6,-7775,-1.4,,,62313,corrected views of run tile-20 with the 7dd5776 abstract,runs/top_26_pads.rst
+top-26,hubli_scc,chain balance stage (its own view; 1211 port buffers changed),-10.8,,-6.6,,8,,corrected views of run tile-20 with the 7dd5776 abstract,runs/top_26_pads.rst
+top-26,hubli_scc,sign-off (func SS setup; func FF hold; 8 router markers; 2 slew pins),-9.3,-136,-5.8,,8,,corrected views of run tile-20 with the 7dd5776 abstract,runs/top_26_pads.rst
+top-26,hubli_scc,flat timing (hierarchy run 13; func SS setup; func FF hold),-14.2,,-5.8,,,,netlist and SPEF of run tile-20,runs/top_26_pads.rst

@@ -105,10 +105,72 @@ net. In the merged layout the jog and the wire are one net. Commit 0cb3fe4
 adds such shapes to their pins instead (52 on tile run 20, 89 still
 blocked); no top has been routed with it.
 
-Status of this record
----------------------
+The chain balance stage's unbounded reroute ended with the same eight
+end-of-line markers (after four M6 shorts on its way), and the final
+database and GDS were written from it.
 
-Written while the chain balance stage's unbounded reroute was still
-running (8 markers or fewer over its last passes, four of them M6 shorts);
-final database, sign-off and hierarchy checks of run 26 follow below once
-they have run.
+Sign-off
+--------
+
+.. code-block:: text
+
+   signoff run signoff/hubli_scc.toml -D top_build=build/hubli_scc26 \
+       -D tile_views=build/tile20_views3 -D tile_gds=build/tile20_views3/scc_tile.gds \
+       --record --out build/signoff26/hubli_scc
+
+Run with the LVS row of run 25b taken out of ``signoff/pending`` and the
+other rows as run 25b left them. SIGNOFF FAIL, 26 passed; failed: routing
+and electrical; open: slack (``runs/hubli_scc_signoff.txt``).
+
+* LVS passes: the short of runs 24 to 25b at ``u_tile5``'s ``scan_out_3``
+  jog is gone with the abstract of commit 7dd5776. DRC passes (the deck
+  on 159 of the die's 795 windows). IR, clocks, crossings, bench,
+  coverage, mutants, equivalence and gate-level simulation pass.
+* Routing fails on the eight end-of-line keep-out markers above
+  (``rules/Lef58EolKeepOut/M5``).
+* Electrical fails on slew at SS: two pins of one net at 354.3 ps against
+  320 ps, ``u_stim_split.spine_data_inverted[14]`` QN to
+  ``load_slew21470/A``, in both modes. Not traced; the slew stage is the
+  one that repairs slew, and its wide reroute after a pin without access
+  point was rerouted again by the last two stages, whose slew repair
+  margin did not cover it.
+* Slack:
+
+==========  ==============================================  ==============================================
+mode, cnr   worst setup (endpoints, TNS)                    worst hold (endpoints, TNS)
+==========  ==============================================  ==============================================
+func SS     -9.3 ps (51, -0.136 ns): ``u_tile6/chain_so``   met
+            ``[479]``, its port buffer at BUFx6f LVT
+func FF     met                                             -5.8 ps (55, -0.068 ns): ``scan_in[57]`` into
+                                                            its scan pipeline flop's ``SI``; ``chain_so``
+shift FF    met                                             -5.8 ps (55, -0.068 ns)
+==========  ==============================================  ==============================================
+
+Against run 25b (-12.4 ps on 123, TNS -0.24 ns; -4.4 ps on 136, TNS
+-0.18 ns) the setup misses fall to 51 and their TNS by 43%, the hold
+misses to 55 and their TNS by 62%, and the worst hold is 1.4 ps worse.
+The worst setup inputs are already at the fastest master of the ladder:
+the ECO's trim left every tile's chain score negative (worst ``chain_so``
+setup -1.5 to -9.8 ps by tile after the trim), with the 35 ps limit on
+the tile clock pins' transition in force.
+
+Hierarchy run 13
+----------------
+
+``make flat-timing skew ir-maps`` with ``HIER_TOP_DB=build/hubli_scc26/final.odb``,
+``HIER_SIGNOFF_OUT=build/signoff26`` and ``HIER_BUILD=build/hier26``
+(the workload SAIF of hierarchy run 7 copied in).
+
+* Flat timing fails in ``func``: setup -14.2 ps at SS
+  (``chain_so_6[479]`` into ``u_tile6``'s ``capture[479]``; ``chain_so``
+  -6.8 to -14.2 ps by tile), hold -5.8 ps at FF (``scan_in[57]``;
+  ``chain_so`` of ``u_tile2``, ``u_tile3``, ``u_tile6`` and ``u_tile7``
+  down to -2.5 ps). ``shift`` meets: hold +10.7 ps at SS and +0.1 ps at
+  FF, ``chain_so`` +3.4 ps or more at FF.
+* Skew passes: ``mem_clk`` 87.5 ps at SS and 63.3 ps at FF over 34,787
+  registers, the shift clock 87.6 and 63.3 ps, ``fab_clk`` 7.1 ps.
+* IR maps pass: the top's own cells 1.663% VDD (``clock_delay_522``) and
+  1.720% VSS against 1.8%, every instance's sum at 1.25 times within
+  2.221%, the tile's own share 0.425% VDD and 0.538% VSS.
+
+Picture: ``runs/top_26_routed.png``.
