@@ -174,3 +174,31 @@ Hierarchy run 13
   2.221%, the tile's own share 0.425% VDD and 0.538% VSS.
 
 Picture: ``runs/top_26_routed.png``.
+
+Hand-off views of run 26
+------------------------
+
+``make -j3 views-tile VIEWS_OUT=build/views_t26 TILE_BUILD=build/scc_tile20``
+wrote the tile's views with the present ``view_checks.tcl`` (search on
+every pass): Liberty at SS, TT and FF, LEF and the ``func`` SDC are
+byte-equal to ``build/views_t20``.
+
+``make -j3 views-top VIEWS_OUT=build/views_t26 TOP_BUILD=build/hubli_scc26
+TILE_BUILD=build/scc_tile20`` wrote the top's abstract, netlist, SPEF and
+models, and ran the derated checks by the vertex method in about 35
+minutes a corner on two threads (8,894 checks a pass; in each of the four
+vertex passes 708 inputs were searched again and agreed within 0.01 ps).
+It then failed in ``view_patch.py`` at every corner: the plain pass gives
+``fab_rst_n``'s setup check as 1,070.8 ps at SS where the model has
+-626.3 ps. ``fab_rst_n`` reaches both clocks' registers, the model has a
+setup arc to each of ``fab_clk`` and ``mem_clk``, and its paths are held
+by ``set_max_delay -ignore_clock_latency`` in the top's SDC, where
+``view_checks.tcl`` takes the capture clock's period as the required
+edge. The patch stops, as designed, and the top's hand-off Liberty with
+derated checks is still not written; those of views run 3 (without
+derates) remain the last. ``view_checks.tcl`` now takes the first path
+that the search returns where an input reaches several path groups (a
+change made during this run took the least slack among them) and searches
+such inputs on every pass; it was not run again on the top.
+
+Timing excerpts of run 26 are in ``runs/timing`` (``runs/timing_summary.rst``).

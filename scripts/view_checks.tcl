@@ -22,9 +22,12 @@
 # model's own values; view_patch.py compares them and fails on a difference.
 
 # One edge's check of one input from its worst path, as {check arrival
-# period}, or "" where no path is constrained. Among the path groups that
-# the input reaches, the path of least slack counts. The setup check counts
-# from the capture clock's next edge, one period on.
+# period groups}, or "" where no path is constrained. Where the input
+# reaches several path groups, the first path that the search returns
+# counts, as write_timing_model's own arc does: on top run 26 the path of
+# least slack among the groups gave fab_rst_n a setup check of 1070.8 ps
+# where the model has -626.3 ps, and view_patch.py stopped on it. The
+# setup check counts from the capture clock's next edge, one period on.
 proc view_path {port check edge} {
     set ends [find_timing_paths -${edge}_from $port -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
                   -group_path_count 1 -endpoint_path_count 1]
@@ -32,11 +35,6 @@ proc view_path {port check edge} {
         return ""
     }
     set end [lindex $ends 0]
-    foreach other [lrange $ends 1 end] {
-        if {[get_property $other slack] < [get_property $end slack]} {
-            set end $other
-        }
-    }
     set endpoint [get_property $end endpoint]
     if {[get_property $endpoint is_port]} {
         error "view_checks: [get_full_name $port] reaches the port [get_full_name $endpoint] without a register"
@@ -48,7 +46,7 @@ proc view_path {port check edge} {
     if {[get_full_name [get_property $start pin]] ne [get_full_name $port]} {
         error "view_checks: the path from [get_full_name $port] starts at [get_full_name [get_property $start pin]]"
     }
-    return [list [check_value $check $arrival $slack $period] $arrival $period]
+    return [list [check_value $check $arrival $slack $period] $arrival $period [llength $ends]]
 }
 
 proc check_value {check arrival slack period} {
@@ -78,8 +76,10 @@ proc vertex_check {port check edge arrival period} {
 # session's unit; method: search or vertex. With search every pass searches
 # each input's worst path (view_path). With vertex the first derated pass
 # and the plain pass search, the other derated passes take the vertex slack
-# (vertex_check), and one input in sample of those is searched again and
-# must agree within 0.01 ps, else the script stops. On tile run 20 the two
+# (vertex_check) on inputs that reach one path group, and one input in
+# sample of those is searched again and must agree within 0.01 ps, else
+# the script stops; an input that reaches several groups is searched on
+# every pass, since its vertex slack is the least over all of them. On tile run 20 the two
 # methods' tables agree within 0.0003 ps at SS and FF, which moves the
 # fifth decimal of the views; the tile keeps search, so that its views stay
 # those that the top was built on.
@@ -124,19 +124,22 @@ proc view_checks {clock_ports slews output {method search} {sample 25}} {
                 set values {}
                 foreach edge {rise fall} {
                     set key [list $port_name $check $edge]
-                    if {!$by_vertex} {
+                    if {$by_vertex} {
+                        set first_pass [dict get $found $key]
+                    }
+                    if {!$by_vertex || [lindex $first_pass 2] > 1} {
                         set measured [view_path $port $check $edge]
                         if {$first} {
-                            dict set found $key [lrange $measured 1 2]
+                            dict set found $key [lrange $measured 1 3]
                         }
                         lappend values [lindex $measured 0]
                         continue
                     }
-                    set first_pass [dict get $found $key]
                     if {![llength $first_pass]} {
                         lappend values ""
                         continue
                     }
+                    set first_pass [lrange $first_pass 0 1]
                     set value [vertex_check $port $check $edge {*}$first_pass]
                     if {$index % $sample == 0} {
                         set searched [lindex [view_path $port $check $edge] 0]
