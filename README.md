@@ -287,7 +287,10 @@ The closure work is tracked by class. Top figures come from runs 21 and
   the tile's were rebuilt so (`make views-tile`, `build/views_t20`, line
   for line the tile flow's own), the top's were not: its 8,894 input checks
   take about an hour a corner on two threads, and the run on 25b was
-  stopped (`runs/top_25_views.rst`). The top's abstract leaves its own
+  stopped (`runs/top_25_views.rst`). On run 26 the checks took about 35
+  minutes a corner with the vertex method, and `view_patch.py` then
+  stopped on `fab_rst_n`, whose max-delay paths to both clocks the
+  period-based check does not model (`runs/top_26_pads.rst`). The top's abstract leaves its own
   wires in its pin strips unblocked, as the tile's did before 7dd5776. The top's Liberty views give `mem_clk` a clock tree path
   whose low end is the earliest tile clock pin, without the tile's own
   insertion, at every corner; the cause was not traced, and the notes say
