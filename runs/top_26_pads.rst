@@ -202,3 +202,8 @@ change made during this run took the least slack among them) and searches
 such inputs on every pass; it was not run again on the top.
 
 Timing excerpts of run 26 are in ``runs/timing`` (``runs/timing_summary.rst``).
+
+Run 26's tile views predate commit 0cb3fe4: a rebuild at a later commit
+writes the tile's LEF with the pins' own shapes and routes a different
+top, so run 26's figures come from commit 0cb3fe4's parent for the tile
+abstract and from the commits named above for the top's stages.
