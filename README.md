@@ -78,6 +78,8 @@ tile_views=build/tile20_views3`, `build/signoff26`), and hierarchy run 13
 the checks on it. `runs/hubli_scc_signoff.txt` holds the output of the
 top-26 sign-off;
 the earlier sign-offs' outputs are in that file's history. `.ci/run` (`make ci`) passed on commit
+b2a7461 in a clean clone with an empty `build/` and an empty `HOME` (17
+min 23 s), on f12b8a9 (17 min 47 s), on commit
 0ce9092 in a clean clone with an empty `build/` and an empty `HOME` (20 min
 30 s, beside a route run), on 972609c (37 min 27 s), on 6ea97a5 (17 min 42 s), and on a1ebf2b in the repository's
 CI.
