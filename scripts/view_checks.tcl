@@ -24,10 +24,10 @@
 # One edge's check of one input from its worst path, as {check arrival
 # period groups}, or "" where no path is constrained. Where the input
 # reaches several path groups, the first path that the search returns
-# counts, as write_timing_model's own arc does: on top run 26 the path of
-# least slack among the groups gave fab_rst_n a setup check of 1070.8 ps
-# where the model has -626.3 ps, and view_patch.py stopped on it. The
-# setup check counts from the capture clock's next edge, one period on.
+# counts, as in the tile's views. The setup check counts from the capture
+# clock's next edge, one period on, so an input held by set_max_delay is
+# not modelled: on top run 26 fab_rst_n read 1070.8 ps in the plain pass
+# at SS where the model has -626.3 ps, and view_patch.py stopped on it.
 proc view_path {port check edge} {
     set ends [find_timing_paths -${edge}_from $port -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
                   -group_path_count 1 -endpoint_path_count 1]
@@ -78,9 +78,9 @@ proc vertex_check {port check edge arrival period} {
 # and the plain pass search, the other derated passes take the vertex slack
 # (vertex_check) on inputs that reach one path group, and one input in
 # sample of those is searched again and must agree within 0.01 ps, else
-# the script stops; an input that reaches several groups is searched on
-# every pass, since its vertex slack is the least over all of them. On tile run 20 the two
-# methods' tables agree within 0.0003 ps at SS and FF, which moves the
+# the script stops. An input that reaches several groups is searched on
+# every pass, since its vertex slack is the least over all of them. On
+# tile run 20 the two methods' tables agree within 0.0003 ps at SS and FF, which moves the
 # fifth decimal of the views; the tile keeps search, so that its views stay
 # those that the top was built on.
 proc view_checks {clock_ports slews output {method search} {sample 25}} {
@@ -124,10 +124,12 @@ proc view_checks {clock_ports slews output {method search} {sample 25}} {
                 set values {}
                 foreach edge {rise fall} {
                     set key [list $port_name $check $edge]
+                    set several 0
                     if {$by_vertex} {
                         set first_pass [dict get $found $key]
+                        set several [expr {[llength $first_pass] && [lindex $first_pass 2] > 1}]
                     }
-                    if {!$by_vertex || [lindex $first_pass 2] > 1} {
+                    if {!$by_vertex || $several} {
                         set measured [view_path $port $check $edge]
                         if {$first} {
                             dict set found $key [lrange $measured 1 3]

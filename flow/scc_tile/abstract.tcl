@@ -76,9 +76,7 @@ foreach rect [lef_rects [string range $shapes $obs_at end]] {
         }
     }
     if {$own ne ""} {
-        if {$y1 < $strip || $y2 > $height - $strip} {
-            dict lappend pin_extras $own [list $layer $x1 $y1 $x2 $y2]
-        }
+        dict lappend pin_extras $own [list $layer $x1 $y1 $x2 $y2]
         continue
     }
     foreach {low high} [list 0 $strip [expr {$height - $strip}] $height] {
