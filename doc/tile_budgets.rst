@@ -201,7 +201,8 @@ A tile rebuild with its ``chain_so`` budgets at about 735 ps max and
 port buffers at BUFx2. A trial build (tile run 21: commit 128ad42 with the
 tile SDCs' ``chain_so`` budgets at 735 ps max and -54 ps min in both modes,
 the chain outputs at 715 ps max and ``sig_*`` at 775 ps max;
-``build/scc_tile21``, stopped in detailed routing, not committed) met setup
+``build/scc_tile21``, stopped in detailed routing, not committed;
+``runs/scc_tile_6_imposed_budgets.rst``) met setup
 at global route (+8.1 ps; tile run 20: -24.5 ps) but left hold at -43.8
 ps at FF, with all 512 ``chain_so`` inputs short after its 101 hold cells.
 Each input runs into its capture flop through its hold cell alone

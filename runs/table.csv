@@ -112,3 +112,4 @@ top-26,hubli_scc,global route (repaired; pads on a ladder of 16 masters),-34.6,-
 top-26,hubli_scc,chain balance stage (its own view; 1211 port buffers changed),-10.8,,-6.6,,8,,corrected views of run tile-20 with the 7dd5776 abstract,runs/top_26_pads.rst
 top-26,hubli_scc,sign-off (func SS setup; func FF hold; 8 router markers; 2 slew pins),-9.3,-136,-5.8,,8,,corrected views of run tile-20 with the 7dd5776 abstract,runs/top_26_pads.rst
 top-26,hubli_scc,flat timing (hierarchy run 13; func SS setup; func FF hold),-14.2,,-5.8,,,,netlist and SPEF of run tile-20,runs/top_26_pads.rst
+tile-21,scc_tile,global route of a trial at the chain budgets the top imposes (chain_so 735/-54 ps; uncommitted SDC edits on 128ad42; stopped in detailed route),8.1,0,-43.8,0,,3963,,runs/scc_tile_6_imposed_budgets.rst

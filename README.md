@@ -101,14 +101,14 @@ CI.
 | mutants | the sign-off tool's bars | pass, both levels | tile sign-off; top sign-off |
 | top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,323 synthesized (sign-off's count) after clock-gating the FIFO; 7,351 on top-22 with one tile reset register per column | top sign-off; top-22 sign-off; runs/top_cells.rst |
 | top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top sign-off, top-21 |
-| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst |
+| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written. top-26: 8 end-of-line markers left by the last ECO stage and the chain balance stage at the tile pin `scan_in[5]` (440.2 mm) | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst; top-26 sign-off, runs/top_26_pads.rst |
 | top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) on the tile views without derates. top-24, on the corrected views: -20.8 ps on 547 endpoints (535 `chain_so` inputs, worst -16.1 ps; the far tiles' `stim` and `cfg` pins, -20.8 ps). top-25, built on the corrected views: -12.1 ps on 446 (444 `chain_so` inputs and `scan_in[32]`). top-25b (run 25 through the chain balance stage): -12.4 ps on 123, TNS -0.24 ns. top-26 (the wider, centred pads): -9.3 ps on 51, TNS -0.136 ns | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst |
 | top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). top-24, on the corrected views: -1.4 ps in func at FF (8 `chain_so` inputs), -0.2 ps in shift (1), met at SS and TT. top-25: -13.4 ps in func and shift at FF (700 and 703 `chain_so` inputs), -8.2 ps at TT, -4.5 ps at SS. top-25b: -4.4 ps in func at FF (136), -4.3 ps in shift (129), met at SS and TT. top-26: -5.8 ps at FF on 55 in func and shift, met at SS and TT | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst |
-| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over | top sign-off, top-21; top-22 and top-23 sign-offs |
+| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over; top-26: 2 pins over, 354.3 ps (one net, not traced) | top sign-off, top-21; top-22 and top-23 sign-offs; top-26 sign-off |
 | flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met. top-25: setup -12.1 ps at SS, hold -12.9 ps at FF, all but one path on `chain_so`, within about 2 ps of sign-off. top-25b: setup -12.4 ps at SS, hold -6.1 ps at FF in func, -4.8 ps in shift. top-26: setup -14.2 ps at SS, hold -5.8 ps at FF in func, shift met | `make flat-timing`, hierarchy runs 7 (top-21) to 12 (top-25b), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst |
 | clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass. top-25: 79.2 ps at SS and 50.8 ps at FF, 3.7 ps within `fab_clk`: pass; top-25b: 79.5 and 50.9 ps: pass. top-26: 87.5 ps at SS and 63.3 ps at FF: pass | `make skew`, hierarchy runs 7 to 12, runs/hier_skew.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst |
 | top port clock skew | 50 ps | within the limit at every corner | top sign-off, top-21 |
-| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off |
+| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221% | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst |
 | top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776); top-25 and top-25b: DRC clean, one LVS short at the same `scan_out_3` jog of `u_tile5`. top-26: DRC and LVS pass; routing fails on 8 end-of-line markers at the tile pin `scan_in[5]` | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst |
 | Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22 | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22) |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy runs 7 (top-21) and 8 (top-22, the same widths) |
@@ -261,9 +261,9 @@ The closure work is tracked by class. Top figures come from runs 21 and
   after the last ECO stage) gives each short input's port buffer the fastest
   master of a wider ladder that meets both; on run 25b it left -12.4 ps of
   setup on 123 endpoints and -4.4 ps of hold on 136, where no master of the
-  ladder meets both. The pad ladder of the global route stage and the ECO
-  (`chain_pad.tcl`) is not yet the wider one, and the setup repair at global
-  route still sizes these port buffers.
+  ladder meets both. Since commit fc57746 (run 26) the global route stage,
+  the ECO and the last stages pad with that wider ladder in both Vts, and
+  the setup repair at global route leaves these port buffers alone.
 * Tile pin jogs (LVS and DRC pass on run 26; routing open there on eight
   end-of-line markers where the abstract of 7dd5776 blocks `scan_in[5]`'s
   own jog, which commit 0cb3fe4 adds to the pin instead, not yet routed): the tile's abstract left M3
