@@ -35,10 +35,11 @@ define views_run
 	@grep -E "^(views|abstract):" $(2) | sed 's/^/  /' || true
 endef
 
-# Put the derated checks into a model: views folder, view name
+# Put the derated checks into a model: views folder, view name, and the
+# inputs that the SDC bounds with set_max_delay (view_patch.py, BOUND_PORTS)
 VIEWS_LIBERTY_SCRIPTS := scripts/view_checks.tcl scripts/view_patch.py
 define views_patch
-	@python3 scripts/view_patch.py $(1)/model/$(2).lib $(1)/model/$(2)_checks.tsv $@ > $(1)/logs/$(2)_patch.log 2>&1 || \
+	@python3 scripts/view_patch.py $(1)/model/$(2).lib $(1)/model/$(2)_checks.tsv $@ $(3) > $(1)/logs/$(2)_patch.log 2>&1 || \
 		{ cat $(1)/logs/$(2)_patch.log; rm -f $@; exit 1; }
 	@sed 's/^/  /' $(1)/logs/$(2)_patch.log
 endef
@@ -116,6 +117,10 @@ $(VIEWS_TOP)/hubli_scc.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/hubli_sc
 	$(call views_run,hubli_scc netlist and parasitics,$(VIEWS_TOP)/logs/extract.log,\
 		VIEWS_DB=$(VIEWS_TOP_DB) VIEWS_DIR=$(VIEWS_TOP) $(VIEWS_TCL) scripts/views_extract.tcl)
 
+# The top's reset inputs, bounded to one mem_clk period by set_max_delay
+# (constraints/hubli_scc_func.sdc, Resets)
+VIEWS_TOP_BOUND_INPUTS := fab_rst_n,mem_rst_n
+
 # Time the top through the tile's views of the same corner
 $(VIEWS_TOP)/hubli_scc_%.lib: $(VIEWS_TOP)/hubli_scc_%.spef $(VIEWS_TILE)/scc_tile_%.lib $(call views_stamp,$(VIEWS_TOP_DB)) \
 		$(VIEWS_SDC_DIR)/hubli_scc_func.sdc scripts/views_liberty.tcl $(VIEWS_LIBERTY_SCRIPTS) $(VIEWS_SCRIPTS)
@@ -124,7 +129,7 @@ $(VIEWS_TOP)/hubli_scc_%.lib: $(VIEWS_TOP)/hubli_scc_%.spef $(VIEWS_TILE)/scc_ti
 		$(call views_spef_env,$(VIEWS_TOP),$(VIEWS_TOP_DB),$*) VIEWS_CORNER=$* $(VIEWS_TOP_BLOCKS) \
 		VIEWS_SDC=$(VIEWS_SDC_DIR)/hubli_scc_func.sdc VIEWS_OUTPUT=$(VIEWS_TOP)/model/hubli_scc_$*.lib \
 		VIEWS_CHECKS=$(VIEWS_TOP)/model/hubli_scc_$*_checks.tsv VIEWS_CHECK_METHOD=vertex $(VIEWS_TCL) scripts/views_liberty.tcl)
-	$(call views_patch,$(VIEWS_TOP),hubli_scc_$*)
+	$(call views_patch,$(VIEWS_TOP),hubli_scc_$*,$(VIEWS_TOP_BOUND_INPUTS))
 
 $(VIEWS_TOP)/hubli_scc_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/hubli_scc_$(corner).spef \
 		$(VIEWS_TILE)/scc_tile_$(corner).lib) $(call views_stamp,$(VIEWS_TOP_DB)) $(VIEWS_SDC_DIR)/hubli_scc_%.sdc \
