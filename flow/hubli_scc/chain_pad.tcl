@@ -24,9 +24,13 @@
 # wider ladder of the chain balance stage (BUFx6f to BUFx2 in LVT, then the
 # RVT ladder) left 259 on run 25b. Both Vts of each drive give the steps in
 # between, and the HB3xp67 and HB4xp67 masters let a scan input's hold cell
-# in front of its first pipeline flop step down.
+# in front of its first pipeline flop step down. BUFx5 and BUFx4 fill the
+# steps between BUFx3 and HB1xp67 (about 27 to 39 ps at SS at 3 fF), and
+# BUFx4 is the master that the hold repair put on both sides of scan_in[57]'s
+# port buffer on top run 26, which left that input -5.8 ps short of hold at
+# FF with neither buffer on the ladder.
 set pad_ladder {}
-foreach size {BUFx6f BUFx4f BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+foreach size {BUFx6f BUFx4f BUFx3 BUFx5 BUFx2 BUFx4 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
     foreach vt {L R} {
         set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
         if {$master eq "NULL"} {
@@ -137,10 +141,30 @@ proc short_endpoints {margin {pins {}}} {
     return [dict keys $names]
 }
 
+# The buffer of pad_ladder that alone drives a buffer's input, or NULL
+proc ladder_upstream {buffer} {
+    global pad_ladder
+    set net [[$buffer findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+        return "NULL"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] in $pad_ladder} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
 # Pad the endpoints of names whose driver is a buffer of pad_ladder fed by
 # a port (port_fed), and return how many such endpoints there were, the buffers
-# changed and how many met the margin and setup
+# changed and how many met the margin and setup. A buffer that reaches the
+# ladder's slowest master with the hold still short hands the rest to the
+# buffer before it, up to three: on top run 26 scan_in[23] and [52] ran
+# through HB4xp67, their BUFx2 port buffer and HB4xp67 to the first
+# pipeline flop and stayed 4.0 to 4.6 ps short of hold at FF.
 proc pad_port_inputs {names margin} {
+    global pad_ladder
     set considered 0
     set changed {}
     set met 0
@@ -152,6 +176,14 @@ proc pad_port_inputs {names margin} {
         lassign [pad_buffer $buffer [get_pins $name] $margin] swapped ok
         if {$swapped} {
             lappend changed [$buffer getName]
+        }
+        for {set depth 0} {!$ok && $depth < 3 && [$buffer getMaster] eq [lindex $pad_ladder end]} {incr depth} {
+            set buffer [ladder_upstream $buffer]
+            if {$buffer eq "NULL"} break
+            lassign [pad_buffer $buffer [get_pins $name] $margin] swapped ok
+            if {$swapped} {
+                lappend changed [$buffer getName]
+            }
         }
         incr met $ok
     }

@@ -8,6 +8,16 @@
 # extracted after the ECO, repairs slew and capacitance on them as the ECO
 # does, and routes the changes again, with the nets of any router marker
 # that the ECO left. With neither it writes the database as it came.
+#
+# The same script is the last stage after the chain track stage
+# (SLEW_STAGE=8_8): that stage's reroute can lengthen a long net as the
+# ECO's did (top run 26: 354.3 ps at SS on u_stim_split's
+# spine_data_inverted[14] after the chain balance stage's reroute, with no
+# slew repair after it). There it routes without a pass bound.
+set slew_stage 8_4
+if {[info exists ::env(SLEW_STAGE)]} {
+    set slew_stage $::env(SLEW_STAGE)
+}
 
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -18,16 +28,16 @@ set ::clock_tree_built 1
 # database, against -4.6 ps in a session that holds the FF corner alone and
 # -4.1 ps in sign-off. Read for each corner, they give -4.1 ps.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_4_parasitics.spef
+    read_spef -corner $corner $build_dir/${slew_stage}_parasitics.spef
 }
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 puts "eco slew: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators > $build_dir/8_4_slew_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/${slew_stage}_slew_before.rpt
 
-set eco_log $build_dir/8_4_slew.log
+set eco_log $build_dir/${slew_stage}_slew.log
 source flow/hubli_scc/eco_snapshot.tcl
 
 # The scan enable loses its case analysis here, as in the ECO
@@ -54,11 +64,15 @@ close $report
 puts "eco slew: $changed new or resized cells, $markers router markers left by the ECO"
 if {$changed > 0 || $markers > 0} {
     set drc_before $::env(ECO_DRC)
-    set drc_after $build_dir/8_4_slew_drc.rpt
+    set drc_after $build_dir/${slew_stage}_slew_drc.rpt
+    set eco_route_unbounded [expr {$slew_stage ne "8_4"}]
     source flow/hubli_scc/eco_route.tcl
 } else {
     global_route -end_incremental -allow_congestion
+    if {$slew_stage ne "8_4"} {
+        file copy -force $::env(ECO_DRC) $build_dir/${slew_stage}_slew_drc.rpt
+    }
 }
 
-write_db $build_dir/8_4_slew.odb
+write_db $build_dir/${slew_stage}_slew.odb
 puts "eco slew: written"
