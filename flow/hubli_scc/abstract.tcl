@@ -69,6 +69,32 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
                         [expr {double([$rect xMax]) / $units}] [expr {double([$rect yMax]) / $units}]]
     }
 }
+
+# Block the top's own wires inside the open strips, or add them to their
+# pins, as the tile's abstract does (flow/common/abstract_strips.tcl)
+source [file join [file dirname [info script]] .. common abstract_strips.tcl]
+set strips {}
+foreach key [lsort [array names depth]] {
+    lassign [split $key ,] layer edge
+    set reach [expr {double($depth($key) + $strip_margin) / $units}]
+    set x1 [expr {double([$die xMin]) / $units}]
+    set y1 [expr {double([$die yMin]) / $units}]
+    set x2 [expr {double([$die xMax]) / $units}]
+    set y2 [expr {double([$die yMax]) / $units}]
+    switch $edge {
+        west { lappend strips [list $layer $x1 $y1 [expr {$x1 + $reach}] $y2 y] }
+        east { lappend strips [list $layer [expr {$x2 - $reach}] $y1 $x2 $y2 y] }
+        south { lappend strips [list $layer $x1 $y1 $x2 [expr {$y1 + $reach}] x] }
+        north { lappend strips [list $layer $x1 [expr {$y2 - $reach}] $x2 $y2 x] }
+    }
+}
+write_abstract_lef -bloat_factor 0 $output.shapes
+set source [open $output.shapes]
+set shapes [read $source]
+close $source
+file delete $output.shapes
+lassign [abstract_strip_shapes $shapes $strips] strip_obs pin_extras strip_blocks
+append obs $strip_obs
 append obs "  END\n"
 
 # Splice them into the tool's LEF
@@ -81,9 +107,11 @@ if {$start < 0 || $end < 0} {
     error "abstract: no OBS section in the tool's LEF"
 }
 set lef [string replace $lef $start [expr {$end + 5}] $obs]
+lassign [abstract_add_pin_shapes $lef $pin_extras] lef pin_shapes
 set target [open $output w]
 puts -nonewline $target $lef
 close $target
 file delete $output.full
 puts "abstract: $output, [format %.3f [expr {double([$die dx]) / $units}]] x [format %.3f [expr {double([$die dy]) / $units}]] um"
 puts "abstract: open strips on [join $open_layers {, }], [llength $pads] supply pads open on M9"
+puts "abstract: $strip_blocks top shapes blocked in the pin strips, $pin_shapes pins' own shapes added to their pins"
