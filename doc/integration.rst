@@ -172,7 +172,17 @@ pins                               edge    layer   placement
 The abstract blocks M1 to M5 over the whole tile, except a 0.3 um strip on
 M3 and M5 along the north and south edges, where you reach the pins. M6 is
 blocked only by the supply straps, which are the supply pins, so the top can
-route over the tile on M6 between the straps and on M7.
+route over the tile on M6 between the straps and on M7. Inside the strips
+the tile's own wires are in the abstract as drawn (``write_abstract_lef
+-bloat_factor 0``, ``flow/common/abstract_strips.tcl``): the part of a
+pin's own wire that lies in a strip is part of that pin, and every other
+shape is blocked across the strip in its own columns, or as drawn where a
+pin shares its columns. On tile run 20 that is 1,145 wire pieces added to
+their pins and 223 shapes blocked (commit d97609f). Commits 7dd5776 and
+0cb3fe4 read these shapes with the tool's default bloat, which merges
+neighbouring shapes of different nets (one M5 rectangle of 118.2 by
+0.65 um along the north edge over 519 nets), so their abstracts are not
+to be used.
 
 Clock
 ~~~~~
@@ -382,8 +392,9 @@ inputs that no logic reads (``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
 and ``mem_clk`` drives the root of its tree directly. The abstract
 blocks M1 to M9 over the whole top, except a 0.3 um strip along the north
 and south edges on M3 and M5, a 0.3 um strip along the west edge on M4 and
-M6, and the 75 bump pad pins on M9. Nothing of yours may route over the
-top.
+M6, and the 75 bump pad pins on M9; inside the strips the top's own
+wires are pin pieces or obstructions as in the tile's abstract. Nothing of
+yours may route over the top.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -642,14 +653,12 @@ Known limits of the top's views
 * The abstract has no antenna data, and its only supply pins are the bump
   pads on M9.
 * The abstract leaves a strip open along each edge on the pin layers (M3
-  and M5 north and south, M4 and M6 west), and the top's own wires inside
-  those strips are not blocked in it: top run 25b's DEF has wire segments
-  of about 2,100 nets within 0.3 um of the north and of the south edge on
-  M3 and M5, most of them the pins' own connections. The tile's abstract
-  had the same gap, which gave the top's LVS shorts of runs 24 and 25;
-  commit 7dd5776 closes it for the tile only. A router placing the top
-  must keep its wires out of these strips except at the pins, or the top's
-  abstract must take the same fix first.
+  and M5 north and south, M4 and M6 west). Since commit d97609f the top's
+  own wires inside those strips are in it as the tile's are: the pieces of
+  a pin's own wire join the pin and the other shapes are blocked (on top
+  run 26's final database 8,928 pieces and 1,803 shapes). Views written
+  before that commit leave them out, and a router could run a wire over a
+  jog there, as the top's router did over the tile's on runs 24 and 25.
 * The netlist has no fill, tap or decap cells, and instantiates
   ``scc_tile`` eight times: read it with the tile's netlist, and with the
   tile's SPEF for each instance. Use the GDS, which holds the tile's
