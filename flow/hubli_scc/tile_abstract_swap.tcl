@@ -11,8 +11,12 @@
 # fresh database. It changes no cell, wire or pin of the top.
 #
 # The DEF leaves out what the database alone holds: dont-touch marks, which
-# every stage sets and clears itself, and the router's pin access points,
-# which the next routing recomputes. The instance, net and wire counts are
+# every stage sets and clears itself, the router's pin access points, which
+# the next routing recomputes, and the global route guides, which the
+# script carries over as a guide file (write_guides, read_guides): without
+# them the next stage's incremental global route has no route for any net,
+# and the resizer stopped on the first net it repaired (RSZ-0074 on the
+# first start of run 26c). The instance, net, wire and guide counts are
 # compared across the two sessions, and a difference stops the script.
 #
 #   SWAP_STEP=write STAGE_INPUT=old.odb SWAP_DEF=x.def openroad ... this
@@ -26,7 +30,11 @@ proc swap_counts {} {
             incr wires
         }
     }
-    return [list [llength [$block getInsts]] [llength [$block getNets]] $wires [llength [$block getBTerms]]]
+    set guides 0
+    foreach net [$block getNets] {
+        incr guides [llength [$net getGuides]]
+    }
+    return [list [llength [$block getInsts]] [llength [$block getNets]] $wires [llength [$block getBTerms]] $guides]
 }
 
 set step $::env(SWAP_STEP)
@@ -34,10 +42,11 @@ set def_file $::env(SWAP_DEF)
 if {$step eq "write"} {
     source flow/hubli_scc/load.tcl
     write_def $def_file
+    write_guides $def_file.guides
     set out [open $def_file.counts w]
     puts $out [swap_counts]
     close $out
-    puts "swap: written as $def_file: instances, nets, routed nets, ports [swap_counts]"
+    puts "swap: written as $def_file: instances, nets, routed nets, ports, guides [swap_counts]"
 } elseif {$step eq "read"} {
     # The kit and the new abstract alone: load.tcl's timing setup needs a
     # linked design, which the DEF makes
@@ -46,6 +55,7 @@ if {$step eq "write"} {
     foreach lef $cell_lefs { read_lef $lef }
     read_lef $tile_lef
     read_def $def_file
+    read_guides $def_file.guides
     set in [open $def_file.counts]
     set before [string trim [read $in]]
     close $in
