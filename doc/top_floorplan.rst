@@ -382,6 +382,31 @@ hold is padded, at about 2.5 ps of SS delay for each ps of FF delay of a
 hold cell, then takes the best hold, and passes over any master that puts
 the tile's clock pin over 35 ps of transition at SS.
 
+Since commit c2b5c73 the ladder also holds BUFx5 and BUFx4, and a pad
+that reaches the ladder's slowest master with its hold still short hands
+the rest to the ladder buffer before it, up to three deep: a scan input's
+port buffer sits between two hold cells, and on run 26 ``scan_in[23]``,
+``[52]`` and ``[57]`` stayed 4.0 to 5.9 ps short of hold behind an
+HB4xp67 or a BUFx4.
+
+What a pad can do for an input is set by setup at SS plus about 2.2
+times its hold at FF, since a pad trades them at about that rate, and that
+sum by how the tile's clock pin moves against the SDC's reference register
+from FF to SS. On run 26 the reference register, under a clock gate and a
+loaded leaf, is reached 2.04 times later at SS than at FF, and the tile's
+clock pin 1.50 times, through long wires and BUFx12f delay buffers in RVT.
+With the derates a ps of FF delay on the clock branch gives about 1.8 ps
+of setup at SS, a little less than the 2.2 that a pad takes, so adding
+delay to the branch does not help. The chain track stage (``chain_track.tcl``,
+after the chain balance stage, ``runs/top_26c_track.rst``) gives each cell
+of a tile's delay chain the master, no wider than its own, that raises the
+tile's worst input and output, counting each padded input at the value
+its pad can centre it at; the masters it takes are weaker buffers, whose
+delay grows more from FF to SS at the chain's loads. It then centres the
+pads again, repairs the hold that no pad reaches and slew, and routes its
+changes without a pass bound; a last slew stage (``eco_slew.tcl`` with
+``SLEW_STAGE=8_8``) extracts that route and repairs slew once more.
+
 Until run 25b the ladder was BUFx2, HB1xp67 and HB2xp67 in RVT, and the
 first master that met both was taken. On the tile views with derates the
 step between two of those masters moved hold at FF by a few ps and setup

@@ -24,8 +24,8 @@
 # its two slacks. A master no wider than the cell's own keeps its place;
 # the tile pin stays within tile_clock_slew_limit at SS and every chain net
 # within track_slew_limit. The pads are then centred again (chain_pad.tcl),
-# hold is repaired where no pad reaches, slew is repaired, and the changes
-# are routed without a pass bound.
+# slew is repaired, then hold where no pad reaches, and the changes are
+# routed without a pass bound.
 #
 # TRACK_TRIAL=1 reports what the trim and the pads would give and writes
 # nothing.
@@ -190,7 +190,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Centre the pads of the inputs left short
-global_route -start_incremental
 set short [short_endpoints $hold_margin]
 lassign [pad_port_inputs $short $hold_margin] considered padded met
 puts "chain track: [llength $short] short endpoints, $considered driven by a port buffer, [llength $padded] buffers changed, $met met both"
@@ -198,18 +197,30 @@ puts "chain track: after the pads"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair the hold that the pads cannot reach, with the chain_so port buffers
-# and the pads kept: on run 26 scan_in[57] kept -5.8 ps at FF behind a port
-# buffer that sits between a BUFx4 and a hold cell, which are off the pads'
-# ladder, with several hundred ps of setup at SS
+# Repair slew, then the hold that the pads cannot reach, with the chain_so
+# port buffers and the pads kept, in the last ECO stage's order: the hold
+# repair first left the slew repair without a global route for
+# u_cdc.sig_ack_sync's QN net (RSZ-0074 on the second start of run 26c,
+# and in a trial on its database with 54 pads; slew first passes). On run
+# 26 scan_in[57] kept -5.8 ps at FF behind a port buffer between a BUFx4
+# and a hold cell, with several hundred ps of setup at SS.
 set kept [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_tile*/chain_so*]] -filter "direction==output"]]
 foreach name $padded {
     lappend kept [get_cells $name]
 }
 set_dont_touch $kept
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $max_fanout [current_design]
+repair_clearing repair_design -slew_margin 15
+set_case_analysis 0 [get_ports scan_en]
+puts "chain track: after slew repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
 set_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+unset_dont_touch $kept
 puts "chain track: after the hold repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -220,16 +231,6 @@ if {$trial} {
     puts "chain track: trial, nothing written"
     exit
 }
-
-# Repair slew and capacitance with the same cells kept
-unset_case_analysis [get_ports scan_en]
-set_max_fanout $max_fanout [current_design]
-repair_clearing repair_design -slew_margin 15
-set_case_analysis 0 [get_ports scan_en]
-unset_dont_touch $kept
-puts "chain track: after slew repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # Route the changes without a pass bound
 set drc_before $::env(ECO_DRC)
