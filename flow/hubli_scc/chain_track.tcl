@@ -175,8 +175,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {!$improved} break
     }
     set masters_after [lmap delay $chain {[$delay getMaster] getName}]
-    foreach delay $chain before $masters_before {
-        if {[[$delay getMaster] getName] ne $before} {
+    # (the loop variable must not be "before", which holds eco_snapshot.tcl's
+    # netlist snapshot for the reroute)
+    foreach delay $chain master_before $masters_before {
+        if {[[$delay getMaster] getName] ne $master_before} {
             lappend changed_cells [$delay getName]
         }
     }
