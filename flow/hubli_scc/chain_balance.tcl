@@ -17,11 +17,21 @@
 # first master from BUFx6f in LVT down to HB2xp67 that met both, from a
 # ladder of its own.
 
+# The same script balances once more after the chain track stage
+# (BALANCE_STAGE=8_9): on run 26c that stage's reroute of 11,600 nets moved
+# the chain_so inputs by a few ps (setup at SS -4.0 to -7.0 ps in the
+# flow's view) and put scan_pipe_scan_in_52 at -24.7 ps of setup at SS on
+# its D, which the pads had not scored.
+set balance_stage 8_6
+if {[info exists ::env(BALANCE_STAGE)]} {
+    set balance_stage $::env(BALANCE_STAGE)
+}
+
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set ::clock_tree_built 1
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_6_parasitics.spef
+    read_spef -corner $corner $build_dir/${balance_stage}_parasitics.spef
 }
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -30,7 +40,7 @@ puts "chain balance: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-set eco_log $build_dir/8_6_chain_balance.log
+set eco_log $build_dir/${balance_stage}_chain_balance.log
 source flow/hubli_scc/eco_snapshot.tcl
 source flow/hubli_scc/chain_pad.tcl
 
@@ -49,9 +59,9 @@ if {![file exists $drc_before]} {
     set drc_before [file join [file dirname $drc_before] none.rpt]
     close [open $drc_before w]
 }
-set drc_after $build_dir/8_6_chain_balance_drc.rpt
+set drc_after $build_dir/${balance_stage}_chain_balance_drc.rpt
 set eco_route_unbounded 1
 source flow/hubli_scc/eco_route.tcl
 
-write_db $build_dir/8_6_chain_balance.odb
+write_db $build_dir/${balance_stage}_chain_balance.odb
 puts "chain balance: written"

@@ -40,11 +40,43 @@ foreach size {BUFx6f BUFx4f BUFx3 BUFx5 BUFx2 BUFx4 HB1xp67 HB2xp67 HB3xp67 HB4x
     }
 }
 
-# Setup at SS and hold at FF of one pin
-proc pin_slacks {pin} {
-    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0] slack]
-    return [list $setup $hold]
+# Worst setup at SS and hold at FF over one or more endpoint pins
+proc pin_slacks {pins} {
+    set slacks {}
+    foreach {delay corner} {max slow min fast} {
+        set worst 1e30
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -to $pins \
+                          -group_path_count [llength $pins] -endpoint_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+        lappend slacks $worst
+    }
+    return $slacks
+}
+
+# The endpoint pins that share an endpoint's driver: the register and tile
+# pins on the endpoint's net. A scan input's last buffer drives both the
+# first pipeline flop's SI and D: on top run 26c the pads saw SI alone, and
+# scan_pipe_scan_in_52/D read -24.7 ps of setup at SS after the reroute.
+proc net_endpoints {name} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==input"] {
+        set full [get_full_name $pin]
+        set iterm [$block findITerm $full]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {"\\" ""} $full]]
+        }
+        if {$iterm eq "NULL"} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        return [get_pins $name]
+    }
+    return $pins
 }
 
 # The buffer that drives an endpoint pin by name, if its master is on
@@ -76,6 +108,7 @@ proc ladder_driver {name} {
 # order of delay that met both was taken, which left setup at 0 where the
 # window allowed more.
 proc pad_buffer {buffer pin margin} {
+    # pin: one endpoint pin or several that the buffer drives
     global pad_ladder
     set original [$buffer getMaster]
     lassign [pin_slacks $pin] setup hold
@@ -158,11 +191,12 @@ proc ladder_upstream {buffer} {
 
 # Pad the endpoints of names whose driver is a buffer of pad_ladder fed by
 # a port (port_fed), and return how many such endpoints there were, the buffers
-# changed and how many met the margin and setup. A buffer that reaches the
-# ladder's slowest master with the hold still short hands the rest to the
-# buffer before it, up to three: on top run 26 scan_in[23] and [52] ran
-# through HB4xp67, their BUFx2 port buffer and HB4xp67 to the first
-# pipeline flop and stayed 4.0 to 4.6 ps short of hold at FF.
+# changed and how many met the margin and setup. Each buffer is scored on
+# every endpoint that its endpoint's net reaches (net_endpoints). A buffer
+# that leaves its endpoints short hands the rest to the ladder buffer before
+# it, up to three: on top run 26 scan_in[23] and [52] ran through HB4xp67,
+# their BUFx2 port buffer and HB4xp67 to the first pipeline flop and stayed
+# 4.0 to 4.6 ps short of hold at FF.
 proc pad_port_inputs {names margin} {
     global pad_ladder
     set considered 0
@@ -173,14 +207,15 @@ proc pad_port_inputs {names margin} {
         if {$buffer eq "NULL"} continue
         if {![port_fed $buffer]} continue
         incr considered
-        lassign [pad_buffer $buffer [get_pins $name] $margin] swapped ok
+        set pins [net_endpoints $name]
+        lassign [pad_buffer $buffer $pins $margin] swapped ok
         if {$swapped} {
             lappend changed [$buffer getName]
         }
-        for {set depth 0} {!$ok && $depth < 3 && [$buffer getMaster] eq [lindex $pad_ladder end]} {incr depth} {
+        for {set depth 0} {!$ok && $depth < 3} {incr depth} {
             set buffer [ladder_upstream $buffer]
             if {$buffer eq "NULL"} break
-            lassign [pad_buffer $buffer [get_pins $name] $margin] swapped ok
+            lassign [pad_buffer $buffer $pins $margin] swapped ok
             if {$swapped} {
                 lappend changed [$buffer getName]
             }
