@@ -113,3 +113,7 @@ top-26,hubli_scc,chain balance stage (its own view; 1211 port buffers changed),-
 top-26,hubli_scc,sign-off (func SS setup; func FF hold; 8 router markers; 2 slew pins),-9.3,-136,-5.8,,8,,corrected views of run tile-20 with the 7dd5776 abstract,runs/top_26_pads.rst
 top-26,hubli_scc,flat timing (hierarchy run 13; func SS setup; func FF hold),-14.2,,-5.8,,,,netlist and SPEF of run tile-20,runs/top_26_pads.rst
 tile-21,scc_tile,global route of a trial at the chain budgets the top imposes (chain_so 735/-54 ps; uncommitted SDC edits on 128ad42; stopped in detailed route),8.1,0,-43.8,0,,3963,,runs/scc_tile_6_imposed_budgets.rst
+top-26c,hubli_scc,chain track stage before its route (flow view; run 26 on the d97609f abstract),-4.0,-66.5,-3.8,,,,views of run tile-20 with the d97609f abstract,runs/top_26c_track.rst
+top-26c,hubli_scc,sign-off (func SS setup; func FF hold; grid and IR failed on unconnected supply pins),-24.8,-277,-3.0,,0,,views of run tile-20 with the d97609f abstract,runs/top_26c_track.rst
+top-26d,hubli_scc,sign-off (func SS setup; func FF hold; SIGNOFF OPEN on slack alone),-4.4,-63,-3.0,,0,3836,views of run tile-20 with the d97609f abstract,runs/top_26c_track.rst
+top-26d,hubli_scc,flat timing (hierarchy run 14; func SS setup; func FF hold),-7.6,,-2.7,,,,netlist and SPEF of run tile-20,runs/top_26c_track.rst

@@ -129,12 +129,163 @@ buffers changed, 859 meeting both) setup is -4.0 ps and hold -3.8 ps
 inputs as the value assumed: their steps move setup by several ps, and
 an HB step costs about 2.5 ps of setup a ps of hold.
 
+Starts
+------
+
+Run 26c was started five times from the swapped database; the fifth ran
+through.
+
+1. On the abstract of commit 0cb3fe4 (``build/tile20_views4``): stopped by
+   hand in the chain track stage's trim once that abstract's merged shapes
+   were found (above).
+2. On the corrected abstract, without the route guides: the slew repair
+   stopped on RSZ-0074 (``_4215_``, ``u_cdc.sig_ack_sync``'s QN). The
+   swap now carries the guides.
+3. With the guides: the same stop. A trial on the swapped database with 54
+   pads showed the cause, the hold repair run before the slew repair (slew
+   first passes, hold first stops on the same net); the stage now repairs
+   slew first, as the last ECO stage does (commit 019a0ab).
+4. The trim's loop variable ``before`` overwrote the netlist snapshot that
+   the reroute compares against, so the reroute cleared the wires of all
+   32,211 nets; stopped by hand before routing, fixed in commit 37f11af
+   (its message counts this start as the third, leaving out the first).
+5. Commit 37f11af: the run below.
+
 Stages
 ------
 
-(filled in from the logs when the run ends)
+==========================  ============  ===========  =========================================
+stage (flow's view)         setup (ps)    hold (ps)    notes
+==========================  ============  ===========  =========================================
+swapped database            -10.3         -5.9         run 26's chain balance database
+chain track, trim           -0.9          -5.9         38 delay buffers changed
+chain track, pads           -4.0          -3.8         947 port buffers changed, 859 meet both
+chain track, slew and hold  -4.0          -3.8         the hold repair inserted nothing
+chain track, route                                     986 cells legalized; 9,664 neighbouring
+                                                       and 1,950 changed nets rerouted, no
+                                                       marker left (31 min 54 s on 8 threads)
+last slew stage             -24.7         -3.1         on the extracted route: no slew or
+                                                       capacitance violation, nothing changed
+==========================  ============  ===========  =========================================
 
-Sign-off
---------
+The reroute moved two kinds of paths. The ``chain_so`` inputs of
+``u_tile2`` and ``u_tile6`` lost 1 to 3 ps (-7.0 ps at ``u_tile2/chain_so
+[12]``), and ``scan_pipe_scan_in_52`` read -24.7 ps of setup at SS on its
+D and -21.5 ps on its SI: the chained pads had given its port buffer
+HB3xp67 in LVT for the SI's hold, scored on SI alone, and the scan input's
+last buffer drives both SI and D.
 
-(filled in when sign-off has run)
+Sign-off of run 26c
+-------------------
+
+.. code-block:: text
+
+   signoff run signoff/hubli_scc.toml -D top_build=build/hubli_scc26c \
+       -D tile_views=build/tile20_views5 -D tile_gds=build/tile20_views5/scc_tile.gds \
+       --record --out build/signoff26c/hubli_scc
+
+Run with ``signoff/pending`` as run 26 left it. Routing passes: no router
+marker, the eight end-of-line markers of run 26 are gone. LVS passes.
+Electrical passes (no slew over 320 ps). Both fail only on their pending
+rows, which nothing fails under any more. Slack: setup at SS -24.8 ps on
+131 endpoints (TNS -0.277 ns), the worst ``scan_pipe_scan_in_52/D``; hold
+at FF -3.0 ps on 23 endpoints in func and in shift (TNS -0.037 ns),
+``u_tile7/chain_so[2]``. The grid check fails and the IR check cannot run:
+136,128 supply pins are on no net, because the database read from DEF
+held no global connection rule and the final stage's ``global_connect``
+had none to apply. Run 26d mends both.
+
+Run 26d: a second balance on the last route
+-------------------------------------------
+
+Run 26d takes run 26c's last slew database (``8_8_slew.odb``) through a
+second chain balance stage (``chain_balance.tcl`` with
+``BALANCE_STAGE=8_9``, commit 4f29bbf) and the final stage, which now
+gives the supply connection rules again before ``global_connect``. In
+that commit the pads score every register and tile pin on their
+endpoint's net (the SI and D of a scan pipeline flop), and a short input
+goes on to the buffer before its pad whatever the cause.
+
+.. code-block:: text
+
+   make -o build/hubli_scc26d/8_8_slew.odb build/hubli_scc26d/final.gds \
+       TOP_BUILD=build/hubli_scc26d TOP_NETLIST=build/hubli_scc26d/synth.v \
+       TOP_TILE_VIEWS=build/tile20_views5 TOP_TILE_GDS=build/tile20_views5/scc_tile.gds
+
+The balance found 282 short endpoints, all behind a port buffer, changed
+115 buffers (88 meeting both) and took the flow's view from -24.7 to
+-4.5 ps of setup at SS, hold staying at -3.1 ps. It rerouted 2,415
+neighbouring and 230 changed nets to no marker in 44 min 7 s on eight
+threads (324, 55, 51, 3, 3, 0 violations over its passes).
+
+Picture: ``runs/top_26d_routed.png``.
+
+Sign-off of run 26d
+~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   signoff run signoff/hubli_scc.toml -D top_build=build/hubli_scc26d \
+       -D tile_views=build/tile20_views5 -D tile_gds=build/tile20_views5/scc_tile.gds \
+       --record --out build/signoff26d/hubli_scc
+
+Run with the routing and electrical rows taken out of ``signoff/pending``
+(run 26c's sign-off had passed both) and the slack and flat timing rows
+of run 26. **SIGNOFF OPEN, 28 passed; open: slack**
+(``runs/hubli_scc_signoff.txt``). Routing passes with no marker, LVS and
+DRC pass, electrical passes (no pin over 320 ps of slew), grid and IR
+pass, and so do clocks, crossings, bench, coverage, mutants, equivalence
+and gate-level simulation. The slack row was then rewritten with these
+figures:
+
+==========  ==============================================  ==============================================
+mode, cnr   worst setup (endpoints, TNS)                    worst hold (endpoints, TNS)
+==========  ==============================================  ==============================================
+func SS     -4.4 ps (52, -0.063 ns), ``u_tile3/chain_so``   met
+            ``[1]``
+func FF     met                                             -3.0 ps (24, -0.030 ns), ``u_tile7/chain_so[2]``
+shift FF    met                                             -3.4 ps (36, -0.040 ns), ``u_tile7/chain_so[2]``
+==========  ==============================================  ==============================================
+
+Against run 26 (-9.3 ps on 51, TNS -0.136 ns; -5.8 ps on 55, TNS
+-0.068 ns) the worst setup and its TNS fall by more than half and the
+worst hold by half; every miss is now a ``chain_so`` input (the scan
+pipeline's first flops meet both).
+
+Hierarchy run 14
+~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   make -j2 flat-timing skew ir-maps HIER_TILE_DB=build/scc_tile20/final.odb \
+       HIER_TILE_FLOORPLAN=build/scc_tile20/3_floorplan.odb HIER_TOP_DB=build/hubli_scc26d/final.odb \
+       HIER_SIGNOFF_OUT=build/signoff26d HIER_BUILD=build/hier26d HIER_IR_PNG=/tmp/ir26d
+
+with the workload SAIF of hierarchy run 13 copied into ``build/hier26d``.
+
+* Flat timing fails: func SS setup -7.6 ps (``chain_so_3[1]`` into
+  ``u_tile3``'s ``capture[1]``; ``chain_so`` -1.5 to -7.6 ps by tile, run
+  26: -14.2 ps), func FF hold -2.7 ps (``chain_so_7[2]``; the
+  ``chain_so`` of ``u_tile2``, 3, 6 and 7; run 26: -5.8 ps); shift meets
+  (hold +4.7 ps at SS, +2.9 ps at FF).
+* Skew passes: 94.8 ps at SS and 61.6 ps at FF in func, the same for the
+  shift clock, 6.8 ps within ``fab_clk`` (run 26: 87.5 and 63.3 ps). At
+  SS the earliest register is ``u_stim_split.spine_data_inverted[107]``
+  (635.1 ps) and the latest a tile's (``u_tile4``, 729.9 ps), 5.2 ps
+  under the limit.
+* IR maps pass: the top's own cells 1.653% VDD at ``clock_feed_2`` and
+  1.671% VSS at ``clkbuf_0_mem_clk`` (limit 1.8%), every tile 0.424% VDD
+  and 0.538% VSS of its own (0.6%), every sum at 1.25 times the power
+  within 2.221% (3%).
+
+What is left
+~~~~~~~~~~~~
+
+The misses are inputs whose own window is below zero: setup at SS plus
+about 2.2 times hold at FF, what a pad trades, after the tile's clock
+branch was sized for the tile's worst input. The inputs differ inside a
+tile by the tile's own checks at their pins (the tile's capture paths),
+so a shared branch cannot serve them all; the rest needs the tile's
+chain-side min budget per corner (``doc/tile_budgets.rst``, Budgets that
+the top imposes), which one SDC of the tile cannot state, or a tile
+rebuilt against the budgets of this top.

@@ -12,23 +12,21 @@ port on the fabric clock for the MISR enables and the signatures.
 
 ![Routed scc_tile, cells by class (north edge: chain-side band)](runs/scc_tile_routed.png)
 
-**Status: the tile is signed off, the top is not.** The tile gives
-SIGNOFF PASS at its own level with chain-side hold budgets of its own
-(tile run 20, `runs/scc_tile_signoff.txt`). The top's latest sign-off is
-run 26 (commits fc57746 and f3c6224 with tile run 20 and the tile
-abstract of commit 7dd5776, `runs/top_26_pads.rst`): SIGNOFF FAIL with 26
-passed. LVS and DRC pass, as do IR, clocks, crossings, bench, coverage,
-mutants and equivalence. Routing fails on eight end-of-line markers at
-the tile pin `scan_in[5]` of the four unmirrored tiles, where that
-abstract blocks the pin's own jog (cause mended in commit 0cb3fe4, after
-run 26 was routed), and electrical on two pins of one net at 354.3 ps of
-slew at SS against 320 ps. Slack is open: setup at SS -9.3 ps on 51
-endpoints (TNS -0.136 ns) and hold at FF -5.8 ps on 55 (TNS -0.068 ns),
-on `chain_so` inputs and the scan pipeline's first flops; run 25b had
--12.4 ps on 123 and -4.4 ps on 136 (`runs/top_25_views.rst`). Flat timing
-fails on the same inputs (-14.2 ps setup, -5.8 ps hold), skew across the
-hierarchy passes (87.5 ps at SS) and so do the IR maps (hierarchy run 13).
-The picture below is run 26.
+**Status: the tile is signed off, the top is open on slack alone.** The
+tile gives SIGNOFF PASS at its own level with chain-side hold budgets of
+its own (tile run 20, `runs/scc_tile_signoff.txt`). The top's latest
+sign-off is run 26d (run 26 carried onto the tile abstract of commit
+d97609f, then the chain track, last slew and second balance stages of
+commits 37f11af and 4f29bbf, `runs/top_26c_track.rst`): SIGNOFF OPEN
+with 28 passed and only slack open, on its `signoff/pending` row. Routing
+(no marker), LVS, DRC, electrical, grid, IR, clocks, crossings, bench,
+coverage, mutants and equivalence pass. Slack: setup at SS -4.4 ps on 52
+endpoints (TNS -0.063 ns) and hold at FF -3.0 ps on 24 in func and -3.4
+ps on 36 in shift, all on `chain_so` inputs; run 26 had -9.3 ps on 51 and
+-5.8 ps on 55 (`runs/top_26_pads.rst`). Flat timing fails on the same
+inputs (-7.6 ps setup, -2.7 ps hold); skew across the hierarchy (94.8 ps
+at SS) and the IR maps pass (hierarchy run 14). Only SIGNOFF PASS is
+signed off, so the top is not. The picture below is run 26d.
 
 The tile's Liberty views as `write_timing_model` writes them leave the
 tile's derates out of every setup and hold arc and take every pin at a
@@ -75,8 +73,11 @@ the same on run 25's database through the chain balance stage of commit
 "top-26 sign-off" is the same on run top-26, built from commits fc57746
 and f3c6224 with the tile abstract of commit 7dd5776 (`-D
 tile_views=build/tile20_views3`, `build/signoff26`), and hierarchy run 13
-the checks on it. `runs/hubli_scc_signoff.txt` holds the output of the
-top-26 sign-off;
+the checks on it. "top-26d sign-off" is the same on run top-26d (run 26
+moved onto the abstract of commit d97609f and finished by the stages of
+commit 4f29bbf, `-D tile_views=build/tile20_views5`, `build/signoff26d`),
+and hierarchy run 14 the checks on it. `runs/hubli_scc_signoff.txt` holds
+the output of the top-26d sign-off;
 the earlier sign-offs' outputs are in that file's history. `.ci/run` (`make ci`) passed on commit
 b2a7461 in a clean clone with an empty `build/` and an empty `HOME` (17
 min 23 s), on f12b8a9 (17 min 47 s), on commit
@@ -101,19 +102,19 @@ CI.
 | mutants | the sign-off tool's bars | pass, both levels | tile sign-off; top sign-off |
 | top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,323 synthesized (sign-off's count) after clock-gating the FIFO; 7,351 on top-22 with one tile reset register per column | top sign-off; top-22 sign-off; runs/top_cells.rst |
 | top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top sign-off, top-21 |
-| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written. top-26: 8 end-of-line markers left by the last ECO stage and the chain balance stage at the tile pin `scan_in[5]` (440.2 mm) | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst; top-26 sign-off, runs/top_26_pads.rst |
-| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) on the tile views without derates. top-24, on the corrected views: -20.8 ps on 547 endpoints (535 `chain_so` inputs, worst -16.1 ps; the far tiles' `stim` and `cfg` pins, -20.8 ps). top-25, built on the corrected views: -12.1 ps on 446 (444 `chain_so` inputs and `scan_in[32]`). top-25b (run 25 through the chain balance stage): -12.4 ps on 123, TNS -0.24 ns. top-26 (the wider, centred pads): -9.3 ps on 51, TNS -0.136 ns | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst |
-| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). top-24, on the corrected views: -1.4 ps in func at FF (8 `chain_so` inputs), -0.2 ps in shift (1), met at SS and TT. top-25: -13.4 ps in func and shift at FF (700 and 703 `chain_so` inputs), -8.2 ps at TT, -4.5 ps at SS. top-25b: -4.4 ps in func at FF (136), -4.3 ps in shift (129), met at SS and TT. top-26: -5.8 ps at FF on 55 in func and shift, met at SS and TT | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst |
-| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over; top-26: 2 pins over, 354.3 ps (one net, not traced) | top sign-off, top-21; top-22 and top-23 sign-offs; top-26 sign-off |
-| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met. top-25: setup -12.1 ps at SS, hold -12.9 ps at FF, all but one path on `chain_so`, within about 2 ps of sign-off. top-25b: setup -12.4 ps at SS, hold -6.1 ps at FF in func, -4.8 ps in shift. top-26: setup -14.2 ps at SS, hold -5.8 ps at FF in func, shift met | `make flat-timing`, hierarchy runs 7 (top-21) to 12 (top-25b), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst |
-| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass. top-25: 79.2 ps at SS and 50.8 ps at FF, 3.7 ps within `fab_clk`: pass; top-25b: 79.5 and 50.9 ps: pass. top-26: 87.5 ps at SS and 63.3 ps at FF: pass | `make skew`, hierarchy runs 7 to 12, runs/hier_skew.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst |
+| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written. top-26: 8 end-of-line markers left by the last ECO stage and the chain balance stage at the tile pin `scan_in[5]` (440.2 mm). top-26d: no router marker after the chain track stage (31 min 54 s) and the second balance (44 min 7 s), both without a pass bound (440.4 mm) | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst; top-26 sign-off, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst |
+| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) on the tile views without derates. top-24, on the corrected views: -20.8 ps on 547 endpoints (535 `chain_so` inputs, worst -16.1 ps; the far tiles' `stim` and `cfg` pins, -20.8 ps). top-25, built on the corrected views: -12.1 ps on 446 (444 `chain_so` inputs and `scan_in[32]`). top-25b (run 25 through the chain balance stage): -12.4 ps on 123, TNS -0.24 ns. top-26 (the wider, centred pads): -9.3 ps on 51, TNS -0.136 ns. top-26d (chain track stage and a second balance): -4.4 ps on 52, TNS -0.063 ns, all `chain_so` | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst |
+| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). top-24, on the corrected views: -1.4 ps in func at FF (8 `chain_so` inputs), -0.2 ps in shift (1), met at SS and TT. top-25: -13.4 ps in func and shift at FF (700 and 703 `chain_so` inputs), -8.2 ps at TT, -4.5 ps at SS. top-25b: -4.4 ps in func at FF (136), -4.3 ps in shift (129), met at SS and TT. top-26: -5.8 ps at FF on 55 in func and shift, met at SS and TT. top-26d: -3.0 ps in func at FF (24), -3.4 ps in shift (36), all `chain_so`, met at SS and TT | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst |
+| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over; top-26: 2 pins over, 354.3 ps (one net, not traced); top-26d: none over (a last slew stage after the chain track stage) | top sign-off, top-21; top-22 and top-23 sign-offs; top-26 sign-off; top-26d sign-off |
+| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met. top-25: setup -12.1 ps at SS, hold -12.9 ps at FF, all but one path on `chain_so`, within about 2 ps of sign-off. top-25b: setup -12.4 ps at SS, hold -6.1 ps at FF in func, -4.8 ps in shift. top-26: setup -14.2 ps at SS, hold -5.8 ps at FF in func, shift met. top-26d: setup -7.6 ps at SS, hold -2.7 ps at FF in func, shift met | `make flat-timing`, hierarchy runs 7 (top-21) to 12 (top-25b), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst |
+| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass. top-25: 79.2 ps at SS and 50.8 ps at FF, 3.7 ps within `fab_clk`: pass; top-25b: 79.5 and 50.9 ps: pass. top-26: 87.5 ps at SS and 63.3 ps at FF: pass. top-26d: 94.8 ps at SS and 61.6 ps at FF: pass | `make skew`, hierarchy runs 7 to 12, runs/hier_skew.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst |
 | top port clock skew | 50 ps | within the limit at every corner | top sign-off, top-21 |
-| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221% | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst |
-| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776); top-25 and top-25b: DRC clean, one LVS short at the same `scan_out_3` jog of `u_tile5`. top-26: DRC and LVS pass; routing fails on 8 end-of-line markers at the tile pin `scan_in[5]` | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst |
+| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221%. top-26d: pass, the top's own cells 1.653% VDD and 1.671% VSS, every sum at 1.25 times within 2.221% | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst |
+| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776); top-25 and top-25b: DRC clean, one LVS short at the same `scan_out_3` jog of `u_tile5`. top-26: DRC and LVS pass; routing fails on 8 end-of-line markers at the tile pin `scan_in[5]`. top-26d, on the abstract of commit d97609f: routing, DRC and LVS pass | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst |
 | Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22 | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22) |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy runs 7 (top-21) and 8 (top-22, the same widths) |
 
-![Routed top, run top-26: head at the west, eight tiles, spine between the rows](runs/top_26_routed.png)
+![Routed top, run top-26d: head at the west, eight tiles, spine between the rows](runs/top_26d_routed.png)
 
 ## Release 1.0
 
@@ -248,12 +249,21 @@ The closure work is tracked by class. Top figures come from runs 21 and
   in the head); the slew stage brought them to 5, one a short. The last
   ECO stage routes without a bound, and run 23 ended with no marker and
   LVS clean. The ECO and slew stages keep their seven-pass bound.
-* Setup and hold on the `chain_so` inputs (open on run 26: -9.3 ps of
-  setup on 51 endpoints, -5.8 ps of hold on 55, after the pads' ladder
-  became 16 masters of both Vts with a centred choice and the global route
-  repair left these buffers to the pads, `runs/top_26_pads.rst`; the tile
+* Setup and hold on the `chain_so` inputs (open on run 26d: -4.4 ps of
+  setup on 52 endpoints, -3.0 ps of hold on 24 in func and -3.4 ps on 36
+  in shift, `runs/top_26c_track.rst`; run 26: -9.3 and -5.8 ps,
+  `runs/top_26_pads.rst`). What a pad can do for an input is setup at SS
+  plus about 2.2 times hold at FF, and that sum is set by how the tile's
+  clock pin moves against the SDC's reference register from FF to SS
+  (2.04 times for the reference register, 1.50 times for the tile pin on
+  run 26). The chain track stage (commit 37f11af) gives each tile's delay
+  chain the masters whose delay grows most from FF to SS, which raised the
+  tiles' worst values by 2.5 to 10.7 ps, and the pads are centred twice
+  after it; the inputs left short differ from the others by the tile's own
+  checks at their pins, which one shared branch cannot serve. The tile
   budgets that the top imposes are in `doc/tile_budgets.rst`, Budgets that
-  the top imposes, with a trial tile build at them). On run 25b: built on the
+  the top imposes, with a trial tile build at them: one min budget serves
+  both corners of the tile's sessions. On run 25b: built on the
   corrected views, run 25's global route stage sized up the port buffers of
   inputs short of setup (BUFx6f, BUFx3, BUFx2 in LVT), which the pads then
   skipped, and sign-off read -12.1 ps of setup and -13.4 ps of hold at FF
@@ -264,14 +274,18 @@ The closure work is tracked by class. Top figures come from runs 21 and
   ladder meets both. Since commit fc57746 (run 26) the global route stage,
   the ECO and the last stages pad with that wider ladder in both Vts, and
   the setup repair at global route leaves these port buffers alone.
-* Tile pin jogs (LVS and DRC pass on run 26; routing open there on eight
-  end-of-line markers where the abstract of 7dd5776 blocks `scan_in[5]`'s
-  own jog, which commit 0cb3fe4 adds to the pin instead, not yet routed): the tile's abstract left M3
-  and M5 open 0.3 um deep along the north and south edges, and the tile's
-  router reaches some pins with a jog there; the top's router ran wires
-  over two of them (LVS shorts on runs 24 and 25, M5 spacing on run 24).
-  Commit 7dd5776 blocks every such shape in the abstract (141 on tile run
-  20); no top has been routed with it yet.
+* Tile pin jogs (closed on run 26d: routing, LVS and DRC pass): the tile's
+  abstract left M3 and M5 open 0.3 um deep along the north and south
+  edges, and the tile's router reaches some pins with a jog there; the
+  top's router ran wires over two of them (LVS shorts on runs 24 and 25, M5
+  spacing on run 24). Commits 7dd5776 and 0cb3fe4 blocked such shapes or
+  added them to their pins, but read them with `write_abstract_lef`'s
+  default bloat, which merges neighbouring shapes of different nets (run
+  26: eight end-of-line markers at `scan_in[5]`; 0cb3fe4 would have added
+  one M5 rectangle over 519 nets to `chain_se`'s pin). Commit d97609f reads
+  them as drawn and clips a pin's own pieces to the strips (1,145 added to
+  pins, 223 blocked on tile run 20), for the top's abstract too; run 26d
+  is routed on it with no marker.
 * Hold repair: `repair_timing -hold` inserts no hold cell where a port
   buffer drives the endpoint, because it keeps a cell only where the
   driver's slew does not rise (run 21 trial: 1,051 hold cells elsewhere,
@@ -292,8 +306,12 @@ The closure work is tracked by class. Top figures come from runs 21 and
   stopped (`runs/top_25_views.rst`). On run 26 the checks took about 35
   minutes a corner with the vertex method, and `view_patch.py` then
   stopped on `fab_rst_n`, whose max-delay paths to both clocks the
-  period-based check does not model (`runs/top_26_pads.rst`). The top's abstract leaves its own
-  wires in its pin strips unblocked, as the tile's did before 7dd5776. The top's Liberty views give `mem_clk` a clock tree path
+  period-based check does not model (`runs/top_26_pads.rst`). Since commit
+  d64c52e `view_patch.py` keeps the model's check of the two reset inputs,
+  which the SDC bounds with `set_max_delay`, shifted by the derated rows
+  less the plain row (on run 26's tables every one of the 8,894 checks
+  was patched at each corner). The top's abstract carries its own wires in
+  its pin strips since d97609f. The top's Liberty views give `mem_clk` a clock tree path
   whose low end is the earliest tile clock pin, without the tile's own
   insertion, at every corner; the cause was not traced, and the notes say
   to take the insertion from the views' reports instead.
