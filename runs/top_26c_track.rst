@@ -220,6 +220,20 @@ threads (324, 55, 51, 3, 3, 0 violations over its passes).
 
 Picture: ``runs/top_26d_routed.png``.
 
+Reproducing
+~~~~~~~~~~~
+
+Run 26d is not what ``make`` builds from an empty ``build/`` at its
+commit: a build from the floorplan would place and route on the d97609f
+abstract from the start and pad with the wider ladder at every stage. It
+is rebuilt from committed files as run 26 was (``runs/top_26_pads.rst``,
+commits fc57746 and f3c6224 with the tile views of tile run 20 and the
+7dd5776 abstract, up to ``8_6_chain_balance.odb``), then
+``tile_abstract_swap.tcl`` onto ``make views-tile`` of commit d97609f
+(byte-equal to ``build/tile20_views5``), then ``make -o`` from that
+database at commit 37f11af to ``8_8_slew.odb`` (run 26c) and at commit
+4f29bbf from there (run 26d), each stage pinned at its thread count.
+
 Sign-off of run 26d
 ~~~~~~~~~~~~~~~~~~~
 
@@ -231,12 +245,14 @@ Sign-off of run 26d
 
 Run with the routing and electrical rows taken out of ``signoff/pending``
 (run 26c's sign-off had passed both) and the slack and flat timing rows
-of run 26. **SIGNOFF OPEN, 28 passed; open: slack**
-(``runs/hubli_scc_signoff.txt``). Routing passes with no marker, LVS and
+of run 26. **SIGNOFF OPEN, 28 passed; open: slack**. Routing passes with no marker, LVS and
 DRC pass, electrical passes (no pin over 320 ps of slew), grid and IR
 pass, and so do clocks, crossings, bench, coverage, mutants, equivalence
-and gate-level simulation. The slack row was then rewritten with these
-figures:
+and gate-level simulation. The slack and flat timing rows were then
+rewritten with these figures, and sign-off was run again with the
+committed ``signoff/pending`` (``--out build/signoff26d2/hubli_scc``): the
+same verdict and the same recorded figures (``runs/hubli_scc_signoff.txt``
+is that second run).
 
 ==========  ==============================================  ==============================================
 mode, cnr   worst setup (endpoints, TNS)                    worst hold (endpoints, TNS)
@@ -289,3 +305,27 @@ so a shared branch cannot serve them all; the rest needs the tile's
 chain-side min budget per corner (``doc/tile_budgets.rst``, Budgets that
 the top imposes), which one SDC of the tile cannot state, or a tile
 rebuilt against the budgets of this top.
+
+Hand-off views of run 26d
+-------------------------
+
+.. code-block:: text
+
+   mkdir -p build/views_t26d && cp -a build/views_t26c/scc_tile build/views_t26c/stamps build/views_t26d/
+   make -j3 views-top VIEWS_OUT=build/views_t26d TOP_BUILD=build/hubli_scc26d TILE_BUILD=build/scc_tile20
+
+``build/views_t26c/scc_tile`` is ``make views-tile`` of commit d97609f on
+tile run 20 (byte-equal to ``build/tile20_views5``). The top's views were
+all written, the derated Liberty views for the first time since the views
+carry derated checks: at each corner ``view_patch.py`` put 8,894 checks at
+transitions 0 to 160 ps into the model, the plain analysis equal to the
+model within 0.000 ps outside the two reset inputs, which it shifted by
+the model's offset (``fab_rst_n`` -1,696.8 ps at SS, ``mem_rst_n``
+-639.0 ps; commit d64c52e). The largest derate increases at SS are
++64.7 ps of setup (``ahb_haddr[9]`` rise) and +54.8 ps of hold
+(``ahb_haddr[5]`` fall). The abstract carries 8,928 pin pieces and blocks
+1,805 own shapes in the strips. The clock reports give ``mem_clk`` at the
+top's 4,619 registers 635.1 to 707.4 ps at SS (mean 688.8 ps) and at the
+tile pins 473.8 to 549.5 ps, early to late with the derates. The views
+took about an hour with the three corners side by side on two threads
+each, while sign-off and hierarchy run 14 shared the machine.

@@ -310,8 +310,10 @@ The closure work is tracked by class. Top figures come from runs 21 and
   d64c52e `view_patch.py` keeps the model's check of the two reset inputs,
   which the SDC bounds with `set_max_delay`, shifted by the derated rows
   less the plain row (on run 26's tables every one of the 8,894 checks
-  was patched at each corner). The top's abstract carries its own wires in
-  its pin strips since d97609f. The top's Liberty views give `mem_clk` a clock tree path
+  was patched at each corner), and `make views-top` on run 26d wrote all
+  the top's views, its derated Liberty at SS, TT and FF included
+  (`build/views_t26d`, `runs/top_26c_track.rst`, Hand-off views). The
+  top's abstract carries its own wires in its pin strips since d97609f. The top's Liberty views give `mem_clk` a clock tree path
   whose low end is the earliest tile clock pin, without the tile's own
   insertion, at every corner; the cause was not traced, and the notes say
   to take the insertion from the views' reports instead.
