@@ -326,6 +326,6 @@ the model's offset (``fab_rst_n`` -1,696.8 ps at SS, ``mem_rst_n``
 (``ahb_haddr[5]`` fall). The abstract carries 8,928 pin pieces and blocks
 1,805 own shapes in the strips. The clock reports give ``mem_clk`` at the
 top's 4,619 registers 635.1 to 707.4 ps at SS (mean 688.8 ps) and at the
-tile pins 473.8 to 549.5 ps, early to late with the derates. The views
+tile pins 473.8 to 550.6 ps, early to late with the derates. The views
 took about an hour with the three corners side by side on two threads
 each, while sign-off and hierarchy run 14 shared the machine.
