@@ -382,12 +382,15 @@ hold is padded, at about 2.5 ps of SS delay for each ps of FF delay of a
 hold cell, then takes the best hold, and passes over any master that puts
 the tile's clock pin over 35 ps of transition at SS.
 
-Since commit c2b5c73 the ladder also holds BUFx5 and BUFx4, and a pad
-that reaches the ladder's slowest master with its hold still short hands
-the rest to the ladder buffer before it, up to three deep: a scan input's
-port buffer sits between two hold cells, and on run 26 ``scan_in[23]``,
-``[52]`` and ``[57]`` stayed 4.0 to 5.9 ps short of hold behind an
-HB4xp67 or a BUFx4.
+Since commit c2b5c73 the ladder also holds BUFx5 and BUFx4, and since
+commit 4f29bbf a pad is scored on every register and tile pin of its
+endpoint's net, and an input that its pad leaves short goes on to the
+ladder buffer before it, up to three deep: a scan input's port buffer sits
+between two hold cells, and its last buffer drives both SI and D of the
+first pipeline flop. On run 26 ``scan_in[23]``, ``[52]`` and ``[57]``
+stayed 4.0 to 5.9 ps short of hold behind an HB4xp67 or a BUFx4; on run
+26c, with pads scored on SI alone, ``scan_pipe_scan_in_52/D`` read -24.7
+ps of setup at SS.
 
 What a pad can do for an input is set by setup at SS plus about 2.2
 times its hold at FF, since a pad trades them at about that rate, and that
@@ -405,7 +408,11 @@ its pad can centre it at; the masters it takes are weaker buffers, whose
 delay grows more from FF to SS at the chain's loads. It then centres the
 pads again, repairs the hold that no pad reaches and slew, and routes its
 changes without a pass bound; a last slew stage (``eco_slew.tcl`` with
-``SLEW_STAGE=8_8``) extracts that route and repairs slew once more.
+``SLEW_STAGE=8_8``) extracts that route and repairs slew once more, and a
+second chain balance stage (``chain_balance.tcl`` with
+``BALANCE_STAGE=8_9``) centres the pads on the last route. On run 26d the
+top's sign-off is open on ``chain_so`` slack alone: -4.4 ps of setup at
+SS and -3.0 ps of hold at FF (run 26: -9.3 and -5.8 ps).
 
 Until run 25b the ladder was BUFx2, HB1xp67 and HB2xp67 in RVT, and the
 first master that met both was taken. On the tile views with derates the
