@@ -77,8 +77,11 @@ the checks on it. "top-26d sign-off" is the same on run top-26d (run 26
 moved onto the abstract of commit d97609f and finished by the stages of
 commit 4f29bbf, `-D tile_views=build/tile20_views5`, `build/signoff26d`),
 and hierarchy run 14 the checks on it. `runs/hubli_scc_signoff.txt` holds
-the output of the top-26d sign-off;
+the output of the top-26d sign-off, run again with the committed pending
+rows (`build/signoff26d2`, the same verdict and figures);
 the earlier sign-offs' outputs are in that file's history. `.ci/run` (`make ci`) passed on commit
+c04bf99 in a clean clone with an empty `build/` and an empty `HOME` (29
+min 14 s), on 08b2290 (22 min 6 s, beside a top run), on
 b2a7461 in a clean clone with an empty `build/` and an empty `HOME` (17
 min 23 s), on f12b8a9 (17 min 47 s), on commit
 0ce9092 in a clean clone with an empty `build/` and an empty `HOME` (20 min
