@@ -50,7 +50,7 @@ $(TOP_BUILD)/2_pins.odb: $(call top_stamp,$(TOP_FLOW)/pins.py $(TOP_BUILD)/1_flo
 $(TOP_BUILD)/3_port_buffers.odb: $(call top_stamp,$(TOP_FLOW)/port_buffers.py $(TOP_BUILD)/2_pins.odb $(TOP_SETUP))
 	$(call top_stage,$(TOP_PYTHON) $(TOP_FLOW)/port_buffers.py,$(TOP_BUILD)/2_pins.odb)
 
-$(TOP_BUILD)/4_power_grid.odb: $(call top_stamp,$(TOP_FLOW)/power_grid.py $(TOP_FLOW)/power_grid.tcl $(TOP_BUILD)/3_port_buffers.odb $(TOP_SETUP))
+$(TOP_BUILD)/4_power_grid.odb: $(call top_stamp,$(TOP_FLOW)/power_grid.py $(TOP_FLOW)/power_grid.tcl $(TOP_FLOW)/supply_connect.tcl $(TOP_BUILD)/3_port_buffers.odb $(TOP_SETUP))
 	$(call top_stage,$(TOP_PYTHON) $(TOP_FLOW)/power_grid.py,$(TOP_BUILD)/3_port_buffers.odb)
 
 $(TOP_BUILD)/5_global_place.odb: $(call top_stamp,$(TOP_FLOW)/global_place.tcl $(TOP_BUILD)/4_power_grid.odb $(TOP_TIMING))

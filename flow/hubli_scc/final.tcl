@@ -2,14 +2,10 @@
 
 source flow/hubli_scc/load.tcl
 
-# Fill every free site of the rows, and tie every supply pin by the power
-# grid stage's rules, given again here: a database read from DEF
-# (tile_abstract_swap.tcl) holds no global connection rule, and run 26c's
-# final database left 136,128 supply pins on no net (sign-off's IR check
-# could not count 12,054 cells' current)
+# Fill every free site of the rows, and tie the fill's supply pins by the
+# database's rules (supply_connect.tcl: the power grid stage's, or the
+# abstract swap's for a database read from DEF)
 filler_placement $fill_cells
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 

@@ -1,9 +1,7 @@
 # hubli_scc power grid
 
 # Connect every supply pin
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
+source flow/hubli_scc/supply_connect.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build rails and channel straps, then the top meshes over the whole die

@@ -58,9 +58,7 @@ if {$step eq "write"} {
     read_guides $def_file.guides
     # The DEF holds no global connection rule: the power grid stage's are
     # given again, so that the final stage's connection of its fill works
-    add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-    add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-    global_connect
+    source flow/hubli_scc/supply_connect.tcl
     set in [open $def_file.counts]
     set before [string trim [read $in]]
     close $in
