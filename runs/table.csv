@@ -117,3 +117,4 @@ top-26c,hubli_scc,chain track stage before its route (flow view; run 26 on the d
 top-26c,hubli_scc,sign-off (func SS setup; func FF hold; grid and IR failed on unconnected supply pins),-24.8,-277,-3.0,,0,,views of run tile-20 with the d97609f abstract,runs/top_26c_track.rst
 top-26d,hubli_scc,sign-off (func SS setup; func FF hold; SIGNOFF OPEN on slack alone),-4.4,-63,-3.0,,0,3836,views of run tile-20 with the d97609f abstract,runs/top_26c_track.rst
 top-26d,hubli_scc,flat timing (hierarchy run 14; func SS setup; func FF hold),-7.6,,-2.7,,,,netlist and SPEF of run tile-20,runs/top_26c_track.rst
+top-26c-starts,hubli_scc,four stopped starts of the chain track stage (0cb3fe4 abstract; no guides; hold before slew repair: RSZ-0074; snapshot overwritten: all nets cleared),,,,,,,views of run tile-20 with the 0cb3fe4 then d97609f abstract,runs/top_26c_track.rst

@@ -200,8 +200,12 @@ Run 26d: a second balance on the last route
 
 Run 26d takes run 26c's last slew database (``8_8_slew.odb``) through a
 second chain balance stage (``chain_balance.tcl`` with
-``BALANCE_STAGE=8_9``, commit 4f29bbf) and the final stage, which now
-gives the supply connection rules again before ``global_connect``. In
+``BALANCE_STAGE=8_9``, commit 4f29bbf) and the final stage, which at
+that commit gave the supply connection rules again before
+``global_connect``. Since commit dd3ecb8 the rules are stated once
+(``supply_connect.tcl``), by the power grid stage and by the abstract
+swap, where the DEF round trip loses them, and the final stage applies the
+database's rules. In
 that commit the pads score every register and tile pin on their
 endpoint's net (the SI and D of a scan pipeline flop), and a short input
 goes on to the buffer before its pad whatever the cause.
