@@ -80,8 +80,11 @@ and hierarchy run 14 the checks on it. `runs/hubli_scc_signoff.txt` holds
 the output of the top-26d sign-off, run again with the committed pending
 rows (`build/signoff26d2`, the same verdict and figures);
 the earlier sign-offs' outputs are in that file's history. `.ci/run` (`make ci`) passed on commit
-c04bf99 in a clean clone with an empty `build/` and an empty `HOME` (29
-min 14 s), on 08b2290 (22 min 6 s, beside a top run), on
+8972356 in a clean clone with an empty `build/` and an empty `HOME` (30
+min 16 s); its first run on that commit failed after 9 min when the
+sign-off command's mutant stage could not start the tile bench
+(`prlimit: failed to execute ... test=modes.sh: Text file busy`), and the
+second run passed unchanged. It passed on c04bf99 (29 min 14 s), on 08b2290 (22 min 6 s, beside a top run), on
 b2a7461 in a clean clone with an empty `build/` and an empty `HOME` (17
 min 23 s), on f12b8a9 (17 min 47 s), on commit
 0ce9092 in a clean clone with an empty `build/` and an empty `HOME` (20 min
