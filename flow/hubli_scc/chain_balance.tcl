@@ -22,9 +22,23 @@
 # the chain_so inputs by a few ps (setup at SS -4.0 to -7.0 ps in the
 # flow's view) and put scan_pipe_scan_in_52 at -24.7 ps of setup at SS on
 # its D, which the pads had not scored.
+#
+# A third balance (BALANCE_STAGE=8_10) pads on the second one's own route,
+# with SLVT on the ladder (chain_pad.tcl), to a hold margin of 0.6 ps
+# (BALANCE_MARGIN). On top run 26d's final database with sign-off's
+# parasitics, this flow's view (func) read hold at FF 0.3 ps worse than
+# sign-off in func and within 0.1 ps of sign-off in shift (-3.3, -3.0 and
+# -3.4 ps); the 8_9 stage's view, on its own extraction of the wires before
+# its reroute, read -3.1 ps, 0.3 ps better than sign-off in shift. 0.6 ps
+# covers both. The earlier stages keep 2 ps, because a later stage reroutes
+# after them.
 set balance_stage 8_6
 if {[info exists ::env(BALANCE_STAGE)]} {
     set balance_stage $::env(BALANCE_STAGE)
+}
+set balance_margin 2
+if {[info exists ::env(BALANCE_MARGIN)]} {
+    set balance_margin $::env(BALANCE_MARGIN)
 }
 
 source flow/hubli_scc/load.tcl
@@ -35,7 +49,6 @@ foreach corner {slow fast} {
 }
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-set balance_margin 2
 puts "chain balance: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -29,9 +29,20 @@
 # BUFx4 is the master that the hold repair put on both sides of scan_in[57]'s
 # port buffer on top run 26, which left that input -5.8 ps short of hold at
 # FF with neither buffer on the ladder.
+#
+# SLVT joins the ladder for the window itself. A pad's delay d counts into
+# an input's window (setup at SS plus 2.2 times hold at FF) as
+# 2.09 d(FF) - 1.05 d(SS), with the derates: from the kit's tables at 10 ps
+# of input slew, about 0 for RVT (d(SS)/d(FF) 1.9 to 2.1), +0.1 to +0.3
+# a ps of FF delay for LVT and +0.26 to +0.40 for SLVT (1.6 to 1.75). On
+# top run 26d, sign-off's slacks left 7 chain_so inputs with a window below
+# zero (-3.2 ps at worst, u_tile7/chain_so[15]), each behind an HB2xp67 pad
+# in RVT (about 23 ps at FF), where HB3xp67 in SLVT gives the same hold for
+# about 7 ps more setup at SS. The rest of the design keeps SLVT on its
+# dont-use list.
 set pad_ladder {}
 foreach size {BUFx6f BUFx4f BUFx3 BUFx5 BUFx2 BUFx4 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
-    foreach vt {L R} {
+    foreach vt {L R SL} {
         set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
         if {$master eq "NULL"} {
             error "chain pad: no master ${size}_ASAP7_75t_$vt"

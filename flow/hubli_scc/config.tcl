@@ -15,16 +15,19 @@ if {[info exists ::env(THREADS)]} {
 }
 
 # Kit views
+# SLVT is read for the chain_so port buffers alone (chain_pad.tcl) and is
+# otherwise on the dont-use list below.
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set lib_dir $platform_dir/lib/NLDM
 set corner_libs [dict create]
 set tile_libs [dict create]
 foreach {corner tag} {slow SS fast FF} {
     set libs {}
-    foreach vt {RVT LVT} {
+    foreach vt {RVT LVT SLVT} {
         foreach group {AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                        OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                        SEQ_${vt}_${tag}_nldm_220123.lib} {
@@ -35,7 +38,7 @@ foreach {corner tag} {slow SS fast FF} {
     dict set tile_libs $corner $tile_views/scc_tile_${tag}.lib
 }
 set tile_lef $tile_views/scc_tile.lef
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 # Floorplan
 set site asap7sc7p5t
@@ -100,10 +103,11 @@ set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.15 M7 0.15}
 set route_layer_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
 
 # Fill
-# Use both Vt flavours, because repair leaves LVT cells and the filler
-# placer wants fillers of the same implant beside them (DPL-0050)
+# Use every Vt flavour in the design, because repair leaves LVT cells, the
+# chain_so pads take SLVT, and the filler placer wants fillers of the same
+# implant beside them (DPL-0050)
 set fill_cells {}
-foreach tag {R L} {
+foreach tag {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${cell}_ASAP7_75t_$tag
     }

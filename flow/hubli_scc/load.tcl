@@ -34,6 +34,14 @@ if {!$tile_timed} {
 # Read the previous stage, or the kit and tile abstracts
 if {[info exists ::env(STAGE_INPUT)] && $::env(STAGE_INPUT) ne ""} {
     read_db $::env(STAGE_INPUT)
+    # A database written before a kit library joined cell_lefs (SLVT, for
+    # top run 26e) gets it here
+    foreach lef $cell_lefs {
+        if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+            read_lef -library $lef
+            puts "note: added [file tail $lef] to the database's libraries"
+        }
+    }
 } else {
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
