@@ -166,8 +166,17 @@ $(TOP_BUILD)/8_11_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl 
 $(TOP_BUILD)/8_11_chain_pair.odb: $(call top_stamp,$(TOP_FLOW)/chain_pair.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_10_chain_balance.odb $(TOP_BUILD)/8_11_parasitics.spef $(TOP_TIMING))
 	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_10_chain_balance_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_pair.tcl,$(TOP_BUILD)/8_10_chain_balance.odb)
 
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_11_chain_pair.odb $(TOP_SETUP))
-	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_11_chain_pair.odb)
+# Balance the pads and pairs once more on the pairs' own route: the pair
+# stage chooses on the wires before it, and sign-off of run 26f read two
+# paired inputs 0.2 and 0.3 ps short of setup at SS
+$(TOP_BUILD)/8_12_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_11_chain_pair.odb $(TOP_SETUP))
+	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_11_chain_pair.odb)
+
+$(TOP_BUILD)/8_12_chain_balance.odb: $(call top_stamp,$(TOP_FLOW)/chain_balance.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_11_chain_pair.odb $(TOP_BUILD)/8_12_parasitics.spef $(TOP_TIMING))
+	$(call top_stage,env BALANCE_STAGE=8_12 BALANCE_MARGIN=0.6 ECO_DRC=$(TOP_BUILD)/8_11_chain_pair_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_balance.tcl,$(TOP_BUILD)/8_11_chain_pair.odb)
+
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_12_chain_balance.odb $(TOP_SETUP))
+	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_12_chain_balance.odb)
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS
 $(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/gds.py flow/common/gds_kit.py $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/scc_tile.lef)
@@ -183,7 +192,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-global-route: $(TOP_BUILD)/7_3_shift_hold.odb
 top-route: $(TOP_BUILD)/8_route.odb
-top-eco: $(TOP_BUILD)/8_3_shift.odb $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_11_chain_pair.odb
+top-eco: $(TOP_BUILD)/8_3_shift.odb $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_12_chain_balance.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 # Draw the placed top for the README and the run records

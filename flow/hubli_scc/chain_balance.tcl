@@ -32,6 +32,12 @@
 # its reroute, read -3.1 ps, 0.3 ps better than sign-off in shift. 0.6 ps
 # covers both. The earlier stages keep 2 ps, because a later stage reroutes
 # after them.
+#
+# A fourth balance (BALANCE_STAGE=8_12) runs on the route of the pair stage
+# (chain_pair.tcl), which chooses its pairs on the wires before it: on top
+# run 26f sign-off read u_tile7/chain_so[15], paired at 2.5 ps of setup in
+# the pair stage's view, at -0.3 ps. A paired input's port buffer is scored
+# first and the buffer before it next (pad_port_inputs).
 set balance_stage 8_6
 if {[info exists ::env(BALANCE_STAGE)]} {
     set balance_stage $::env(BALANCE_STAGE)
