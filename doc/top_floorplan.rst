@@ -414,6 +414,20 @@ second chain balance stage (``chain_balance.tcl`` with
 top's sign-off is open on ``chain_so`` slack alone: -4.4 ps of setup at
 SS and -3.0 ps of hold at FF (run 26: -9.3 and -5.8 ps).
 
+The pad itself moves the window too: with the derates its delay d counts
+as 2.09 d(FF) - 1.05 d(SS), about nothing for RVT masters and +0.26 to
++0.40 ps a ps of FF delay for SLVT ones (``scripts/vt_ratio.py``). On run
+26d the inputs below zero sat behind HB2xp67 pads in RVT. The ladder
+therefore holds every size in RVT, LVT and SLVT (SLVT stays on the
+dont-use list everywhere else), and three stages follow the second
+balance (``runs/top_26e_slvt_pairs.rst``): a third balance on the second's
+own route to a hold margin of 0.6 ps (``BALANCE_STAGE=8_10``), a pair
+stage (``chain_pair.tcl``) that puts a second ladder buffer before the pad
+of an input that no single master centres, since the masters' FF delays
+lie a few ps apart, and a fourth balance on the pairs' route
+(``BALANCE_STAGE=8_12``), which scores a paired input's pad first and
+the buffer before it next.
+
 Until run 25b the ladder was BUFx2, HB1xp67 and HB2xp67 in RVT, and the
 first master that met both was taken. On the tile views with derates the
 step between two of those masters moved hold at FF by a few ps and setup

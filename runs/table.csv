@@ -118,3 +118,9 @@ top-26c,hubli_scc,sign-off (func SS setup; func FF hold; grid and IR failed on u
 top-26d,hubli_scc,sign-off (func SS setup; func FF hold; SIGNOFF OPEN on slack alone),-4.4,-63,-3.0,,0,3836,views of run tile-20 with the d97609f abstract,runs/top_26c_track.rst
 top-26d,hubli_scc,flat timing (hierarchy run 14; func SS setup; func FF hold),-7.6,,-2.7,,,,netlist and SPEF of run tile-20,runs/top_26c_track.rst
 top-26c-starts,hubli_scc,four stopped starts of the chain track stage (0cb3fe4 abstract; no guides; hold before slew repair: RSZ-0074; snapshot overwritten: all nets cleared),,,,,,,views of run tile-20 with the 0cb3fe4 then d97609f abstract,runs/top_26c_track.rst
+top-26e,hubli_scc,third balance with SLVT pads before its route (flow view; stage 8_10 on run 26d),-0.5,,-0.5,,,,views of run tile-20 with the d97609f abstract,runs/top_26e_slvt_pairs.rst
+top-26f,hubli_scc,pair stage before its route (flow view; stage 8_11 on run 26e),0.1,,0.6,,,,views of run tile-20 with the d97609f abstract,runs/top_26e_slvt_pairs.rst
+top-26f,hubli_scc,sign-off stopped after slack and IR (func SS setup; worst hold of both modes; routing LVS grid IR pass),-0.33,-0.49,0.5,,0,,views of run tile-20 with the d97609f abstract,runs/top_26e_slvt_pairs.rst
+top-26f,hubli_scc,flat timing (hierarchy run 15; func SS setup; func FF hold),-3.5,,0.3,,,,netlist and SPEF of run tile-20,runs/top_26e_slvt_pairs.rst
+top-26g,hubli_scc,sign-off (SIGNOFF PASS; func SS setup; worst hold of both modes),0.135,0,0.543,,0,3839,views of run tile-20 with the d97609f abstract,runs/top_26e_slvt_pairs.rst
+top-26g,hubli_scc,flat timing (hierarchy run 16; func SS setup; func FF hold),-3.1,,0.3,,,,netlist and SPEF of run tile-20,runs/top_26e_slvt_pairs.rst
