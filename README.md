@@ -12,21 +12,24 @@ port on the fabric clock for the MISR enables and the signatures.
 
 ![Routed scc_tile, cells by class (north edge: chain-side band)](runs/scc_tile_routed.png)
 
-**Status: the tile is signed off, the top is open on slack alone.** The
-tile gives SIGNOFF PASS at its own level with chain-side hold budgets of
-its own (tile run 20, `runs/scc_tile_signoff.txt`). The top's latest
-sign-off is run 26d (run 26 carried onto the tile abstract of commit
-d97609f, then the chain track, last slew and second balance stages of
-commits 37f11af and 4f29bbf, `runs/top_26c_track.rst`): SIGNOFF OPEN
-with 28 passed and only slack open, on its `signoff/pending` row. Routing
-(no marker), LVS, DRC, electrical, grid, IR, clocks, crossings, bench,
-coverage, mutants and equivalence pass. Slack: setup at SS -4.4 ps on 52
-endpoints (TNS -0.063 ns) and hold at FF -3.0 ps on 24 in func and -3.4
-ps on 36 in shift, all on `chain_so` inputs; run 26 had -9.3 ps on 51 and
--5.8 ps on 55 (`runs/top_26_pads.rst`). Flat timing fails on the same
-inputs (-7.6 ps setup, -2.7 ps hold); skew across the hierarchy (94.8 ps
-at SS) and the IR maps pass (hierarchy run 14). Only SIGNOFF PASS is
-signed off, so the top is not. The picture below is run 26d.
+**Status: both levels give SIGNOFF PASS; flat timing across the
+hierarchy is open.** The tile gives SIGNOFF PASS at its own level with
+chain-side hold budgets of its own (tile run 20,
+`runs/scc_tile_signoff.txt`). The top gives SIGNOFF PASS with 29 checks
+passed on run 26g (`runs/hubli_scc_signoff.txt`, `runs/top_26e_slvt_pairs.rst`):
+run 26d carried through three stages on the `chain_so` inputs, a balance
+with SLVT pads, a stage that pairs two ladder buffers where no single pad
+master centres an input, and a last balance (commits 6c01e50, 0b5cdc6 and
+22aa727). Setup at SS is +0.135 ps and hold at FF +0.543 ps, both on
+`chain_so` inputs; routing (no marker), DRC, LVS, electrical, grid, IR,
+clocks, crossings, SDC, bench, coverage, mutants, equivalence and
+gate-level simulation pass. Flat timing across the hierarchy still misses
+setup at SS by 3.1 ps on `chain_so` inputs, where it reads about 3 ps below
+the tile's timing views; its hold, skew (95.0 ps at SS) and the IR maps
+pass (hierarchy run 16). Run 26g is rebuilt from committed files only
+through the abstract swap and `make -o` from run 26's chain balance
+database, not by `make` from an empty `build/`. The picture below is run
+26g.
 
 The tile's Liberty views as `write_timing_model` writes them leave the
 tile's derates out of every setup and hold arc and take every pin at a
@@ -76,10 +79,12 @@ tile_views=build/tile20_views3`, `build/signoff26`), and hierarchy run 13
 the checks on it. "top-26d sign-off" is the same on run top-26d (run 26
 moved onto the abstract of commit d97609f and finished by the stages of
 commit 4f29bbf, `-D tile_views=build/tile20_views5`, `build/signoff26d`),
-and hierarchy run 14 the checks on it. `runs/hubli_scc_signoff.txt` holds
-the output of the top-26d sign-off, run again with the committed pending
-rows (`build/signoff26d2`, the same verdict and figures);
-the earlier sign-offs' outputs are in that file's history. `.ci/run` (`make ci`) passed on commit
+and hierarchy run 14 the checks on it. "top-26g sign-off" is the same on
+run top-26g (run 26d through the stages of commits 6c01e50, 0b5cdc6 and
+22aa727, `-D top_build=build/hubli_scc26g`, `build/signoff26g`, with the
+committed pending rows), and hierarchy run 16 the checks on it;
+`runs/hubli_scc_signoff.txt` holds its output (SIGNOFF PASS), and the
+earlier sign-offs' outputs are in that file's history. `.ci/run` (`make ci`) passed on commit
 8972356 in a clean clone with an empty `build/` and an empty `HOME` (30
 min 16 s); its first run on that commit failed after 9 min when the
 sign-off command's mutant stage could not start the tile bench
@@ -108,19 +113,19 @@ CI.
 | mutants | the sign-off tool's bars | pass, both levels | tile sign-off; top sign-off |
 | top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,323 synthesized (sign-off's count) after clock-gating the FIFO; 7,351 on top-22 with one tile reset register per column | top sign-off; top-22 sign-off; runs/top_cells.rst |
 | top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top sign-off, top-21 |
-| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written. top-26: 8 end-of-line markers left by the last ECO stage and the chain balance stage at the tile pin `scan_in[5]` (440.2 mm). top-26d: no router marker after the chain track stage (31 min 54 s) and the second balance (44 min 7 s), both without a pass bound (440.4 mm) | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst; top-26 sign-off, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst |
-| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) on the tile views without derates. top-24, on the corrected views: -20.8 ps on 547 endpoints (535 `chain_so` inputs, worst -16.1 ps; the far tiles' `stim` and `cfg` pins, -20.8 ps). top-25, built on the corrected views: -12.1 ps on 446 (444 `chain_so` inputs and `scan_in[32]`). top-25b (run 25 through the chain balance stage): -12.4 ps on 123, TNS -0.24 ns. top-26 (the wider, centred pads): -9.3 ps on 51, TNS -0.136 ns. top-26d (chain track stage and a second balance): -4.4 ps on 52, TNS -0.063 ns, all `chain_so` | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst |
-| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). top-24, on the corrected views: -1.4 ps in func at FF (8 `chain_so` inputs), -0.2 ps in shift (1), met at SS and TT. top-25: -13.4 ps in func and shift at FF (700 and 703 `chain_so` inputs), -8.2 ps at TT, -4.5 ps at SS. top-25b: -4.4 ps in func at FF (136), -4.3 ps in shift (129), met at SS and TT. top-26: -5.8 ps at FF on 55 in func and shift, met at SS and TT. top-26d: -3.0 ps in func at FF (24), -3.4 ps in shift (36), all `chain_so`, met at SS and TT | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst |
-| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over; top-26: 2 pins over, 354.3 ps (one net, not traced); top-26d: none over (a last slew stage after the chain track stage) | top sign-off, top-21; top-22 and top-23 sign-offs; top-26 sign-off; top-26d sign-off |
-| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met. top-25: setup -12.1 ps at SS, hold -12.9 ps at FF, all but one path on `chain_so`, within about 2 ps of sign-off. top-25b: setup -12.4 ps at SS, hold -6.1 ps at FF in func, -4.8 ps in shift. top-26: setup -14.2 ps at SS, hold -5.8 ps at FF in func, shift met. top-26d: setup -7.6 ps at SS, hold -2.7 ps at FF in func, shift met | `make flat-timing`, hierarchy runs 7 (top-21) to 12 (top-25b), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst |
-| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass. top-25: 79.2 ps at SS and 50.8 ps at FF, 3.7 ps within `fab_clk`: pass; top-25b: 79.5 and 50.9 ps: pass. top-26: 87.5 ps at SS and 63.3 ps at FF: pass. top-26d: 94.8 ps at SS and 61.6 ps at FF: pass | `make skew`, hierarchy runs 7 to 12, runs/hier_skew.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst |
-| top port clock skew | 50 ps | within the limit at every corner (top-21); top-26d: `mem_clk` 18.7 ps at SS, 30.3 ps at TT, 37.9 ps at FF in func | top sign-off, top-21; top-26d sign-off |
-| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221%. top-26d: pass, the top's own cells 1.653% VDD and 1.671% VSS, every sum at 1.25 times within 2.221% | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst |
-| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776); top-25 and top-25b: DRC clean, one LVS short at the same `scan_out_3` jog of `u_tile5`. top-26: DRC and LVS pass; routing fails on 8 end-of-line markers at the tile pin `scan_in[5]`. top-26d, on the abstract of commit d97609f: routing, DRC and LVS pass | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst |
-| Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22 | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22) |
+| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written. top-26: 8 end-of-line markers left by the last ECO stage and the chain balance stage at the tile pin `scan_in[5]` (440.2 mm). top-26d: no router marker after the chain track stage (31 min 54 s) and the second balance (44 min 7 s), both without a pass bound (440.4 mm). top-26g: no router marker after the third balance (49 min), the pair stage and the fourth balance, each without a pass bound (440.4 mm) | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst; top-26 sign-off, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst |
+| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) on the tile views without derates. top-24, on the corrected views: -20.8 ps on 547 endpoints (535 `chain_so` inputs, worst -16.1 ps; the far tiles' `stim` and `cfg` pins, -20.8 ps). top-25, built on the corrected views: -12.1 ps on 446 (444 `chain_so` inputs and `scan_in[32]`). top-25b (run 25 through the chain balance stage): -12.4 ps on 123, TNS -0.24 ns. top-26 (the wider, centred pads): -9.3 ps on 51, TNS -0.136 ns. top-26d (chain track stage and a second balance): -4.4 ps on 52, TNS -0.063 ns, all `chain_so`. top-26g (SLVT pads, pairs and two more balances): +0.135 ps, met at every corner (run 26f, before the last balance: -0.33 ps on 2) | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst |
+| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). top-24, on the corrected views: -1.4 ps in func at FF (8 `chain_so` inputs), -0.2 ps in shift (1), met at SS and TT. top-25: -13.4 ps in func and shift at FF (700 and 703 `chain_so` inputs), -8.2 ps at TT, -4.5 ps at SS. top-25b: -4.4 ps in func at FF (136), -4.3 ps in shift (129), met at SS and TT. top-26: -5.8 ps at FF on 55 in func and shift, met at SS and TT. top-26d: -3.0 ps in func at FF (24), -3.4 ps in shift (36), all `chain_so`, met at SS and TT. top-26g: +0.543 ps in func at FF, +0.6 ps in shift at FF, met at SS and TT | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst |
+| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over; top-26: 2 pins over, 354.3 ps (one net, not traced); top-26d: none over (a last slew stage after the chain track stage); top-26g: none over | top sign-off, top-21; top-22 and top-23 sign-offs; top-26 sign-off; top-26d sign-off; top-26g sign-off |
+| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met. top-25: setup -12.1 ps at SS, hold -12.9 ps at FF, all but one path on `chain_so`, within about 2 ps of sign-off. top-25b: setup -12.4 ps at SS, hold -6.1 ps at FF in func, -4.8 ps in shift. top-26: setup -14.2 ps at SS, hold -5.8 ps at FF in func, shift met. top-26d: setup -7.6 ps at SS, hold -2.7 ps at FF in func, shift met. top-26g: setup -3.1 ps at SS (`chain_so` -1.6 to -3.1 ps by tile, about 3 ps below sign-off on the tile views), hold +0.3 ps at FF in func, shift met (hold +4.5 ps at SS, +2.9 ps at FF) | `make flat-timing`, hierarchy runs 7 (top-21) to 12 (top-25b), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, hierarchy run 16, runs/top_26e_slvt_pairs.rst |
+| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass. top-25: 79.2 ps at SS and 50.8 ps at FF, 3.7 ps within `fab_clk`: pass; top-25b: 79.5 and 50.9 ps: pass. top-26: 87.5 ps at SS and 63.3 ps at FF: pass. top-26d: 94.8 ps at SS and 61.6 ps at FF: pass. top-26g: 95.0 ps at SS and 61.5 ps at FF, 6.8 ps within `fab_clk`: pass | `make skew`, hierarchy runs 7 to 12, runs/hier_skew.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst |
+| top port clock skew | 50 ps | within the limit at every corner (top-21); top-26d: `mem_clk` 18.7 ps at SS, 30.3 ps at TT, 37.9 ps at FF in func; top-26g: `mem_clk` 18.9 ps at SS, 30.2 ps at TT, 37.7 ps at FF in func | top sign-off, top-21; top-26d sign-off; top-26g sign-off |
+| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221%. top-26d: pass, the top's own cells 1.653% VDD and 1.671% VSS, every sum at 1.25 times within 2.221%. top-26g: pass, the top's own cells 1.653% VDD and 1.671% VSS, the top's share 0.734 to 1.524% at the tiles, every sum at 1.25 times within 2.221% | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst |
+| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776); top-25 and top-25b: DRC clean, one LVS short at the same `scan_out_3` jog of `u_tile5`. top-26: DRC and LVS pass; routing fails on 8 end-of-line markers at the tile pin `scan_in[5]`. top-26d, on the abstract of commit d97609f: routing, DRC and LVS pass. top-26g: routing, DRC and LVS pass | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off |
+| Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22; top-26g: 0.06% of 210,010 (128 SLVT, all `chain_so` pads and pair buffers, in the top's own 23,578; 3,374 LVT) | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22); `make vt-mix` on top-26g (runs/top_26e_slvt_pairs.rst) |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy runs 7 (top-21) and 8 (top-22, the same widths) |
 
-![Routed top, run top-26d: head at the west, eight tiles, spine between the rows](runs/top_26d_routed.png)
+![Routed top, run top-26g: head at the west, eight tiles, spine between the rows](runs/top_26g_routed.png)
 
 ## Release 1.0
 
@@ -153,6 +158,15 @@ ran on run 21 in the working tree only.
   and record, because the tile's own run lay outside `build/signoff` in
   that working tree (`runs/release_1_0.rst`).
 
+Since release 1.0 the top has reached SIGNOFF PASS on run 26g (above),
+which is not a release: run 26g is built from run 26's chain balance
+database through the abstract swap and `make -o` of later commits
+(`runs/top_26c_track.rst` and `runs/top_26e_slvt_pairs.rst`, Reproducing),
+and `make signoff` from a clean checkout at a later commit, which would
+place and route the top afresh with today's flow (about six hours for the
+top alone on this machine), has not been run. `--release` was not run on
+run 26g either.
+
 ## RTL freeze
 
 The RTL is frozen at commit cc03d25 (see `doc/spec.rst`, RTL freeze). After
@@ -161,13 +175,14 @@ it an RTL change needs a reason from a report, a review or a failing test.
 ## Open items
 
 The closure work is tracked by class. Each item names the top run its
-figures come from: the latest is run 26d (`runs/top_26c_track.rst`), where
-only the `chain_so` slack and flat timing stay open; the older classes
+figures come from: the latest is run 26g (`runs/top_26e_slvt_pairs.rst`),
+which gives SIGNOFF PASS and where only flat timing stays open; the older classes
 keep the figures of runs 17 to 25b that closed or last measured them
 (`runs/top_17_balance.rst` to `runs/top_25_views.rst`). Tile figures come
 from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
 
-* Tile chain-side budgets and the `chain_so` window (open): the tile
+* Tile chain-side budgets and the `chain_so` window (closed in sign-off on
+  run 26g, flat timing open, see below): the tile
   carries its own hold margin at the chain ports (`chain_so` min -12 ps,
   max 705 ps; chain outputs min -16 ps, max 710 ps) and signs off with them
   (tile runs 19 and 20). At the top the window that these budgets leave
@@ -256,10 +271,23 @@ from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
   in the head); the slew stage brought them to 5, one a short. The last
   ECO stage routes without a bound, and run 23 ended with no marker and
   LVS clean. The ECO and slew stages keep their seven-pass bound.
-* Setup and hold on the `chain_so` inputs (open on run 26d: -4.4 ps of
-  setup on 52 endpoints, -3.0 ps of hold on 24 in func and -3.4 ps on 36
-  in shift, `runs/top_26c_track.rst`; run 26: -9.3 and -5.8 ps,
-  `runs/top_26_pads.rst`). What a pad can do for an input is setup at SS
+* Setup and hold on the `chain_so` inputs (closed in sign-off on run 26g:
+  +0.135 ps of setup at SS and +0.543 ps of hold at FF; run 26d: -4.4 ps
+  on 52 endpoints and -3.0 ps on 24, `runs/top_26e_slvt_pairs.rst`). On
+  run 26d 79 of the 86 short inputs still had a window of +2.3 ps or more
+  and 7 were below zero, each behind an HB2xp67 pad in RVT. A pad's own
+  delay moves the window by 2.09 d(FF) - 1.05 d(SS): about nothing in RVT,
+  +0.26 to +0.40 ps a ps of FF delay in SLVT. The pad ladder therefore
+  holds SLVT too (SLVT stays on the dont-use list elsewhere; 128 cells of
+  the top's own), a pair stage puts a second ladder buffer before the pad
+  where the masters' FF delays lie too far apart to centre an input, and
+  two more balances centre the pads on each new route. Flat timing across
+  the hierarchy still reads these inputs about 3 ps worse at SS than
+  sign-off does on the tile's views (-3.1 ps on run 26g), with hold about
+  the same in both. Closing it by pads needs a balance to a setup target
+  about 3 ps above sign-off's, which was not run; on run 26f one input's
+  window was 2.1 ps, less than that gap, so pads alone cannot close that
+  one. The row stays in `signoff/pending`. History: what a pad can do for an input is setup at SS
   plus about 2.2 times hold at FF, and that sum is set by how the tile's
   clock pin moves against the SDC's reference register from FF to SS
   (2.04 times for the reference register, 1.50 times for the tile pin on
