@@ -16,6 +16,13 @@ the fixes are made on a copy of a routed top with the fixes taken out.
 Both sets come from the same placement, routing, activity and tile solutions
 and are drawn on one colour scale, so they compare point for point.
 
+The pictures in ``runs/ir_before_routed`` and ``runs/ir_after_routed`` are
+those of the signed-off top, run 26g (hierarchy run 16), with their table
+in ``runs/top_26e_slvt_pairs.rst``, section IR maps before and after the
+fixes. The sections below describe the method and the earlier sets (runs
+top-16, top-17, top-20 and top-21), whose pictures are in those folders'
+history.
+
 The grid before the fixes
 -------------------------
 

@@ -281,7 +281,68 @@ with the same workload SAIF.
 IR maps before and after the fixes, on run 26g
 ----------------------------------------------
 
-IRBEFORE_REST
+Both sets come from hierarchy run 16's solutions: ``make ir-maps`` on run
+26g's final database (the after set) and ``make ir-maps-before`` on a copy
+of it with the fixes taken out (the before set), with the same tile
+databases, parasitics and workload SAIF, drawn on one scale (blue at 0% to
+red at 4.5% of the supply). The pictures are ``runs/ir_before_routed`` and
+``runs/ir_after_routed`` (``u_tileK.png``), which held run top-21's sets
+before.
+
+.. code-block:: text
+
+   make ir-maps-before HIER_TILE_DB=build/scc_tile20/final.odb \
+       HIER_TILE_FLOORPLAN=build/scc_tile20/3_floorplan.odb HIER_TOP_DB=build/hubli_scc26g/final.odb \
+       HIER_SIGNOFF_OUT=build/signoff26g HIER_BUILD=build/hier26g HIER_IR_BEFORE_PNG=/tmp/ir26g_before
+
+``scripts/ir_before.py`` took out every second M7, M8 and M9 strap of each
+net (49, 11 and 42 of each net) with the 3,523, 1,617 and 1,386 VDD vias
+and 3,301, 1,666 and 1,428 VSS vias that land on them, and the 1,056 M2 to
+M5 VDD vias and 352 patches on the rails of the tile halo edges, and
+shortened 352 M5 strap ends; both nets stayed connected. The fixes are
+named in ``doc/spec.rst`` (power) and ``runs/ir_before_after.rst``.
+
+Drop in percent of the supply at workload power (the top's share), the
+sum of the tile's and the top's worst spots at 1.25 times the power, and
+where that sum lies in the top's frame. The tile's own share is the same in
+both sets (0.424 to 0.425% VDD, 0.537 to 0.538% VSS, limit 0.6%).
+
+==========  ====  ======  ======  ======  ======  ==============  ==============
+instance    rail  top     top     x 1.25  x 1.25  worst spot      worst spot
+                  before  after   before  after   before (um)     after (um)
+==========  ====  ======  ======  ======  ======  ==============  ==============
+u_tile0     VDD   3.328   1.393   4.490   2.094   90.6, 127.9     90.6, 127.9
+u_tile0     VSS   2.152   0.878   2.931   1.346   83.6, 95.9      91.6, 92.9
+u_tile1     VDD   2.838   1.340   3.835   2.027   214.0, 127.9    215.0, 127.9
+u_tile1     VSS   2.814   1.417   3.775   2.067   217.0, 132.9    213.0, 105.9
+u_tile2     VDD   2.514   0.764   3.373   1.189   336.6, 89.9     338.6, 83.9
+u_tile2     VSS   2.849   1.394   3.867   2.073   332.6, 131.9    338.6, 127.9
+u_tile3     VDD   3.799   1.346   5.053   2.031   464.1, 127.9    464.1, 127.9
+u_tile3     VSS   2.806   1.413   3.775   2.079   462.1, 131.9    463.1, 127.9
+u_tile4     VDD   3.432   1.331   4.630   2.040   93.6, 15.6      92.6, 15.6
+u_tile4     VSS   2.172   0.937   2.951   1.362   92.6, 57.5      96.6, 63.5
+u_tile5     VDD   2.887   1.363   3.919   2.028   212.0, 10.6     215.0, 13.6
+u_tile5     VSS   3.050   1.511   4.069   2.166   217.0, 8.6      214.0, 13.6
+u_tile6     VDD   2.500   0.734   3.396   1.148   343.6, 11.6     336.6, 51.5
+u_tile6     VSS   3.139   1.524   4.229   2.221   332.6, 9.6      338.6, 13.6
+u_tile7     VDD   3.935   1.365   5.239   2.034   467.1, 15.6     467.1, 15.6
+u_tile7     VSS   3.065   1.512   4.100   2.188   462.1, 9.6      463.1, 13.6
+limit             1.8     1.8     3.0     3.0
+==========  ====  ======  ======  ======  ======  ==============  ==============
+
+Before the fixes the top's share is 2.152 to 3.935% and every instance and
+rail misses its 1.8%; the sum at 1.25 times is 2.931 to 5.239%, and only
+VSS of ``u_tile0`` and ``u_tile4`` stays under 3%. After them the top's share
+is 0.734 to 1.524% and the sum 1.148 to 2.221%: every instance and rail meets
+its split. The top's own cells read 24.980% VDD at ``wire18820`` (96.4,
+75.9 um; the halo-edge rail without its via stacks) and 2.830% VSS at
+``clkbuf_0_mem_clk`` before, and 1.653% VDD at ``clock_feed_2`` and
+1.671% VSS at ``clkbuf_0_mem_clk`` after (limit 1.8%). The before set
+also fails the check that the rebuilt VDD drop matches the solver at the
+top's cells (0.175% off, 0.05% allowed), as run top-16's before set did
+(0.17%); the after set passes it (0.032% VDD, 0.034% VSS). What the maps leave out is listed in ``runs/ir_before_after.rst``:
+the top's solver feeds each tile pin at its middle, the activity comes
+from one workload run, and both levels are solved at SS only.
 
 Notes
 -----
