@@ -120,7 +120,7 @@ CI.
 | flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met. top-25: setup -12.1 ps at SS, hold -12.9 ps at FF, all but one path on `chain_so`, within about 2 ps of sign-off. top-25b: setup -12.4 ps at SS, hold -6.1 ps at FF in func, -4.8 ps in shift. top-26: setup -14.2 ps at SS, hold -5.8 ps at FF in func, shift met. top-26d: setup -7.6 ps at SS, hold -2.7 ps at FF in func, shift met. top-26g: setup -3.1 ps at SS (`chain_so` -1.6 to -3.1 ps by tile, about 3 ps below sign-off on the tile views), hold +0.3 ps at FF in func, shift met (hold +4.5 ps at SS, +2.9 ps at FF) | `make flat-timing`, hierarchy runs 7 (top-21) to 12 (top-25b), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, hierarchy run 16, runs/top_26e_slvt_pairs.rst |
 | clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass. top-25: 79.2 ps at SS and 50.8 ps at FF, 3.7 ps within `fab_clk`: pass; top-25b: 79.5 and 50.9 ps: pass. top-26: 87.5 ps at SS and 63.3 ps at FF: pass. top-26d: 94.8 ps at SS and 61.6 ps at FF: pass. top-26g: 95.0 ps at SS and 61.5 ps at FF, 6.8 ps within `fab_clk`: pass | `make skew`, hierarchy runs 7 to 12, runs/hier_skew.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst |
 | top port clock skew | 50 ps | within the limit at every corner (top-21); top-26d: `mem_clk` 18.7 ps at SS, 30.3 ps at TT, 37.9 ps at FF in func; top-26g: `mem_clk` 18.9 ps at SS, 30.2 ps at TT, 37.7 ps at FF in func | top sign-off, top-21; top-26d sign-off; top-26g sign-off |
-| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221%. top-26d: pass, the top's own cells 1.653% VDD and 1.671% VSS, every sum at 1.25 times within 2.221%. top-26g: pass, the top's own cells 1.653% VDD and 1.671% VSS, the top's share 0.734 to 1.524% at the tiles, every sum at 1.25 times within 2.221% | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst |
+| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221%. top-26d: pass, the top's own cells 1.653% VDD and 1.671% VSS, every sum at 1.25 times within 2.221%. top-26g: pass, the top's own cells 1.653% VDD and 1.671% VSS, the top's share 0.734 to 1.524% at the tiles, every sum at 1.25 times within 2.221%; before the fixes, on a copy of the same top, 2.152 to 3.935% at the tiles and 24.98% VDD at the top's own cells (`runs/ir_before_routed`, `runs/ir_after_routed`) | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst |
 | top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776); top-25 and top-25b: DRC clean, one LVS short at the same `scan_out_3` jog of `u_tile5`. top-26: DRC and LVS pass; routing fails on 8 end-of-line markers at the tile pin `scan_in[5]`. top-26d, on the abstract of commit d97609f: routing, DRC and LVS pass. top-26g: routing, DRC and LVS pass | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off |
 | Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22; top-26g: 0.06% of 210,010 (128 SLVT, all `chain_so` pads and pair buffers, in the top's own 23,578; 3,374 LVT) | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22); `make vt-mix` on top-26g (runs/top_26e_slvt_pairs.rst) |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy runs 7 (top-21) and 8 (top-22, the same widths) |
