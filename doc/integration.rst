@@ -9,6 +9,18 @@ hand-off views and what you need to place, clock, reset, test and power
 it. Behaviour at the ports is in *Hubli-SCC interface*, and the reasons
 behind the sizes are in *Hubli-SCC specification*.
 
+The signed-off top is run 26g (``runs/top_26e_slvt_pairs.rst``): top run
+26 carried onto the tile abstract of commit d97609f and through the chain
+track, slew and four balance stages and the pair stage, on tile run 20. It
+gives SIGNOFF PASS (``runs/hubli_scc_signoff.txt``); its port clock skew,
+skew across the hierarchy, IR maps and Vt mix are in the README's targets
+table and in that record, and its views were written by ``make views-top``
+on it (``build/views_t26g``, see that record). The sections below were
+written on top run 21 and keep its figures where they name no other run;
+they were not checked again against run 26g, which was placed and routed
+afresh as run 26 and later changed port buffer masters and added 13
+buffers on ``chain_so`` inputs.
+
 Every figure below names the run that made it. Tile run 20 is the routed
 tile in ``build/scc_tile20``, which gives SIGNOFF PASS
 (``runs/scc_tile_signoff.txt``). Top run 21 is the routed top in
@@ -605,6 +617,14 @@ With the eight tiles of run 20 the partition has 210,028 cells, 1,089 of
 them LVT and none SLVT, against the limit of 35% SLVT
 (``scripts/vt_mix.py``, the script of ``make vt-mix``, run read-only on
 ``build/scc_tile20/final.odb`` and ``build/hubli_scc21/final.odb``).
+
+On the signed-off top, run 26g, the top's own cells are 23,578: 20,076
+RVT, 3,374 LVT and 128 SLVT (0.54%). The SLVT cells are 117 ``chain_so``
+port buffers and 11 buffers paired before them, whose delay grows least
+from FF to SS and so widens those inputs' window between setup at SS and
+hold at FF; SLVT is on the top flow's dont-use list for every other cell.
+With the eight tiles the partition has 210,010 cells, 0.06% SLVT
+(``make vt-mix`` on ``build/hubli_scc26g/final.odb``).
 
 Signatures
 ~~~~~~~~~~
