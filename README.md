@@ -85,7 +85,9 @@ run top-26g (run 26d through the stages of commits 6c01e50, 0b5cdc6 and
 committed pending rows), and hierarchy run 16 the checks on it;
 `runs/hubli_scc_signoff.txt` holds its output (SIGNOFF PASS), and the
 earlier sign-offs' outputs are in that file's history. `.ci/run` (`make ci`) passed on commit
-8972356 in a clean clone with an empty `build/` and an empty `HOME` (30
+b7aa2ae in a clean clone with an empty `build/` and an empty `HOME` (18
+min 23 s; the commits after it change records, the README and the
+integration notes only). It passed on 8972356 in a clean clone with an empty `build/` and an empty `HOME` (30
 min 16 s); its first run on that commit failed after 9 min when the
 sign-off command's mutant stage could not start the tile bench
 (`prlimit: failed to execute ... test=modes.sh: Text file busy`), and the
