@@ -344,6 +344,28 @@ top's cells (0.175% off, 0.05% allowed), as run top-16's before set did
 the top's solver feeds each tile pin at its middle, the activity comes
 from one workload run, and both levels are solved at SS only.
 
+Hand-off views of run 26g
+-------------------------
+
+.. code-block:: text
+
+   mkdir -p build/views_t26g && cp -a build/views_t26c/scc_tile build/views_t26c/stamps build/views_t26g/
+   make -j3 views-top VIEWS_OUT=build/views_t26g TOP_BUILD=build/hubli_scc26g TILE_BUILD=build/scc_tile20
+
+``build/views_t26c/scc_tile`` is ``make views-tile`` of commit d97609f on
+tile run 20. Every view of the top was written in about 45 minutes beside
+sign-off and CI: GDS, the abstract (528.120 by 140.940 um, 8,928 pin
+pieces and 1,815 own shapes blocked in the strips, 75 supply pads open on
+M9), the netlist, SPEF at SS, TT and FF, the SDC of both modes, and the
+derated Liberty at SS, TT and FF. At each corner ``view_patch.py`` put
+8,894 checks at transitions 0 to 160 ps into the model, the plain analysis
+equal to the model within 0.000 ps outside the two reset inputs, which it
+shifted by the model's offset as on run 26d. The clock reports give
+``mem_clk`` at the top's 4,619 registers 635.1 to 707.7 ps at SS (mean
+688.8 ps) and 368.0 to 429.6 ps at FF, and at the tile pins 474.0 to
+550.8 ps at SS and 271.7 to 314.5 ps at FF, early to late with the
+derates.
+
 Notes
 -----
 
