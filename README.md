@@ -349,7 +349,9 @@ from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
   less the plain row (on run 26's tables every one of the 8,894 checks
   was patched at each corner), and `make views-top` on run 26d wrote all
   the top's views, its derated Liberty at SS, TT and FF included
-  (`build/views_t26d`, `runs/top_26c_track.rst`, Hand-off views). The
+  (`build/views_t26d`, `runs/top_26c_track.rst`, Hand-off views), and
+again on the signed-off run 26g (`build/views_t26g`,
+`runs/top_26e_slvt_pairs.rst`, Hand-off views of run 26g). The
   top's abstract carries its own wires in its pin strips since d97609f. The top's Liberty views give `mem_clk` a clock tree path
   whose low end is the earliest tile clock pin, without the tile's own
   insertion, at every corner; the cause was not traced, and the notes say
