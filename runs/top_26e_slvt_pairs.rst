@@ -249,6 +249,13 @@ simulation pass. The margins are thin: the pads were centred on a 0.6 ps
 hold margin and a 0 ps setup margin in the flow's view, which agreed with
 sign-off within 0.3 ps on these inputs.
 
+The same with ``--release`` in place of ``--record`` (``--out
+build/signoff26g_rel/hubli_scc``, the tile's sign-off of run 20 linked
+beside it) gives **SIGNOFF PASS hubli_scc: 30 passed**, the record check
+comparing 19 figures with ``runs/signoff.csv``
+(``runs/hubli_scc_release_signoff.txt``). It is not release 1.0, which
+needs ``make signoff`` from a clean checkout (README, Release 1.0).
+
 Hierarchy run 16
 ~~~~~~~~~~~~~~~~
 

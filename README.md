@@ -166,8 +166,11 @@ database through the abstract swap and `make -o` of later commits
 (`runs/top_26c_track.rst` and `runs/top_26e_slvt_pairs.rst`, Reproducing),
 and `make signoff` from a clean checkout at a later commit, which would
 place and route the top afresh with today's flow (about six hours for the
-top alone on this machine), has not been run. `--release` was not run on
-run 26g either.
+top alone on this machine), has not been run. `signoff run
+signoff/hubli_scc.toml --release` on run 26g (`build/signoff26g_rel`, with
+the tile's run 20 sign-off beside it) gives SIGNOFF PASS with 30 passed,
+its record compared with `runs/signoff.csv` on 19 items
+(`runs/hubli_scc_release_signoff.txt`).
 
 ## RTL freeze
 
