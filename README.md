@@ -16,7 +16,8 @@ port on the fabric clock for the MISR enables and the signatures.
 hierarchy is open.** The tile gives SIGNOFF PASS at its own level with
 chain-side hold budgets of its own (tile run 20,
 `runs/scc_tile_signoff.txt`). The top gives SIGNOFF PASS with 29 checks
-passed on run 26g (`runs/hubli_scc_signoff.txt`, `runs/top_26e_slvt_pairs.rst`):
+passed on run 26g, and with 30 under `--release` (`runs/hubli_scc_signoff.txt`,
+`runs/hubli_scc_release_signoff.txt`, `runs/top_26e_slvt_pairs.rst`):
 run 26d carried through three stages on the `chain_so` inputs, a balance
 with SLVT pads, a stage that pairs two ladder buffers where no single pad
 master centres an input, and a last balance (commits 6c01e50, 0b5cdc6 and
