@@ -273,9 +273,21 @@ with the same workload SAIF.
   -3.1 ps by tile). Hold meets: +0.3 ps at FF in func, +4.5 ps at SS and
   +2.9 ps at FF in shift. Flat timing reads these inputs about 3 ps of
   setup below sign-off on the tile's timing views, with hold about the
-  same; the pads were centred on sign-off's view. Closing flat timing by
-  pads would need a balance to a setup target about 3 ps higher, which was
-  not run, and one input's window (2.1 ps on run 26f) is below that gap.
+  same; the pads were centred on sign-off's view. A reading of every
+  ``chain_so`` input in both views (OpenSTA by hand: ``report_checks
+  -format end`` from the ``chain_so`` ports in flat sessions of
+  ``scripts/flat_load.tcl``, and to the tile pins on sign-off run 26g's
+  session inputs; not a committed script) gives per input: sign-off's
+  setup at SS 0.64 to 3.38 ps above flat timing's (median 3.01 ps), hold
+  at FF -1.43 to +1.26 ps off it (median -0.50 ps); 282 inputs short of
+  setup in flat timing, none of hold; every input's flat window (setup
+  plus 2.2 times hold) 2.7 ps or more. A pad balance held to both views,
+  with 0.6 ps of hold margin in sign-off's, would by these readings leave
+  two inputs short: ``u_tile7/chain_so[19]`` by 0.97 ps and
+  ``u_tile3/chain_so[16]`` by 0.49 ps. It was not run. Where the 3 ps
+  between the views comes from was not traced; on ``chain_so_3[325]`` the
+  flat path runs through the tile's own hold cells (HB1xp67 and HB4xp67,
+  150.5 ps at SS) to a flop behind a clock gate.
 * Skew passes: 95.0 ps at SS and 61.5 ps at FF (``mem_clk`` over 34,787
   registers; earliest ``u_stim_split.spine_data_inverted[107]``, latest a
   register of ``u_tile4``), 6.8 ps within ``fab_clk``, and the same for the
@@ -382,8 +394,12 @@ Notes
   no ``when`` condition; the kit's own file, which the project's sessions
   read, keeps them, and with ``scan_en`` held at 1 in shift OpenSTA then
   passes no clock through the clock gates, so the gated registers, the
-  SDC's reference register among them, are not timed there. The same holds
-  for flat timing in shift.
+  SDC's reference register among them, are not timed there. Flat timing
+  in shift leaves ``scan_en`` free so that the clock gates pass the shift
+  clock (``scripts/flat_load.tcl``) and takes its reference register over
+  the 841 top registers that the shift clock reaches there; it also reads
+  shift hold at FF +2.9 ps. Why sign-off reads 2.3 ps less on
+  ``chain_so_6[0]`` in shift was not traced.
 * The window reading of run 26d and 26f above was made by hand from
   sign-off's session inputs and is not a committed script.
 

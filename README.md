@@ -290,10 +290,11 @@ from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
   two more balances centre the pads on each new route. Flat timing across
   the hierarchy still reads these inputs about 3 ps worse at SS than
   sign-off does on the tile's views (-3.1 ps on run 26g), with hold about
-  the same in both. Closing it by pads needs a balance to a setup target
-  about 3 ps above sign-off's, which was not run; on run 26f one input's
-  window was 2.1 ps, less than that gap, so pads alone cannot close that
-  one. The row stays in `signoff/pending`. History: what a pad can do for an input is setup at SS
+  the same in both (per input: setup 0.64 to 3.38 ps, hold -1.43 to
+  +1.26 ps between the views). Every input's window in flat timing is
+  2.7 ps or more; a pad balance held to both views would by these
+  readings leave two inputs short (by 0.97 and 0.49 ps) and was not run.
+  The row stays in `signoff/pending`. History: what a pad can do for an input is setup at SS
   plus about 2.2 times hold at FF, and that sum is set by how the tile's
   clock pin moves against the SDC's reference register from FF to SS
   (2.04 times for the reference register, 1.50 times for the tile pin on
