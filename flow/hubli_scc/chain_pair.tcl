@@ -146,11 +146,7 @@ if {[info exists ::env(PAIR_TRIAL)] && $::env(PAIR_TRIAL)} {
 }
 
 # Route the changed nets without a pass bound
-set drc_before $::env(ECO_DRC)
-if {![file exists $drc_before]} {
-    set drc_before [file join [file dirname $drc_before] none.rpt]
-    close [open $drc_before w]
-}
+set drc_before [previous_drc_report]
 set drc_after $build_dir/8_11_chain_pair_drc.rpt
 set eco_route_unbounded 1
 source flow/hubli_scc/eco_route.tcl

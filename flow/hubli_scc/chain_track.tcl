@@ -235,11 +235,7 @@ if {$trial} {
 }
 
 # Route the changes without a pass bound
-set drc_before $::env(ECO_DRC)
-if {![file exists $drc_before]} {
-    set drc_before [file join [file dirname $drc_before] none.rpt]
-    close [open $drc_before w]
-}
+set drc_before [previous_drc_report]
 set drc_after $build_dir/8_7_chain_track_drc.rpt
 set eco_route_unbounded 1
 source flow/hubli_scc/eco_route.tcl

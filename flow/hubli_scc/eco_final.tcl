@@ -65,11 +65,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Route the changes and the slew stage's markers until no marker is left
-set drc_before $::env(ECO_DRC)
-if {![file exists $drc_before]} {
-    set drc_before [file join [file dirname $drc_before] none.rpt]
-    close [open $drc_before w]
-}
+set drc_before [previous_drc_report]
 set drc_after $build_dir/8_5_final_eco_drc.rpt
 set eco_route_unbounded 1
 source flow/hubli_scc/eco_route.tcl

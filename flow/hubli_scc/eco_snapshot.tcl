@@ -32,6 +32,18 @@ proc clear_wires {name} {
     }
 }
 
+# The previous stage's router report, named by ECO_DRC, or an empty report
+# beside it where that stage wrote none (its route ended with no marker and
+# the report was not kept)
+proc previous_drc_report {} {
+    set report $::env(ECO_DRC)
+    if {![file exists $report]} {
+        set report [file join [file dirname $report] none.rpt]
+        close [open $report w]
+    }
+    return $report
+}
+
 # Clear the wires of every signal net that a router report names
 proc clear_marked_nets {report_file} {
     set report [open $report_file]

@@ -22,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 if {$open_supply} {
-    error "final: $open_supply supply pins on no net; the database holds no supply connection rule (supply_connect.tcl)"
+    error "final: $open_supply supply pins on no net; the database holds no supply connection rule (supply_connect.tcl; supply_restate.tcl states it on an earlier database)"
 }
 
 # Save the routed design before extraction, which drops the router's patches
