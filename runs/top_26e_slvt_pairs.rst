@@ -363,6 +363,14 @@ top's cells (0.175% off, 0.05% allowed), as run top-16's before set did
 the top's solver feeds each tile pin at its middle, the activity comes
 from one workload run, and both levels are solved at SS only.
 
+Scan shift on run 26g
+---------------------
+
+``make scan-check-top SCAN_TOP_DB=build/hubli_scc26g/final.odb
+SCAN_TILE_NETLIST=build/scc_tile20/final.v``: PASS, 73 chains of 62 to
+562 flops (1 on ``fab_clk``, 72 on ``mem_clk``), 34,849 flops, 34,849 scan
+enables and 2,743 clock gate enables on ``scan_en``, 413 s.
+
 Hand-off views of run 26g
 -------------------------
 
@@ -414,4 +422,7 @@ Reproducing), then ``make -o`` from run 26d's ``8_9_chain_balance.odb`` at
 commit 6c01e50 to ``8_10_chain_balance.odb`` (run 26e), at commit 0b5cdc6
 from there to ``8_11_chain_pair.odb`` (run 26f), ``supply_restate.tcl`` on
 that database (commit df52c19), and ``make -o`` from it at commit 22aa727
-(run 26g), each stage pinned at its thread count.
+(run 26g), each stage pinned at its thread count. Commit 9474d91 later
+moved the four copies of the stages' handling of a missing router report
+into one procedure (``previous_drc_report``) with the same behaviour; it
+did not run on any of these databases.
