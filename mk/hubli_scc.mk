@@ -5,6 +5,9 @@ TOP_FLOW := flow/hubli_scc
 TOP_NETLIST ?= build/hubli_scc/synth.v
 TOP_TILE_VIEWS ?= build/scc_tile/views
 TOP_TILE_GDS ?= build/scc_tile/final.gds
+# The tile's netlist and extracted wires, for the flat sessions of the last
+# chain balance
+TOP_TILE_BUILD ?= build/scc_tile
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_ENV = BUILD_DIR=$(TOP_BUILD) SYNTH_NETLIST=$(TOP_NETLIST) TILE_VIEWS=$(TOP_TILE_VIEWS)
 TOP_PYTHON := openroad -python -no_splash -threads 4 -exit
@@ -175,8 +178,48 @@ $(TOP_BUILD)/8_12_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl 
 $(TOP_BUILD)/8_12_chain_balance.odb: $(call top_stamp,$(TOP_FLOW)/chain_balance.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_11_chain_pair.odb $(TOP_BUILD)/8_12_parasitics.spef $(TOP_TIMING))
 	$(call top_stage,env BALANCE_STAGE=8_12 BALANCE_MARGIN=0.6 ECO_DRC=$(TOP_BUILD)/8_11_chain_pair_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_balance.tcl,$(TOP_BUILD)/8_11_chain_pair.odb)
 
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_12_chain_balance.odb $(TOP_SETUP))
-	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_12_chain_balance.odb)
+# Balance to flat timing as well: the tile's views read the chain_so
+# inputs' setup at SS about 3 ps better than flat timing does, and their
+# hold at FF 1.4 ps worse to 1.3 ps better (top run 26g, hierarchy run 16).
+# Three flat sessions of both levels, on the stage's own netlist and wires,
+# give each input's flat slack (scripts/flat_gaps.tcl), and the balance
+# meets both views: the tile's with the hold margin first, flat timing with
+# BALANCE_FLAT_MARGIN. Stage 8_13 pairs the port buffers of the inputs that
+# one master leaves short (BALANCE_PAIRS), and stage 8_14 balances once more
+# on 8_13's route, since the pairs are chosen without the new nets' wires.
+TOP_FLAT_GAPS := func_SS_max func_FF_min shift_FF_min
+TOP_FLAT_SCRIPTS := scripts/flat_gaps.tcl scripts/flat_load.tcl scripts/hier_kit.tcl
+
+# One flat session: stage, mode, corner, kind (max for setup, min for hold)
+define top_flat_gaps
+$(TOP_BUILD)/$(1)_flat_$(2)_$(3)_$(4).tsv: $(call top_stamp,$(TOP_FLAT_SCRIPTS) constraints/hubli_scc_$(2).sdc \
+		$(TOP_BUILD)/$(1)_parasitics.spef $(TOP_BUILD)/$(1)_netlist.v $(TOP_TILE_BUILD)/final.v $(TOP_TILE_BUILD)/final.spef)
+	@echo "hubli_scc: $(1)_flat_$(2)_$(3)_$(4)"
+	@FLAT_GAPS_KIND=$(4) FLAT_GAPS_OUT=$$@ FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(TOP_BUILD) FLAT_PARASITICS=extracted \
+		FLAT_TILE_NETLIST=$(TOP_TILE_BUILD)/final.v FLAT_TILE_SPEF=$(TOP_TILE_BUILD)/final.spef \
+		FLAT_TOP_NETLIST=$(TOP_BUILD)/$(1)_netlist.v FLAT_TOP_SPEF=$(TOP_BUILD)/$(1)_parasitics.spef \
+		sta -no_splash -threads 4 -exit scripts/flat_gaps.tcl > $$(basename $$@).log 2>&1 || \
+		{ tail -20 $$(basename $$@).log; echo "hubli_scc: $(1)_flat_$(2)_$(3)_$(4) failed"; rm -f $$@; exit 1; }
+	@grep "^flat gaps:" $$(basename $$@).log | sed 's/^/hubli_scc:   /'
+endef
+
+# One balance stage to both views: stage, input database, pairs (0 or 1)
+define top_flat_balance
+$(TOP_BUILD)/$(1)_parasitics.spef $(TOP_BUILD)/$(1)_netlist.v &: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(2) $(TOP_SETUP))
+	$$(call top_stage,env SPEF_OUT=$(TOP_BUILD)/$(1)_parasitics.spef NETLIST_OUT=$(TOP_BUILD)/$(1)_netlist.v $(TOP_TCL) \
+		$(TOP_FLOW)/eco_extract.tcl,$(2))
+
+$(foreach gaps,$(TOP_FLAT_GAPS),$(call top_flat_gaps,$(1),$(word 1,$(subst _, ,$(gaps))),$(word 2,$(subst _, ,$(gaps))),$(word 3,$(subst _, ,$(gaps))))
+)
+
+$(TOP_BUILD)/$(1)_chain_balance.odb: $(call top_stamp,$(TOP_FLOW)/chain_balance.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(2) $(TOP_BUILD)/$(1)_parasitics.spef $(foreach gaps,$(TOP_FLAT_GAPS),$(TOP_BUILD)/$(1)_flat_$(gaps).tsv) $(TOP_TIMING))
+	$$(call top_stage,env BALANCE_STAGE=$(1) BALANCE_MARGIN=0.6 BALANCE_FLAT=$(TOP_BUILD)/$(1)_flat_ BALANCE_FLAT_MARGIN=0.3 BALANCE_PAIRS=$(3) ECO_DRC=$(basename $(2))_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_balance.tcl,$(2))
+endef
+$(eval $(call top_flat_balance,8_13,$(TOP_BUILD)/8_12_chain_balance.odb,1))
+$(eval $(call top_flat_balance,8_14,$(TOP_BUILD)/8_13_chain_balance.odb,0))
+
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_SETUP))
+	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_14_chain_balance.odb)
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS
 $(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/gds.py flow/common/gds_kit.py $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/scc_tile.lef)
@@ -192,7 +235,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-global-route: $(TOP_BUILD)/7_3_shift_hold.odb
 top-route: $(TOP_BUILD)/8_route.odb
-top-eco: $(TOP_BUILD)/8_3_shift.odb $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_12_chain_balance.odb
+top-eco: $(TOP_BUILD)/8_3_shift.odb $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_14_chain_balance.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 # Draw the placed top for the README and the run records

@@ -63,11 +63,40 @@ set eco_log $build_dir/${balance_stage}_chain_balance.log
 source flow/hubli_scc/eco_snapshot.tcl
 source flow/hubli_scc/chain_pad.tcl
 
+# Flat timing's slacks, where the stage is given them (BALANCE_FLAT: the
+# prefix of scripts/flat_gaps.tcl's tables), so that the pads meet flat
+# timing and this view both, flat timing with BALANCE_FLAT_MARGIN
+if {[info exists ::env(BALANCE_FLAT)]} {
+    set flat $::env(BALANCE_FLAT)
+    lassign [flat_pad_offsets ${flat}func_SS_max.tsv [list ${flat}func_FF_min.tsv ${flat}shift_FF_min.tsv] \
+                 $::env(BALANCE_FLAT_MARGIN) $build_dir/${balance_stage}_flat_gaps.tsv] \
+        setup_low setup_high hold_low hold_high
+    puts [format "chain balance: flat gaps at %d pins, setup %.2f to %.2f ps, hold %.2f to %.2f ps, flat margin %s ps" \
+              [dict size $pad_offsets] $setup_low $setup_high $hold_low $hold_high $flat_margin]
+}
+
 # Endpoints short of hold at FF or of setup at SS
 global_route -start_incremental
 set short [short_endpoints $balance_margin]
 lassign [pad_port_inputs $short $balance_margin] considered changed met
 puts "chain balance: [llength $short] short endpoints, $considered driven by a port buffer, [llength $changed] buffers changed, $met met both"
+# Pairs for the endpoints that one master leaves short (BALANCE_PAIRS=1),
+# as chain_pair.tcl gives them, on the same route
+if {[info exists ::env(BALANCE_PAIRS)] && $::env(BALANCE_PAIRS)} {
+    set left [short_endpoints $balance_margin]
+    lassign [pair_inputs $left $balance_margin "chain balance pair"] single paired pair_left
+    puts "chain balance: [llength $left] endpoints for pairs, $single met by one master, $paired pairs, [llength $pair_left] left short"
+}
+set left [short_endpoints $balance_margin]
+puts "chain balance: [llength $left] endpoints still short[expr {[llength $left] ? ", e.g. [lrange $left 0 4]" : ""}]"
+if {[dict size $pad_offsets]} {
+    # Short in this view alone, without flat timing's needs
+    set offsets $pad_offsets
+    set pad_offsets [dict create]
+    set view_left [short_endpoints $balance_margin]
+    set pad_offsets $offsets
+    puts "chain balance: [llength $view_left] of them short in this view alone[expr {[llength $view_left] ? ", e.g. [lrange $view_left 0 4]" : ""}]"
+}
 puts "chain balance: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

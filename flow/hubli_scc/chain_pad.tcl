@@ -51,6 +51,140 @@ foreach size {BUFx6f BUFx4f BUFx3 BUFx5 BUFx2 BUFx4 HB1xp67 HB2xp67 HB3xp67 HB4x
     }
 }
 
+# Flat timing's needs at the tile pins
+# The tile's timing views read a chain_so input's setup at SS about 3 ps
+# better than flat timing does, and its hold at FF 1.4 ps worse to 1.3 ps
+# better (top run 26g; document Tile port budgets, section Timing views).
+# Each pin's gaps (flat_pad_offsets: this view's slack less flat timing's,
+# setup at SS in func and the larger hold gap at FF of func and shift) make
+# the ladder meet both: setup needs the setup gap plus flat_margin, where
+# that is positive, and hold the larger of the margin and the hold gap plus
+# flat_margin. Without gaps (pad_offsets empty) every pin needs 0 of setup
+# and the margin of hold, as before.
+set pad_offsets [dict create]
+set flat_margin 0
+
+# The top port that feeds a tile's chain_so pin through port_fed's buffers,
+# by name, or "" where there is none
+proc chain_input_port {name} {
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL"} {
+        return ""
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 5 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] == 1} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver "NULL"
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Flat timing's slacks by port from scripts/flat_gaps.tcl's table
+proc read_flat_slacks {path} {
+    set slacks [dict create]
+    set handle [open $path]
+    set header [gets $handle]
+    if {$header ne "port\tslack"} {
+        error "chain pad: $path has the header '$header'"
+    }
+    while {[gets $handle line] >= 0} {
+        lassign [split $line \t] port slack
+        if {![string is double -strict $slack]} {
+            error "chain pad: $path has the line '$line'"
+        }
+        dict set slacks $port $slack
+    }
+    close $handle
+    if {![dict size $slacks]} {
+        error "chain pad: $path lists no port"
+    }
+    return $slacks
+}
+
+# Set pad_offsets from flat timing's slacks (setup at SS in func, hold at
+# FF in func and in shift) against this session's view at every tile
+# chain_so pin, write the gaps to a table, and return the gap ranges. Each
+# pin's port must be in every flat table, and every port of the tables
+# must feed a pin.
+proc flat_pad_offsets {setup_table hold_tables margin output} {
+    global pad_offsets flat_margin
+    set flat_margin $margin
+    set pad_offsets [dict create]
+    set flat_setup [read_flat_slacks $setup_table]
+    set flat_holds [lmap table $hold_tables { read_flat_slacks $table }]
+    set pins [get_pins u_tile*/chain_so*]
+    set view [dict create]
+    foreach {delay corner index} {max slow 0 min fast 1} {
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -to $pins \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            dict set view [get_full_name [get_property $path endpoint]] $index [get_property $path slack]
+        }
+    }
+    set handle [open $output w]
+    puts $handle "pin\tsetup_gap\thold_gap"
+    set seen [dict create]
+    set ranges {1e30 -1e30 1e30 -1e30}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        set port [chain_input_port $name]
+        if {$port eq ""} {
+            error "chain pad: no port feeds $name"
+        }
+        if {![dict exists $view $name 0] || ![dict exists $view $name 1]} {
+            error "chain pad: $name has no setup or hold path in this view"
+        }
+        if {![dict exists $flat_setup $port]} {
+            error "chain pad: $port, which feeds $name, is not in $setup_table"
+        }
+        dict set seen $port 1
+        set setup_gap [expr {[dict get $view $name 0] - [dict get $flat_setup $port]}]
+        set hold_gap -1e30
+        foreach table $flat_holds path $hold_tables {
+            if {![dict exists $table $port]} {
+                error "chain pad: $port, which feeds $name, is not in $path"
+            }
+            set hold_gap [expr {max($hold_gap, [dict get $view $name 1] - [dict get $table $port])}]
+        }
+        dict set pad_offsets $name [list $setup_gap $hold_gap]
+        puts $handle [format "%s\t%.4f\t%.4f" $name $setup_gap $hold_gap]
+        lassign $ranges a b c d
+        set ranges [list [expr {min($a, $setup_gap)}] [expr {max($b, $setup_gap)}] \
+                        [expr {min($c, $hold_gap)}] [expr {max($d, $hold_gap)}]]
+    }
+    close $handle
+    if {[dict size $seen] != [dict size $flat_setup]} {
+        error "chain pad: $setup_table lists [dict size $flat_setup] ports and [dict size $seen] feed a tile pin"
+    }
+    return $ranges
+}
+
+# Setup and hold that a set of endpoint pins needs, the largest over the pins
+proc pin_needs {pins margin} {
+    global pad_offsets flat_margin
+    set setup_need 0
+    set hold_need $margin
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {![dict exists $pad_offsets $name]} continue
+        lassign [dict get $pad_offsets $name] setup_gap hold_gap
+        set setup_need [expr {max($setup_need, $setup_gap + $flat_margin)}]
+        set hold_need [expr {max($hold_need, $hold_gap + $flat_margin)}]
+    }
+    return [list $setup_need $hold_need]
+}
+
 # Worst setup at SS and hold at FF over one or more endpoint pins
 proc pin_slacks {pins} {
     set slacks {}
@@ -118,19 +252,36 @@ proc ladder_driver {name} {
 # whether the margin and setup were met. Until run 25b the first master in
 # order of delay that met both was taken, which left setup at 0 where the
 # window allowed more.
+#
+# With flat timing's needs (pad_offsets), this view's margin and setup come
+# first, since sign-off times the top through the tile's views: a master
+# that meets them scores 1000 plus the smaller of setup and hold beyond the
+# needs of both views, and one that does not scores as before.
+proc pad_score {setup hold needs margin} {
+    global pad_offsets
+    lassign $needs setup_need hold_need
+    set view [expr {min($hold - $margin, $setup)}]
+    if {![dict size $pad_offsets] || $view < 0} {
+        return $view
+    }
+    return [expr {1000 + min($hold - $hold_need, $setup - $setup_need)}]
+}
+
 proc pad_buffer {buffer pin margin} {
     # pin: one endpoint pin or several that the buffer drives
     global pad_ladder
+    set needs [pin_needs $pin $margin]
+    lassign $needs setup_need hold_need
     set original [$buffer getMaster]
     lassign [pin_slacks $pin] setup hold
     set best $original
-    set best_score [expr {min($hold - $margin, $setup)}]
+    set best_score [pad_score $setup $hold $needs $margin]
     set best_slacks [list $setup $hold]
     foreach master $pad_ladder {
         if {$master eq $original} continue
         $buffer swapMaster $master
         lassign [pin_slacks $pin] setup hold
-        set score [expr {min($hold - $margin, $setup)}]
+        set score [pad_score $setup $hold $needs $margin]
         if {$score > $best_score + 0.2} {
             set best $master
             set best_score $score
@@ -139,7 +290,7 @@ proc pad_buffer {buffer pin margin} {
     }
     $buffer swapMaster $best
     lassign $best_slacks setup hold
-    return [list [expr {$best ne $original}] [expr {$hold >= $margin && $setup >= 0}]]
+    return [list [expr {$best ne $original}] [expr {$hold >= $hold_need && $setup >= $setup_need}]]
 }
 
 # Whether a buffer is fed by a port, directly or through other buffers of
@@ -171,16 +322,28 @@ proc port_fed {buffer} {
 
 # Endpoints short of hold at FF within margin or of setup at SS, by name,
 # among pins, or among every endpoint where pins is empty
+# (with pad_offsets, an endpoint short of its own needs, pin_needs)
 proc short_endpoints {margin {pins {}}} {
+    global pad_offsets flat_margin
     set to [expr {[llength $pins] ? [list -to $pins] : {}}]
-    set names {}
-    foreach path [find_timing_paths -path_delay min -corner fast {*}$to \
-                      -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-        dict set names [get_full_name [get_property $path endpoint]] 1
+    # The largest needs over the table bound the search
+    set hold_bound $margin
+    set setup_bound 0
+    dict for {name gaps} $pad_offsets {
+        lassign $gaps setup_gap hold_gap
+        set setup_bound [expr {max($setup_bound, $setup_gap + $flat_margin)}]
+        set hold_bound [expr {max($hold_bound, $hold_gap + $flat_margin)}]
     }
-    foreach path [find_timing_paths -path_delay max -corner slow {*}$to \
-                      -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-        dict set names [get_full_name [get_property $path endpoint]] 1
+    set names {}
+    foreach {delay corner bound index} [list min fast $hold_bound 1 max slow $setup_bound 0] {
+        foreach path [find_timing_paths -path_delay $delay -corner $corner {*}$to \
+                          -slack_max $bound -group_path_count 100000 -endpoint_path_count 1] {
+            set endpoint [get_property $path endpoint]
+            set need [lindex [pin_needs [list $endpoint] $margin] $index]
+            if {[get_property $path slack] < $need} {
+                dict set names [get_full_name $endpoint] 1
+            }
+        }
     }
     return [dict keys $names]
 }
@@ -264,4 +427,113 @@ proc pad_all_chain_inputs {stage margin} {
         lassign [pad_chain_inputs [$inst getName] $margin] short changed left
         puts "$stage: [$inst getName] chain_so inputs short $short, port buffers changed $changed, still short $left"
     }
+}
+
+# Pairs of port buffers (chain_pair.tcl, and the last balance stage)
+# The first buffer's masters: the faster Vts, whose delay grows least from
+# FF to SS
+set pair_first {}
+foreach master $pad_ladder {
+    if {[string match *_ASAP7_75t_R [$master getName]]} continue
+    lappend pair_first $master
+}
+
+# Score of one endpoint's pins, as pad_buffer scores it, with its setup and
+# hold
+proc pair_score {pins margin} {
+    lassign [pin_slacks $pins] setup hold
+    return [list [pad_score $setup $hold [pin_needs $pins $margin] $margin] $setup $hold]
+}
+
+# Put a new buffer between a port and its port buffer, and return it
+proc pair_insert {pad index} {
+    set block [ord::get_db_block]
+    set port_net [[$pad findITerm A] getNet]
+    set first [odb::dbInst_create $block [lindex $::pair_first 0] chain_pair_$index]
+    $first setLocation {*}[$pad getLocation]
+    $first setPlacementStatus PLACED
+    set between [odb::dbNet_create $block chain_pair_net_$index]
+    [$pad findITerm A] disconnect
+    [$first findITerm A] connect $port_net
+    [$first findITerm Y] connect $between
+    [$pad findITerm A] connect $between
+    return $first
+}
+
+# Take a new buffer out again
+proc pair_remove {pad first} {
+    set port_net [[$first findITerm A] getNet]
+    set between [[$first findITerm Y] getNet]
+    [$pad findITerm A] disconnect
+    [$first findITerm A] disconnect
+    [$first findITerm Y] disconnect
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $between
+    [$pad findITerm A] connect $port_net
+}
+
+# Give each endpoint of names whose port buffer one master cannot centre a
+# second buffer before it, and take the pair of masters that scores best,
+# or take the new buffer out again where no pair scores 0.2 ps better than
+# the one master. New buffers are named chain_pair_N from the first free N.
+# Return how many one master met, how many were paired and the names left
+# short; tag begins each line of the log.
+proc pair_inputs {names margin tag} {
+    global pad_ladder
+    set block [ord::get_db_block]
+    set index 0
+    set paired 0
+    set single 0
+    set left {}
+    foreach name $names {
+        set pad [ladder_driver $name]
+        if {$pad eq "NULL" || [llength [[[$pad findITerm A] getNet] getBTerms]] == 0} {
+            lappend left $name
+            continue
+        }
+        set pins [net_endpoints $name]
+        # One master first, on the ladder as the balance stages use it
+        lassign [pad_buffer $pad $pins $margin] swapped ok
+        if {$ok} {
+            incr single
+            puts "$tag: $name met by [[$pad getMaster] getName] alone"
+            continue
+        }
+        lassign [pair_score $pins $margin] single_score
+        set single_master [$pad getMaster]
+        while {[$block findInst chain_pair_[incr index]] ne "NULL"} {}
+        set first [pair_insert $pad $index]
+        set best {}
+        set best_score $single_score
+        foreach first_master $::pair_first {
+            $first swapMaster $first_master
+            foreach pad_master $pad_ladder {
+                $pad swapMaster $pad_master
+                lassign [pair_score $pins $margin] score setup hold
+                if {$score > $best_score} {
+                    set best [list $first_master $pad_master $setup $hold]
+                    set best_score $score
+                }
+            }
+        }
+        if {[llength $best] && $best_score > $single_score + 0.2} {
+            lassign $best first_master pad_master setup hold
+            $first swapMaster $first_master
+            $pad swapMaster $pad_master
+            incr paired
+            puts [format "%s: %s by %s and %s, setup %.2f ps, hold %.2f ps (score %.2f, one master: %.2f)" \
+                      $tag $name [$first_master getName] [$pad_master getName] $setup $hold $best_score $single_score]
+            lassign [pin_needs $pins $margin] setup_need hold_need
+            if {$setup < $setup_need || $hold < $hold_need} {
+                lappend left $name
+            }
+        } else {
+            pair_remove $pad $first
+            $pad swapMaster $single_master
+            puts [format "%s: %s left with %s (best pair %.2f, one master %.2f)" \
+                      $tag $name [$single_master getName] $best_score $single_score]
+            lappend left $name
+        }
+    }
+    return [list $single $paired $left]
 }

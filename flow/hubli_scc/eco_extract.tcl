@@ -13,3 +13,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef_out
 puts "eco: parasitics written"
+# NETLIST_OUT: the netlist as well, for flat sessions of both levels
+if {[info exists ::env(NETLIST_OUT)]} {
+    write_verilog $::env(NETLIST_OUT)
+    puts "eco: netlist written"
+}
