@@ -12,31 +12,26 @@ behind the sizes are in *Hubli-SCC specification*.
 The signed-off top is run 26g (``runs/top_26e_slvt_pairs.rst``): top run
 26 carried onto the tile abstract of commit d97609f and through the chain
 track, slew and four balance stages and the pair stage, on tile run 20. It
-gives SIGNOFF PASS (``runs/hubli_scc_signoff.txt``); its port clock skew,
-skew across the hierarchy, IR maps and Vt mix are in the README's targets
-table and in that record, and its views were written by ``make views-top``
-on it (``build/views_t26g``, see that record). The sections below were
-written on top run 21 and keep its figures where they name no other run;
-they were not checked again against run 26g, which was placed and routed
-afresh as run 26 and later changed port buffer masters and added 13
-buffers on ``chain_so`` inputs.
+gives SIGNOFF PASS (``runs/hubli_scc_signoff.txt``, with its outputs in
+``build/signoff26g/hubli_scc``). Its views were written by ``make
+views-top`` on it (``build/views_t26g``, see that record). Its port clock
+skew, skew across the hierarchy, IR maps and Vt mix are also in the
+README's targets table.
 
 Every figure below names the run that made it. Tile run 20 is the routed
 tile in ``build/scc_tile20``, which gives SIGNOFF PASS
-(``runs/scc_tile_signoff.txt``). Top run 21 is the routed top in
-``build/hubli_scc21``, after its ECO, built on tile run 20
-(``runs/top_21_head_bits.rst``). It is not signed off. The views of both
-were made by ``make views`` as recorded in ``runs/views.rst`` (views run
-3, whose tile part is that of views run 2). The pins, clock insertion,
-scan chains, port buffers, bumps and Vt mix below are those of top run 21.
-The sign-off of top run 21 and hierarchy run 7 on it are not recorded yet,
-so the timing, IR drop, skew and flat timing figures and the open items
-under Known limits of the top's views are still those of top run 20, its
-sign-off, and hierarchy run 6, the flat timing, skew, IR maps and layout
-checks of top run 20 with tile run 20 (``runs/hier_*.rst``). Each of them
-names its run. Where a figure was read directly from a run's
-``final.odb``, the text says so. Later builds of either level are not
-described here.
+(``runs/scc_tile_signoff.txt``). Top run 26g is the routed top in
+``build/hubli_scc26g``, built and signed off on the tile views of
+``build/tile20_views5``. Hierarchy run 16 is the flat timing, skew and IR
+maps of top run 26g with tile run 20 and both sign-off SPEFs
+(``build/hier26g``). The top's figures were read from run 26g's data: its
+``final.odb`` with read-only OpenDB scripts (pins, port buffers, bumps,
+clock gates and scan chains), its sign-off outputs, its views and their
+clock reports, and hierarchy run 16. A figure that could not be read there
+keeps the run that made it, and the text says why. The tile's views
+described here are those of views run 3 (``runs/views.rst``, whose tile
+part is that of views run 2). Figures of top run 21 stand only where the
+text names that run. Later builds of either level are not described here.
 
 Views
 -----
@@ -57,7 +52,11 @@ variable                  default                                 what it names
 
 To write the views of the runs named above elsewhere, for example::
 
-   make views TILE_BUILD=build/scc_tile20 TOP_BUILD=build/hubli_scc21 VIEWS_OUT=build/views21
+   make views TILE_BUILD=build/scc_tile20 TOP_BUILD=build/hubli_scc26g VIEWS_OUT=build/views26g
+
+The views of top run 26g in ``build/views_t26g`` were written by ``make
+views-top`` into a folder that already held the tile's views of tile run
+20 (``runs/top_26e_slvt_pairs.rst``, Hand-off views of run 26g).
 
 ``make views-tile`` and ``make views-top`` make one level each. The top's
 Liberty and SDC sessions read the tile's Liberty views from the same
@@ -115,7 +114,12 @@ tables over the constrained pin's transition (template
 at a zero transition equals the model's own value. On tile run 20 all 1,112
 checks at each corner agree with the model to 0.000 ps, and the hand-off
 tile views written by ``make views`` (into ``build/views_t20``) are line
-for line the tile flow's own (``build/tile20_views2``). The delay arcs
+for line the tile flow's own (``build/tile20_views2``). On top run 26g
+the 8,894 input checks at each corner agree with the model to 0.000 ps,
+except those of ``mem_rst_n`` and ``fab_rst_n``. The SDC bounds these two
+with ``set_max_delay``, so ``view_patch.py`` shifts their derated rows by
+the model's offset from the analysis
+(``build/views_t26g/hubli_scc/logs/hubli_scc_CORNER_patch.log``). The delay arcs
 (clock-to-output and the clock tree paths) are derated by the level above
 as cell delays. The top's clock ports stay at a zero transition in the
 top's views.
@@ -132,15 +136,19 @@ Each port delay there has a ``-reference_pin`` on one register's clock pin,
 the one nearest the mean arrival at every corner:
 
 =====  =====  ==============================================================
-level  mode   reference registers (views run 3)
+level  mode   reference registers
 =====  =====  ==============================================================
 tile   func   ``chain_si[86]$_DFF_P_/CLK``
 tile   shift  ``group_channels[457]$_DFF_P_/CLK``
-top    func   ``u_resp_merge.fifo_word_inverted[1137]$_DFF_P_/CLK``
-              (``mem_clk``), ``ahb_hrdata[14]$_SDFFCE_PP0P_/CLK``
+top    func   ``u_resp_merge.fifo_word_inverted[2287]$_DFF_P_/CLK``
+              (``mem_clk``), ``ahb_hrdata[17]$_DFFE_PP_/CLK``
               (``fab_clk``)
-top    shift  ``u_stim_split.spine_data_inverted[208]$_DFF_P_/CLK``
+top    shift  ``u_stim_split.spine_data_inverted[187]$_DFF_P_/CLK``
 =====  =====  ==============================================================
+
+The tile's registers are those of tile run 20 in views run 3 and in
+``build/views_t26g/scc_tile``. The top's are those of top run 26g
+(``build/views_t26g/hubli_scc/logs/sdc_MODE.log``).
 
 In ``shift`` the SDC holds ``scan_en`` at 1, and OpenSTA passes no clock
 through a clock gate whose test enable is held at 1. The mean in ``shift``
@@ -224,9 +232,9 @@ Liberty views, rising edge, which is what the top's tree sees of the tile.
 It has neither the driver nor the derates, so at SS it lies 33 to 47 ps
 below the reports.
 
-In place under top run 21, the tiles' registers arrive at 644.6 to
-719.8 ps at SS and 369.3 to 411.2 ps at FF (``make skew``, hierarchy run
-7).
+In place under top run 26g, the tiles' registers arrive at 654.1 to
+730.1 ps at SS and 372.8 to 411.2 ps at FF (``make skew``, hierarchy run
+16, ``build/hier26g/run.log``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -284,10 +292,12 @@ enable of every clock gate, 341 of them (the ICG cells in
 ``build/scc_tile20/final.odb``). Hold it high for the whole shift, and
 change it only while the clock is stopped.
 
-``make scan-check`` shifted through the eight chains of tile run 20 (35 s),
-and ``make scan-check-top`` on top run 21 with tile run 20's netlist
-traced each tile chain whole through the top and gave the same lengths
-(``runs/scan_shift.rst``).
+``make scan-check`` shifted through the eight chains of tile run 20 (35 s,
+``runs/scan_shift.rst``). ``make scan-check-top`` on top run 26g with tile
+run 20's netlist passed every chain with 34,849 flops in all
+(``runs/top_26e_slvt_pairs.rst``, Scan shift on run 26g). That is the total
+that a trace of the top's ``final.odb`` gives when each tile chain is
+counted at the lengths above (The top, Scan).
 
 Power
 ~~~~~
@@ -301,9 +311,9 @@ at power-virus power. Tile run 20 drops 0.340% on VDD and 0.450% on VSS
 at sign-off, both at the east end of the band, about (118.8, 51.4) um in
 the tile.
 
-In place under top run 21 the tile drops 0.424 to 0.425% on VDD and
+In place under top run 26g the tile drops 0.424 to 0.425% on VDD and
 0.537 to 0.538% on VSS in every instance (``make ir-maps``, hierarchy run
-7, ``runs/hier_ir_maps.rst``).
+16, ``build/hier26g/run.log``).
 
 Vt mix
 ~~~~~~
@@ -320,7 +330,8 @@ Known limits of the tile's views
 * The output arcs carry only the load that their tables index. The views
   of views run 3, copied from views run 2, are identical, line for line,
   to the tile flow's own views of run 20, on which top runs 20 and 21 were
-  built.
+  built. Top run 26g was built and signed off on the tile views of
+  ``build/tile20_views5``, with the abstract of commit d97609f.
 
 * The views' setup and hold checks are tables over the data transition at
   the tile's clock pin transition of ``flow/scc_tile/clock_pin.tcl``; a
@@ -343,18 +354,22 @@ Known limits of the tile's views
   top applies over the whole insertion of both the reference register and
   the tile, so it is too narrow for the top's insertion of about 700 ps at
   SS and 400 ps at FF (*Tile port budgets*, Clock window at the chain
-  ports). This is open in ``signoff/pending`` (``flat-timing`` and
-  ``hubli_scc:slack``).
+  ports). On top run 26g the chain balance and pair stages centre each
+  ``chain_so`` input in that window with its port buffer, and the top's
+  sign-off meets setup and hold there (``runs/top_26e_slvt_pairs.rst``).
+  Flat timing still misses, and ``flat-timing`` stays open in
+  ``signoff/pending``.
 
 * A path inside the tile does not appear in its Liberty view, so the top's
-  slack leaves it out. Flat timing of hierarchy run 7 reads the
-  ``chain_so`` inputs at -11.8 to -17.1 ps of setup at SS and down to
-  -12.9 ps of hold at FF in ``func`` and -18.1 ps in ``shift``, and the
-  tile reset into ``u_tile7`` at -67.5 ps of setup at SS
-  (``runs/hier_flat_timing.rst``). The sign-off of top run 21, which
-  times the tile by this view, reads -27.3 ps of setup at worst, on the
-  same reset net at the tile's pin, and -4.6 ps of hold in ``func`` and
-  -4.3 ps in ``shift`` at FF.
+  slack leaves it out. Flat timing of hierarchy run 16 (top run 26g) reads
+  the worst ``chain_so`` input of each tile at -1.6 to -3.1 ps of setup at
+  SS, and meets hold (+0.3 ps at FF in ``func``, +2.9 ps at FF in ``shift``). The
+  sign-off of top run 26g, which times the tile by this view, reads
+  +0.135 ps of setup at SS and +0.543 ps of hold at FF in ``func`` on the
+  same inputs. A reading of every ``chain_so`` input in both analyses puts
+  sign-off's setup 0.64 to 3.38 ps above flat timing's (median 3.01 ps), and
+  hold -1.43 to +1.26 ps off it (``runs/top_26e_slvt_pairs.rst``, Hierarchy
+  run 16). Where the difference comes from was not traced.
 
 * The abstract has no antenna data.
 * The netlist has no fill, tap or decap cells. Use the GDS for LVS.
@@ -369,10 +384,10 @@ The top
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The top is 528.12 x 140.94 um (top run 21). Tiles 0 to 3 form the north
+The top is 528.12 x 140.94 um (top run 26g). Tiles 0 to 3 form the north
 row and tiles 4 to 7 the south row, mirrored, with the head at the west
 end. The pins are 0.2 um deep. The placement below was read from
-``build/hubli_scc21/final.odb`` with a read-only OpenDB script:
+``build/hubli_scc26g/final.odb`` with a read-only OpenDB script:
 
 =================================  ======  ======  ===========================================
 pins                               edge    layer   placement
@@ -391,22 +406,42 @@ pins                               edge    layer   placement
 =================================  ======  ======  ===========================================
 
 Every data port that the logic uses has one buffer beside its pin inside
-the top, 8,927 of the 8,968 signal ports on top run 21 (read from its
+the top, 8,927 of the 8,968 signal ports on top run 26g (read from its
 ``final.odb``). The port buffer stage places a BUFx2 at each, and later
-stages resized some of them. On top run 21, 8,310 are BUFx2 of RVT; the
-256 ``stim_data`` buffers, 59 ``scan_in`` and 10 ``ahb_*`` buffers are
-HB4xp67 hold buffers; 274 ``chain_so`` buffers are LVT buffers from BUFx2
-to BUFx12f; and 18 are BUFx4 or BUFx12f (14 ``scan_in``, ``stim_valid``,
-``resp_ready``, ``fab_clk`` and ``scan_en``). They sit a median 2.2 um
-from their pins, and most ``scan_in`` buffers 5 to 16 um. The 40 AHB
-inputs that no logic reads (``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
-``ahb_hburst``, ``ahb_hprot`` and ``ahb_hwdata[31:2]``) have no buffer,
-and ``mem_clk`` drives the root of its tree directly. The abstract
-blocks M1 to M9 over the whole top, except a 0.3 um strip along the north
-and south edges on M3 and M5, a 0.3 um strip along the west edge on M4 and
-M6, and the 75 bump pad pins on M9; inside the strips the top's own
-wires are pin pieces or obstructions as in the tile's abstract. Nothing of
-yours may route over the top.
+stages resized some of them. The ``chain_so`` buffers are the pads that
+the chain balance stages chose:
+
+==========================================  =====  ===========================================
+ports                                       count  buffer on top run 26g
+==========================================  =====  ===========================================
+``chain_si_K``, ``chain_ce_K``,             4,112  BUFx2, RVT
+``chain_se_K``
+``chain_so_K``                              4,096  HB1xp67 to HB4xp67 and BUFx2 to BUFx6f,
+                                                   945 RVT, 3,036 LVT and 115 SLVT
+``stim_data``, ``stim_valid``               257    HB4xp67, RVT
+``stim_ready``, ``resp_data``,              258    BUFx2, RVT
+``resp_valid``
+``resp_ready``                              1      BUFx4f, LVT
+``ahb_*``                                   53     BUFx2, RVT (43), HB4xp67, RVT (10)
+``scan_in``                                 73     HB4xp67, RVT
+``scan_out``                                73     BUFx2, RVT
+``scan_en``, ``fab_clk``                    2      BUFx4, RVT
+``mem_rst_n``, ``fab_rst_n``                2      BUFx2, RVT
+==========================================  =====  ===========================================
+
+On 13 ``chain_so`` inputs (5 of ``u_tile3`` and 8 of ``u_tile7``) the pair
+stage put a second ladder buffer between the port and its pad. The table
+counts that buffer there, and the pad follows it. The buffers
+sit a median 2.2 um from their pins, and 62 of the 73 ``scan_in`` buffers
+5 to 13 um. The 40 AHB inputs that no logic reads (``ahb_haddr[1:0]``,
+``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hwdata[31:2]``)
+have no buffer. ``mem_clk`` has none either and drives two buffers of its
+tree directly. The abstract blocks M1 to M9 over the whole top, except a
+0.3 um strip along the north and south edges on M3 and M5, a 0.3 um strip
+along the west edge on M4 and M6, and the 75 bump pad pins on M9. Inside
+the strips the top's own wires are pin pieces or obstructions as in the
+tile's abstract (``build/views_t26g/hubli_scc/logs/abstract.log``). Nothing
+of yours may route over the top.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -424,65 +459,75 @@ the shift clock reaches both domains together.
 The insertion below is the arrival at the top's own registers, midway
 between early and late with the 5% derates, with the SDC's BUFx2 driver on
 each clock port, as sign-off times the top (``reports/hubli_scc_MODE_CORNER.tsv``,
-top run 21 on the tile views of tile run 20, views run 3). For the eight
-tile ``clk`` pins the table gives the lowest and the highest midway
+top run 26g on the tile views of tile run 20, ``build/views_t26g``). For the
+eight tile ``clk`` pins the table gives the lowest and the highest midway
 arrival of the eight. In ``shift`` the one shift clock reaches both ports,
 and the ``fab_clk`` registers are counted with the ``mem_clk`` ones.
 
 ======  ======  ==========  ===========================  ===========  ========  ==========
 mode    corner  clock       where                        earliest     mean      latest
 ======  ======  ==========  ===========================  ===========  ========  ==========
-func    SS      mem_clk     4,612 top registers          670.7 ps     702.8 ps  721.0 ps
-func    SS      mem_clk     8 tile ``clk`` pins          501.8 ps               508.6 ps
-func    SS      fab_clk     62 registers                 712.1 ps     713.5 ps  714.9 ps
-func    TT      mem_clk     4,612 top registers          486.7 ps     509.1 ps  527.0 ps
-func    TT      mem_clk     8 tile ``clk`` pins          365.6 ps               371.9 ps
-func    TT      fab_clk     62 registers                 504.8 ps     506.1 ps  507.3 ps
-func    FF      mem_clk     4,612 top registers          382.2 ps     399.3 ps  424.9 ps
-func    FF      mem_clk     8 tile ``clk`` pins          287.5 ps               296.1 ps
-func    FF      fab_clk     62 registers                 387.2 ps     388.4 ps  389.6 ps
-shift   SS      scan_clk    4,674 top registers          670.7 ps     703.0 ps  721.0 ps
-shift   SS      scan_clk    8 tile ``clk`` pins          501.8 ps               508.6 ps
-shift   TT      scan_clk    4,674 top registers          486.7 ps     509.1 ps  527.0 ps
-shift   TT      scan_clk    8 tile ``clk`` pins          365.6 ps               371.9 ps
-shift   FF      scan_clk    4,674 top registers          382.2 ps     399.1 ps  424.9 ps
-shift   FF      scan_clk    8 tile ``clk`` pins          287.5 ps               296.1 ps
+func    SS      mem_clk     4,619 top registers          635.1 ps     688.8 ps  707.7 ps
+func    SS      mem_clk     8 tile ``clk`` pins          507.8 ps               514.8 ps
+func    SS      fab_clk     62 registers                 714.6 ps     717.8 ps  721.5 ps
+func    TT      mem_clk     4,619 top registers          465.0 ps     499.0 ps  529.1 ps
+func    TT      mem_clk     8 tile ``clk`` pins          370.2 ps               373.1 ps
+func    TT      fab_clk     62 registers                 506.8 ps     510.1 ps  513.4 ps
+func    FF      mem_clk     4,619 top registers          368.0 ps     391.8 ps  429.6 ps
+func    FF      mem_clk     8 tile ``clk`` pins          290.5 ps               295.4 ps
+func    FF      fab_clk     62 registers                 388.7 ps     392.2 ps  395.5 ps
+shift   SS      scan_clk    4,681 top registers          635.1 ps     689.2 ps  721.5 ps
+shift   SS      scan_clk    8 tile ``clk`` pins          507.8 ps               514.8 ps
+shift   TT      scan_clk    4,681 top registers          465.0 ps     499.1 ps  529.1 ps
+shift   TT      scan_clk    8 tile ``clk`` pins          370.2 ps               373.1 ps
+shift   FF      scan_clk    4,681 top registers          368.0 ps     391.8 ps  429.6 ps
+shift   FF      scan_clk    8 tile ``clk`` pins          290.5 ps               295.4 ps
 ======  ======  ==========  ===========================  ===========  ========  ==========
 
 The tiles' registers arrive later by the tile's own insertion. The
-earliest ``mem_clk`` register of the top is the output pipeline flop
-``scan_pipe_scan_out_14`` at SS and ``u_resp_merge.column_data[134]`` at
-TT and FF, and the latest ``u_resp_merge.fifo_word_inverted[2493]`` at SS
-and ``sig_data[8]`` at TT and FF. The ``fab_clk`` mean lies 10.7 ps after
-the ``mem_clk`` mean at SS and 10.9 ps before it at FF.
+earliest ``mem_clk`` register of the top is the spine register
+``u_stim_split.spine_data_inverted[107]`` at every corner, and the latest
+the head register ``u_stim_split.head_data[3]`` at SS and the input
+pipeline flop ``scan_pipe_scan_in_32`` at TT and FF. The ``fab_clk`` mean
+lies 29.0 ps after the ``mem_clk`` mean at SS, 11.1 ps after it at TT and
+0.4 ps after it at FF.
 
-In place under top run 21, with the tiles' own trees, the tiles'
-registers lie at 644.6 to 719.8 ps at SS and 369.3 to 411.2 ps at FF, and
-the top's own at 670.7 to 721.0 ps and 382.2 to 424.9 ps (``make skew``,
-hierarchy run 7, ``runs/hier_skew.rst``). Across the hierarchy, the
-tiles' registers included, ``mem_clk`` and the shift clock of top run 21
-both spread over 76.4 ps at SS and 55.6 ps at FF, within the 100 ps skew
-limit (hierarchy run 7).
+In place under top run 26g, with the tiles' own trees, the tiles'
+registers lie at 654.1 to 730.1 ps at SS and 372.8 to 411.2 ps at FF, and
+the top's own ``mem_clk`` registers at 635.1 to 707.7 ps and 368.0 to
+429.6 ps (``make skew``, hierarchy run 16, ``build/hier26g/run.log``).
+Across the hierarchy, the tiles' registers included, ``mem_clk`` and the
+shift clock of top run 26g both spread over 95.0 ps at SS and 61.5 ps at
+FF, within the 100 ps skew limit, and the 62 ``fab_clk`` registers over
+6.8 ps (hierarchy run 16).
 
-The Liberty views of views run 3 give these clock tree paths, rising
-edge, without the driver and the derates:
+The Liberty views of top run 26g (``build/views_t26g``) give these clock
+tree paths, rising edge, without the driver and the derates:
 
-======  ========================  ========================
-corner  ``mem_clk``               ``fab_clk``
-======  ========================  ========================
-SS      462.3 to 704.4 ps         690.0 to 721.9 ps
-TT      340.4 to 517.9 ps         490.6 to 512.1 ps
-FF      270.1 to 420.6 ps         377.1 to 392.9 ps
-======  ========================  ========================
+======  ===============  ===============  ===============  ===============
+corner  ``mem_clk`` min  ``mem_clk`` max  ``fab_clk`` min  ``fab_clk`` max
+======  ===============  ===============  ===============  ===============
+SS      586.5 ps         492.0 ps         691.9 ps         728.9 ps
+TT      433.8 ps         519.5 ps         492.3 ps         518.6 ps
+FF      346.3 ps         425.0 ps         378.5 ps         399.1 ps
+======  ===============  ===============  ===============  ===============
 
-The lower end of every ``mem_clk`` entry is wrong. It is the early arrival
-at the earliest tile ``clk`` pin (``u_tile7`` at SS, ``u_tile1`` at TT and
-FF, in a session set up as each Liberty session), without the tiles' own
-insertion, so it lies 89 to 154 ps below the top's earliest register. The
-upper end is the top's latest register. The cause inside the timer was not
-traced (``runs/views.rst``, run 3). Take the insertion of ``mem_clk`` at
-every corner from the table above, not from the views. The ``fab_clk``
-entries agree with the top's 62 ``fab_clk`` registers in the same
+At TT and FF both ``mem_clk`` entries are the top's own registers. The
+min is the early arrival at the earliest one,
+``u_stim_split.spine_data_inverted[107]``, and the max the late arrival at
+the latest one, ``scan_pipe_scan_in_32``. At SS the min is that same
+register, but the max is the late arrival at the latest tile ``clk`` pin
+(``u_tile4``), without the tile's own insertion. It lies 94.5 ps below the
+min and 196.8 ps below the top's latest register in the same session.
+These were read in a
+read-only OpenSTA session set up as each Liberty session (run 26g's
+database, the views' SPEF and tile Liberty of the corner, and the ``func``
+SDC without the port drivers), with the derates set to 1.0. The cause
+inside the timer was not traced. On top run 21 (views run 3) the min was
+the earliest tile ``clk`` pin at every corner (``runs/views.rst``). Take the
+insertion of ``mem_clk`` at every corner from the table above, not from the
+views. The ``fab_clk`` entries are the early and the late arrival at the
+earliest and the latest of the top's 62 ``fab_clk`` registers in the same
 sessions.
 
 Port budgets
@@ -551,80 +596,86 @@ format.
 Scan
 ~~~~
 
-The top has 73 chains, ``scan_in[N]`` to ``scan_out[N]``. On top run 21
-with tile run 20 they hold 62 to 561 flops, 34,842 in all. These figures
+The top has 73 chains, ``scan_in[N]`` to ``scan_out[N]``. On top run 26g
+with tile run 20 they hold 62 to 562 flops, 34,849 in all. These figures
 come from a read-only trace of each chain through the SI pins and the tile
-pins of ``build/hubli_scc21/final.odb``, and the top's own chains agree
-with the scan stage's ``5_scan.log`` with one output pipeline flop added:
+pins of ``build/hubli_scc26g/final.odb``, with each tile chain counted at
+its length in tile run 20. The scan stage's own log was not compared,
+because run 26g's build folder holds only the stages from the pair stage
+on.
 
-=============  ========  ==========  ==========================================
-chains         clock     flops       contents
-=============  ========  ==========  ==========================================
-8K to 8K+7     mem_clk   474, and    the eight chains of tile K, each between
-                         469 for     an input and an output pipeline flop, so
-                         8K+7        two flops longer than in the tile
-64 to 71       mem_clk   561, and    the top's own ``mem_clk`` flops, each
-                         557 for 71  chain ending in an output pipeline flop
-72             fab_clk   62          the top's 62 ``fab_clk`` flops
-=============  ========  ==========  ==========================================
+=============  ========  ============  ==========================================
+chains         clock     flops         contents
+=============  ========  ============  ==========================================
+8K to 8K+7     mem_clk   474, and      the eight chains of tile K, each between
+                         469 for       an input and an output pipeline flop, so
+                         8K+7          two flops longer than in the tile
+64 to 71       mem_clk   562, and      the top's own ``mem_clk`` flops, each
+                         561 for 69    chain ending in an output pipeline flop
+                         and 558 for
+                         71
+72             fab_clk   62            the top's 62 ``fab_clk`` flops
+=============  ========  ============  ==========================================
 
 No chain has an inverter on its scan path, so each inverts once for each
 flop. ``scan_en`` selects the scan input of every scan flop and opens the
-test enable of every clock gate, 2,743 of them on top run 21, of which 15
-are the top's own and the rest the tiles'. Drive the same shift clock onto
-``mem_clk`` and ``fab_clk``, hold ``scan_en`` high for the whole shift, and
-change it only while the clocks are stopped.
+test enable of every clock gate, 2,743 of them on top run 26g, of which 15
+are the top's own ICGx1 cells and 2,728 the tiles' (341 in each). Drive the
+same shift clock onto ``mem_clk`` and ``fab_clk``, hold ``scan_en`` high
+for the whole shift, and change it only while the clocks are stopped.
 
-``make scan-check-top`` shifted through every chain of top run 21 with
-tile run 20, whose chains hold 62 to 561 flops, 34,842 in all (469 s,
-``runs/scan_shift.rst``), with each flop output delayed by one time unit
-in the simulation. Without that delay the check's zero-delay simulation
-lost bits in the eight head chains, where neighbouring flops' clocks pass
-different numbers of buffers; hold in shift is judged by sign-off.
+``make scan-check-top`` shifted through every chain of top run 26g with
+tile run 20, 73 chains of 62 to 562 flops, 34,849 in all (413 s,
+``runs/top_26e_slvt_pairs.rst``, Scan shift on run 26g), with each flop
+output delayed by one time unit in the simulation. Without that delay the
+check's zero-delay simulation lost bits in the eight head chains of top
+run 21 in the release run (``runs/scan_shift.rst``), where neighbouring
+flops' clocks pass different numbers of buffers. Hold in shift is judged
+by sign-off.
 
 Power
 ~~~~~
 
 VDD and VSS bumps alternate in both directions at a 50 um pitch: 10
-columns and 3 rows, 15 bumps of each supply (top run 21, read from its
-``final.odb``). Each bump is a
-16 um pad on M9. In the abstract it is one supply pin on each M9 strap of
-its net under the pad, three for a VDD bump and two for a VSS bump, 45 VDD
-and 30 VSS pins in all. The bump rows are centred at y = 20.47, 70.47 and
-120.47 um, and the first VDD bump covers x = 31.9 to 46.0 um in the south
-row. *Top floorplan*, Power, gives the top's straps from M5 to M9.
+columns and 3 rows, 15 bumps of each supply (top run 26g, read from its
+``final.odb``). Each bump is a 16 um pad on M9. In the abstract it is one
+supply pin on each M9 strap of its net under the pad, three for a VDD bump
+and two for a VSS bump, 45 VDD and 30 VSS pins in all
+(``build/views_t26g/hubli_scc/hubli_scc.lef``). The bump rows are centred
+at y = 20.47, 70.47 and 120.47 um, and the first VDD bump covers x = 31.9
+to 46.0 um in the south row. *Top floorplan*, Power, gives the top's
+straps from M5 to M9.
 
 The static IR drop limit, 3% of the supply at 1.25 times power-virus power,
 is shared between the levels, because their drops add: 0.6% in the tile
-and 1.8% in the top at power-virus power. On top run 21 with tile run 20
-the top's share at the tiles is 0.727% to 1.398% on VDD and 0.882% to
-1.522% on VSS, and the sum of both shares at 1.25 times is 1.140% to
-2.100% on VDD and 1.351% to 2.219% on VSS, so every instance meets its
-split. The top's own cells reach 1.543% on VDD (``clock_delay_48`` at
-215.1, 74.8 um) and 1.771% on VSS (``clock_delay_653`` at 214.2, 74.5 um),
-the latter 0.029 point under its 1.8%. These are ``make ir-maps`` of
-hierarchy run 7 (``runs/hier_ir_maps.rst``), whose maps of each instance
-are in ``runs/ir_maps``. The same top with its grid as before the IR fixes
-gives the top 2.16% to 3.94% at the tiles (``runs/ir_before_routed``,
-``make ir-maps-before`` of hierarchy run 7). The top's sign-off on run 21
-reads 1.27% on VDD and 1.56% on VSS.
+and 1.8% in the top at power-virus power. On top run 26g with tile run 20
+the top's share at the tiles is 0.734% to 1.393% on VDD and 0.878% to
+1.524% on VSS, and the sum of both shares at 1.25 times is 1.148% to
+2.094% on VDD and 1.346% to 2.221% on VSS, so every instance meets its
+split. The top's own cells reach 1.653% on VDD (``clock_feed_2`` at
+220.1, 74.8 um) and 1.671% on VSS (``clkbuf_0_mem_clk`` at 208.8,
+75.6 um), the latter 0.129 point under its 1.8%. These are ``make
+ir-maps`` of hierarchy run 16 (``build/hier26g/run.log``,
+``runs/top_26e_slvt_pairs.rst``), whose maps of each instance are in
+``runs/ir_after_routed``. The same top with its grid as before the IR
+fixes gives the top 2.152% to 3.935% at the tiles
+(``runs/ir_before_routed``, ``make ir-maps-before`` of hierarchy run 16,
+``build/hier26g/before.log``). The top's sign-off on run 26g reads 1.31%
+on VDD (``clock_feed_2``) and 1.42% on VSS (``clock_delay_791`` at 3.7,
+138.8 um) (``build/signoff26g/hubli_scc/report.json``).
 
 Vt mix
 ~~~~~~
 
-The top's own cells on run 21 are 23,596: 22,971 RVT, 625 LVT and no SLVT.
-With the eight tiles of run 20 the partition has 210,028 cells, 1,089 of
-them LVT and none SLVT, against the limit of 35% SLVT
-(``scripts/vt_mix.py``, the script of ``make vt-mix``, run read-only on
-``build/scc_tile20/final.odb`` and ``build/hubli_scc21/final.odb``).
-
-On the signed-off top, run 26g, the top's own cells are 23,578: 20,076
-RVT, 3,374 LVT and 128 SLVT (0.54%). The SLVT cells are 117 ``chain_so``
-port buffers and 11 buffers paired before them, whose delay grows least
-from FF to SS and so widens those inputs' window between setup at SS and
-hold at FF; SLVT is on the top flow's dont-use list for every other cell.
-With the eight tiles the partition has 210,010 cells, 0.06% SLVT
-(``make vt-mix`` on ``build/hubli_scc26g/final.odb``).
+On top run 26g the top's own cells are 23,578: 20,076 RVT, 3,374 LVT and
+128 SLVT (0.54%). The SLVT cells are 117 ``chain_so`` pads and 11 of the
+13 buffers that the pair stage put before a pad. Their delay grows least
+from FF to SS, and so widens those inputs' window between setup at SS and
+hold at FF. SLVT is on the top flow's dont-use list for every other cell. With the eight tiles of
+run 20 the partition has 210,010 cells, 3,838 of them LVT (58 in each
+tile) and 128 SLVT (0.06%), against the limit of 35% SLVT (``make
+vt-mix`` of hierarchy run 16 on ``build/scc_tile20/final.odb`` and
+``build/hubli_scc26g/final.odb``, ``runs/top_26e_slvt_pairs.rst``).
 
 Signatures
 ~~~~~~~~~~
@@ -637,36 +688,28 @@ memory domain and returns ERROR while the memory domain is in reset.
 Known limits of the top's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The top is not signed off. On top run 21 the detailed route and the ECO
-  reroute end with no router marker (``8_route.log`` and ``8_2_eco.log``),
-  where run 20 had 438 and 345. The sign-off of top run 21 and hierarchy
-  run 7 are not recorded yet, so the open items listed next are those of
-  top run 20.
+* Top run 26g gives SIGNOFF PASS with 29 checks passed
+  (``runs/hubli_scc_signoff.txt``, ``build/signoff26g/hubli_scc/report.json``).
+  The worst setup is +0.135 ps at SS (``chain_so_7[266]`` into
+  ``u_tile7``), and the worst hold +0.543 ps at FF in ``func`` and +0.6 ps
+  in ``shift`` (``chain_so_6[0]`` into ``u_tile6``). No pin is over the
+  320 ps slew limit (312.5 ps at worst, at SS). Routing has no marker, and
+  DRC and LVS pass. The margins on the ``chain_so`` inputs are thin,
+  because the last balance centred their pads on a 0.6 ps hold margin and
+  a 0 ps setup margin (``runs/top_26e_slvt_pairs.rst``).
 
-* The sign-off of top run 21 gives SIGNOFF FAIL with 27 checks passed
-  (``runs/hubli_scc_signoff.txt``; routing, LVS and DRC pass), and the
-  open items in ``signoff/pending`` are:
+* Flat timing across the hierarchy (hierarchy run 16) misses setup by
+  3.1 ps at SS on ``chain_so_3[325]`` into ``u_tile3``, and by 1.6 to
+  3.1 ps on the worst ``chain_so`` input of each tile. It meets hold
+  (+0.3 ps at FF in ``func``, +4.5 ps at SS and +2.9 ps at FF in
+  ``shift``). It is the one open row of ``signoff/pending``. The top's
+  views time the tiles by the tile's Liberty views, as sign-off does, so
+  this miss does not show in them.
 
-  - Setup misses by 27.3 ps at SS on 51 endpoints: the tile reset, which
-    one merged register (``tile_rst_n[0]``, at x = 74 um) drives to all
-    eight tiles, into ``u_tile7``, ``u_tile3`` and ``u_tile6``, and 46
-    ``chain_so`` inputs by up to 7.9 ps. Hold misses by 4.6 ps at FF in
-    ``func`` on 103 endpoints and by 4.3 ps in ``shift`` on 71, all
-    ``chain_so`` inputs, whose window is narrower than the tile budgets
-    assume under the top's derates.
-  - Six pins are over the 320 ps slew limit at SS, the worst at 348.8 ps
-    on the scan connection from the S2 spine flop
-    ``spine_data_inverted[156]`` to ``[155]``.
-  - Flat timing (hierarchy run 7) misses setup by 67.5 ps at SS on the
-    tile reset into ``u_tile7`` and by 11.8 to 17.1 ps on the ``chain_so``
-    inputs, and hold by 12.9 ps at FF in ``func`` and by 18.1 ps in
-    ``shift`` on the ``chain_so`` inputs.
-
-  The views of top run 21 carry all of these.
-* The lower end of the ``mem_clk`` clock tree path in every Liberty view
-  (462.3 ps at SS, 340.4 ps at TT, 270.1 ps at FF) is the earliest tile
-  ``clk`` pin, not a register, as described under Clocks and modes. Take
-  the insertion from ``reports/hubli_scc_func_CORNER.tsv``.
+* In the Liberty views of top run 26g the ``mem_clk`` clock tree path at
+  SS is not the top's insertion. Its max (492.0 ps) is the latest tile
+  ``clk`` pin and lies below its min (586.5 ps), as described under Clocks
+  and modes. Take the insertion from ``reports/hubli_scc_func_CORNER.tsv``.
 * The Liberty views cover ``func`` only and time the tiles by their own
   Liberty views, so no path inside a tile appears. Their output arcs
   include the SDC's 4 fF load, which the tile's no longer do.
@@ -676,7 +719,7 @@ Known limits of the top's views
   and M5 north and south, M4 and M6 west). Since commit d97609f the top's
   own wires inside those strips are in it as the tile's are: the pieces of
   a pin's own wire join the pin and the other shapes are blocked (on top
-  run 26's final database 8,928 pieces and 1,803 shapes). Views written
+  run 26g 8,928 pieces and 1,815 shapes, ``build/views_t26g``). Views written
   before that commit leave them out, and a router could run a wire over a
   jog there, as the top's router did over the tile's on runs 24 and 25.
 * The netlist has no fill, tap or decap cells, and instantiates
