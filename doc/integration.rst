@@ -9,14 +9,21 @@ hand-off views and what you need to place, clock, reset, test and power
 it. Behaviour at the ports is in *Hubli-SCC interface*, and the reasons
 behind the sizes are in *Hubli-SCC specification*.
 
-The signed-off top is run 26g (``runs/top_26e_slvt_pairs.rst``): top run
-26 carried onto the tile abstract of commit d97609f and through the chain
-track, slew and four balance stages and the pair stage, on tile run 20. It
-gives SIGNOFF PASS (``runs/hubli_scc_signoff.txt``, with its outputs in
-``build/signoff26g/hubli_scc``). Its views were written by ``make
-views-top`` on it (``build/views_t26g``, see that record). Its port clock
-skew, skew across the hierarchy, IR maps and Vt mix are also in the
-README's targets table.
+The signed-off top is run 27 (``runs/top_27_flat_balance.rst``): top run
+26g (``runs/top_26e_slvt_pairs.rst``, top run 26 carried onto the tile
+abstract of commit d97609f and through the chain track, slew and four
+balance stages and the pair stage, on tile run 20) through two more
+balance stages, which changed ``chain_so`` port buffer masters and put 36
+more pair buffers before ``chain_so`` pads. It gives SIGNOFF PASS
+(``runs/hubli_scc_signoff.txt``, with its outputs in
+``build/signoff27/hubli_scc``). Its views were written by ``make
+views-top`` on it (``build/views_t27g``). Its port clock skew, skew across
+the hierarchy, IR maps and Vt mix are also in the README's targets table.
+The sections below give run 26g's figures where the two stages change
+nothing that they describe (pins, clock insertion, scan chains, bumps and
+IR: hierarchy run 17 on run 27 reads the same skew and IR figures as
+hierarchy run 16 on run 26g), and run 27's for the port buffers, the Vt
+mix and the known limits.
 
 Every figure below names the run that made it. Tile run 20 is the routed
 tile in ``build/scc_tile20``, which gives SIGNOFF PASS
@@ -354,22 +361,25 @@ Known limits of the tile's views
   top applies over the whole insertion of both the reference register and
   the tile, so it is too narrow for the top's insertion of about 700 ps at
   SS and 400 ps at FF (*Tile port budgets*, Clock window at the chain
-  ports). On top run 26g the chain balance and pair stages centre each
+  ports). On top run 27 the chain balance and pair stages centre each
   ``chain_so`` input in that window with its port buffer, and the top's
-  sign-off meets setup and hold there (``runs/top_26e_slvt_pairs.rst``).
-  Flat timing still misses, and ``flat-timing`` stays open in
-  ``signoff/pending``.
+  sign-off meets setup and hold there (``runs/top_27_flat_balance.rst``).
+  Flat timing still misses on three inputs, and ``flat-timing`` stays open
+  in ``signoff/pending``.
 
 * A path inside the tile does not appear in its Liberty view, so the top's
-  slack leaves it out. Flat timing of hierarchy run 16 (top run 26g) reads
-  the worst ``chain_so`` input of each tile at -1.6 to -3.1 ps of setup at
-  SS, and meets hold (+0.3 ps at FF in ``func``, +2.9 ps at FF in ``shift``). The
-  sign-off of top run 26g, which times the tile by this view, reads
-  +0.135 ps of setup at SS and +0.543 ps of hold at FF in ``func`` on the
-  same inputs. A reading of every ``chain_so`` input in both analyses puts
-  sign-off's setup 0.64 to 3.38 ps above flat timing's (median 3.01 ps), and
-  hold -1.43 to +1.26 ps off it (``runs/top_26e_slvt_pairs.rst``, Hierarchy
-  run 16). Where the difference comes from was not traced.
+  slack leaves it out. The view also takes its pins as lumped
+  capacitances, where the tile's nets behind them are resistive (576 ohm
+  between ``clk`` and the root buffer): on top run 26g sign-off through
+  the view read every ``chain_so`` input's setup at SS 0.64 to 3.38 ps
+  better than flat timing (median 3.01 ps) and hold at FF 1.43 ps worse to
+  1.26 ps better (*Tile port budgets*, Views against flat timing). Top run
+  27 is padded to both; flat timing of hierarchy run 17 reads three inputs
+  0.47 to 0.98 ps short of setup at SS and meets hold (+0.5 ps at FF in
+  ``func``, +2.9 ps at FF in ``shift``), where sign-off reads +0.563 ps of
+  setup and +0.246 ps of hold (``runs/top_27_flat_balance.rst``). A parent
+  that times the tile by these views should allow for that difference or
+  time the tile flat.
 
 * The abstract has no antenna data.
 * The netlist has no fill, tap or decap cells. Use the GDS for LVS.
@@ -412,12 +422,12 @@ stages resized some of them. The ``chain_so`` buffers are the pads that
 the chain balance stages chose:
 
 ==========================================  =====  ===========================================
-ports                                       count  buffer on top run 26g
+ports                                       count  buffer on top run 27
 ==========================================  =====  ===========================================
 ``chain_si_K``, ``chain_ce_K``,             4,112  BUFx2, RVT
 ``chain_se_K``
 ``chain_so_K``                              4,096  HB1xp67 to HB4xp67 and BUFx2 to BUFx6f,
-                                                   945 RVT, 3,036 LVT and 115 SLVT
+                                                   823 RVT, 2,889 LVT and 384 SLVT
 ``stim_data``, ``stim_valid``               257    HB4xp67, RVT
 ``stim_ready``, ``resp_data``,              258    BUFx2, RVT
 ``resp_valid``
@@ -429,8 +439,9 @@ ports                                       count  buffer on top run 26g
 ``mem_rst_n``, ``fab_rst_n``                2      BUFx2, RVT
 ==========================================  =====  ===========================================
 
-On 13 ``chain_so`` inputs (5 of ``u_tile3`` and 8 of ``u_tile7``) the pair
-stage put a second ladder buffer between the port and its pad. The table
+On 49 ``chain_so`` inputs the pair stage (13) and the balance stage 8_13
+(36) put a second ladder buffer between the port and its pad (top run 27,
+read from its ``final.odb``; run 26g had the 13). The table
 counts that buffer there, and the pad follows it. The buffers
 sit a median 2.2 um from their pins, and 62 of the 73 ``scan_in`` buffers
 5 to 13 um. The 40 AHB inputs that no logic reads (``ahb_haddr[1:0]``,
@@ -667,15 +678,16 @@ on VDD (``clock_feed_2``) and 1.42% on VSS (``clock_delay_791`` at 3.7,
 Vt mix
 ~~~~~~
 
-On top run 26g the top's own cells are 23,578: 20,076 RVT, 3,374 LVT and
-128 SLVT (0.54%). The SLVT cells are 117 ``chain_so`` pads and 11 of the
-13 buffers that the pair stage put before a pad. Their delay grows least
+On top run 27 the top's own cells are 23,614: 19,954 RVT, 3,230 LVT and
+430 SLVT (1.82%). The SLVT cells are 384 ``chain_so`` pads and 46 of the
+49 buffers that the pair and balance stages put before a pad (run 26g:
+23,578 cells, 128 SLVT). Their delay grows least
 from FF to SS, and so widens those inputs' window between setup at SS and
 hold at FF. SLVT is on the top flow's dont-use list for every other cell. With the eight tiles of
-run 20 the partition has 210,010 cells, 3,838 of them LVT (58 in each
-tile) and 128 SLVT (0.06%), against the limit of 35% SLVT (``make
-vt-mix`` of hierarchy run 16 on ``build/scc_tile20/final.odb`` and
-``build/hubli_scc26g/final.odb``, ``runs/top_26e_slvt_pairs.rst``).
+run 20 the partition has 210,046 cells, 3,694 of them LVT (58 in each
+tile) and 430 SLVT (0.20%), against the limit of 35% SLVT (``make
+vt-mix`` of hierarchy run 17 on ``build/scc_tile20/final.odb`` and
+``build/hubli_scc27/final.odb``, ``runs/top_27_flat_balance.rst``).
 
 Signatures
 ~~~~~~~~~~
@@ -688,20 +700,22 @@ memory domain and returns ERROR while the memory domain is in reset.
 Known limits of the top's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Top run 26g gives SIGNOFF PASS with 29 checks passed
-  (``runs/hubli_scc_signoff.txt``, ``build/signoff26g/hubli_scc/report.json``).
-  The worst setup is +0.135 ps at SS (``chain_so_7[266]`` into
-  ``u_tile7``), and the worst hold +0.543 ps at FF in ``func`` and +0.6 ps
-  in ``shift`` (``chain_so_6[0]`` into ``u_tile6``). No pin is over the
-  320 ps slew limit (312.5 ps at worst, at SS). Routing has no marker, and
-  DRC and LVS pass. The margins on the ``chain_so`` inputs are thin,
-  because the last balance centred their pads on a 0.6 ps hold margin and
-  a 0 ps setup margin (``runs/top_26e_slvt_pairs.rst``).
+* Top run 27 gives SIGNOFF PASS with 29 checks passed
+  (``runs/hubli_scc_signoff.txt``, ``build/signoff27/hubli_scc/report.json``).
+  The worst setup is +0.563 ps at SS (``u_tile3`` into ``sig_data[7]``),
+  and the worst hold +0.246 ps at FF in ``func`` (``chain_so_2[12]`` into
+  ``u_tile2``) and +0.3 ps in ``shift``. No pin is over the 320 ps slew
+  limit. Routing has no marker, and DRC and LVS pass. The margins on the
+  ``chain_so`` inputs are thin, because the last balances centred their
+  pads on a 0.6 ps hold margin and a 0 ps setup margin in the flow's view,
+  and because the port delays count from the register nearest the mean
+  arrival, whose choice can move every input by up to 0.9 ps
+  (``runs/top_27_flat_balance.rst``).
 
-* Flat timing across the hierarchy (hierarchy run 16) misses setup by
-  3.1 ps at SS on ``chain_so_3[325]`` into ``u_tile3``, and by 1.6 to
-  3.1 ps on the worst ``chain_so`` input of each tile. It meets hold
-  (+0.3 ps at FF in ``func``, +4.5 ps at SS and +2.9 ps at FF in
+* Flat timing across the hierarchy (hierarchy run 17) misses setup at SS
+  on three inputs: ``chain_so_7[6]`` into ``u_tile7`` (-0.98 ps),
+  ``chain_so_7[479]`` (-0.66 ps) and ``chain_so_2[479]`` (-0.47 ps). It
+  meets hold (+0.5 ps at FF in ``func``, +4.5 ps at SS and +2.9 ps at FF in
   ``shift``). It is the one open row of ``signoff/pending``. The top's
   views time the tiles by the tile's Liberty views, as sign-off does, so
   this miss does not show in them.

@@ -291,3 +291,44 @@ transition and 53.8 ps at 40 ps.
 Until top run 24 the top's padding stage added 5% of the tile's insertion to
 the clock uncertainty at the tile pins in place of the missing derates;
 with the derates in the views that margin is gone.
+
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On top run 26g, sign-off through these views read every ``chain_so``
+input's setup at SS 0.6 to 3.4 ps better than flat timing did (4,065 of
+4,096 inputs 2.4 to 3.4 ps; the eight ``chain_so[475]`` inputs 0.6 to
+1.3 ps), and its hold at FF 1.4 ps worse to 1.3 ps better (median 0.5 ps
+worse). Both analyses were read input by input, by hand, in sessions set
+up as sign-off's and as ``make flat-timing``'s.
+
+On ``u_tile3/chain_so[325]`` (sign-off +0.15 ps, flat timing -3.12 ps) the
+data reach the tile pin at the same time in both (1453.41 ps), and the
+whole difference lies in the capture clock, which reaches ``u_tile3``'s
+root buffer output 3.3 ps later through the view:
+
+* 2.7 ps at the top's ``BUFx5_ASAP7_75t_R`` in front of the tile's clock
+  pin. Sign-off loads it with the view's pin as one capacitance (8.2 fF
+  with the top's wire: 35.4 ps at SS, early), flat timing with the tile's
+  clock net, whose 576 ohm between the pin and the root buffer shield
+  most of it (32.8 ps).
+* 0.6 ps in the view's own insertion, which starts from an ideal edge at
+  the pin (30 ps at SS) and adds the net's wire delay and a slower edge
+  at the root buffer (38 ps).
+
+The data side has errors of the same kind, input by input: the pad drives
+the view's input pin as one capacitance, and the view's checks take an
+ideal edge at the pin with the tile's wire to its first cell behind it. On
+``u_tile0/chain_so[475]`` at FF flat timing reads 7.5 ps from the pad's
+output to the tile's first cell, where sign-off reads 1.0 ps to the pin.
+
+A correction of the clock pin alone was tried and not kept: the top's
+driver on the tile's extracted clock net against the view's lumped pin,
+measured on the tile alone, moved setup by +3.76 ps and hold by -1.70 ps
+at SS and by +2.12 and -1.68 ps at FF. Sign-off through views corrected so
+read setup 0.37 to 3.12 ps worse than flat timing and hold 0.24 to 2.94 ps
+better, so that hold would read better in sign-off than in flat timing at
+every input. The views stay as described above, and the top's last two
+balance stages (8_13 and 8_14) meet flat timing and the views both, with
+each input's gap measured on the stage's own wires
+(``flow/hubli_scc/chain_balance.tcl``, ``runs/top_27_flat_balance.rst``).

@@ -428,6 +428,20 @@ lie a few ps apart, and a fourth balance on the pairs' route
 (``BALANCE_STAGE=8_12``), which scores a paired input's pad first and
 the buffer before it next.
 
+Flat timing reads the ``chain_so`` inputs' setup at SS about 3 ps worse
+than sign-off does through the tile's views (document Tile port budgets,
+section Views against flat timing), so the last two stages pad to both
+(``runs/top_27_flat_balance.rst``). Each runs three flat sessions of both
+levels on its own netlist and wires (``scripts/flat_gaps.tcl``), takes each
+input's gap between its own view and flat timing, and needs the view's
+hold margin and setup first and flat timing's setup and hold with 0.3 ps
+beside them. Stage 8_13 pairs the inputs that one master leaves short on
+the same route, and stage 8_14 balances once more on 8_13's route. Both
+analyses count the port delays from the register nearest the mean arrival;
+a reroute can move that choice among registers whose late arrivals lie up
+to 0.9 ps apart, which moves every input's setup by as much (run 27:
+0.94 ps, three inputs short in flat timing).
+
 Until run 25b the ladder was BUFx2, HB1xp67 and HB2xp67 in RVT, and the
 first master that met both was taken. On the tile views with derates the
 step between two of those masters moved hold at FF by a few ps and setup

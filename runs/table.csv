@@ -124,3 +124,5 @@ top-26f,hubli_scc,sign-off stopped after slack and IR (func SS setup; worst hold
 top-26f,hubli_scc,flat timing (hierarchy run 15; func SS setup; func FF hold),-3.5,,0.3,,,,netlist and SPEF of run tile-20,runs/top_26e_slvt_pairs.rst
 top-26g,hubli_scc,sign-off (SIGNOFF PASS; func SS setup; worst hold of both modes),0.135,0,0.543,,0,3839,views of run tile-20 with the d97609f abstract,runs/top_26e_slvt_pairs.rst
 top-26g,hubli_scc,flat timing (hierarchy run 16; func SS setup; func FF hold),-3.1,,0.3,,,,netlist and SPEF of run tile-20,runs/top_26e_slvt_pairs.rst
+top-27,hubli_scc,sign-off (SIGNOFF PASS; func SS setup; worst hold of both modes),0.563,0,0.246,,0,3844,views of run tile-20 with the d97609f abstract,runs/top_27_flat_balance.rst
+top-27,hubli_scc,flat timing (hierarchy run 17; func SS setup; func FF hold),-1.0,,0.5,,,,netlist and SPEF of run tile-20,runs/top_27_flat_balance.rst

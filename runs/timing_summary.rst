@@ -5,10 +5,10 @@ Timing of both levels by mode and corner
 its own SDC, one OpenSTA session per mode and corner, and writes the worst
 setup and hold slack, the number of failing endpoints and the ten worst
 endpoints each way to ``runs/timing/LEVEL_MODE_CORNER.txt``. The tile is
-tile run 20 and the top run top-26g (``runs/top_26e_slvt_pairs.rst``) with
+tile run 20 and the top run top-27 (``runs/top_27_flat_balance.rst``) with
 the tile's corrected views of run 20 and the abstract of commit d97609f
 (``make timing-excerpts EXCERPT_TILE_SIGNOFF=build/signoff20/scc_tile
-EXCERPT_TOP_SIGNOFF=build/signoff26g/hubli_scc
+EXCERPT_TOP_SIGNOFF=build/signoff27/hubli_scc
 EXCERPT_TILE_VIEWS=build/tile20_views5``; the tile's files are unchanged
 from the run on top-21).
 These sessions are the project's own, not sign-off's: in shift the SDC
@@ -17,7 +17,10 @@ and the gated registers are not timed, where sign-off times them. They
 read the netlist and the kit's Liberty, where sign-off reads the database
 and a copy of the kit's sequential Liberty whose clock gate arcs drop their
 ``when`` conditions (40 lines differ at SS); that is the likely cause of
-the different counts, not confirmed by a run. On top-26g the top's func
+the different counts, not confirmed by a run. On top-27 the top's func
+setup at SS reads +0.6 ps here against sign-off's +0.563 ps, func hold at
+FF +0.2 ps against +0.246 ps, and shift hold at FF +2.9 ps against
+sign-off's +0.3 ps. On top-26g the top's func
 setup at SS reads +0.1 ps here against sign-off's +0.135 ps, func hold at
 FF +0.4 ps against +0.543 ps, and shift hold at FF +2.9 ps against
 sign-off's +0.6 ps. On top-26d they read -4.2 ps (48 endpoints) against
@@ -34,14 +37,15 @@ scc_tile   func   FF      +141.4       0           +1.2         0
 scc_tile   shift  SS      +6389.3      0           +31.8        0
 scc_tile   shift  TT      +6554.3      0           +17.7        0
 scc_tile   shift  FF      +6640.9      0           +6.4         0
-hubli_scc  func   SS      +0.1         0           +3.4         0
+hubli_scc  func   SS      +0.6         0           +3.4         0
 hubli_scc  func   TT      +105.6       0           +3.7         0
-hubli_scc  func   FF      +157.7       0           +0.4         0
+hubli_scc  func   FF      +157.7       0           +0.2         0
 hubli_scc  shift  SS      +918.4       0           +6.5         0
 hubli_scc  shift  TT      +947.3       0           +8.8         0
 hubli_scc  shift  FF      +960.0       0           +2.9         0
 =========  =====  ======  ===========  ==========  ===========  ==========
 
-On top-26g no endpoint of either level misses in these sessions; the
-top's thinnest are ``chain_so`` inputs (setup at SS, hold at FF), whose
-pads were centred on sign-off's view of them (``runs/top_26e_slvt_pairs.rst``).
+On top-27 no endpoint of either level misses in these sessions; the
+top's thinnest are a tile output into ``sig_data[7]`` (setup at SS) and
+``chain_so`` inputs (hold at FF), whose pads were centred on sign-off's
+view of them and on flat timing (``runs/top_27_flat_balance.rst``).

@@ -13,24 +13,25 @@ port on the fabric clock for the MISR enables and the signatures.
 ![Routed scc_tile, cells by class (north edge: chain-side band)](runs/scc_tile_routed.png)
 
 **Status: both levels give SIGNOFF PASS; flat timing across the
-hierarchy is open.** The tile gives SIGNOFF PASS at its own level with
-chain-side hold budgets of its own (tile run 20,
+hierarchy is open on three inputs.** The tile gives SIGNOFF PASS at its own
+level with chain-side hold budgets of its own (tile run 20,
 `runs/scc_tile_signoff.txt`). The top gives SIGNOFF PASS with 29 checks
-passed on run 26g, and with 30 under `--release` (`runs/hubli_scc_signoff.txt`,
-`runs/hubli_scc_release_signoff.txt`, `runs/top_26e_slvt_pairs.rst`):
-run 26d carried through three stages on the `chain_so` inputs, a balance
-with SLVT pads, a stage that pairs two ladder buffers where no single pad
-master centres an input, and a last balance (commits 6c01e50, 0b5cdc6 and
-22aa727). Setup at SS is +0.135 ps and hold at FF +0.543 ps, both on
-`chain_so` inputs; routing (no marker), DRC, LVS, electrical, grid, IR,
-clocks, crossings, SDC, bench, coverage, mutants, equivalence and
-gate-level simulation pass. Flat timing across the hierarchy still misses
-setup at SS by 3.1 ps on `chain_so` inputs, where it reads about 3 ps below
-the tile's timing views; its hold, skew (95.0 ps at SS) and the IR maps
-pass (hierarchy run 16). Run 26g is rebuilt from committed files only
-through the abstract swap and `make -o` from run 26's chain balance
-database, not by `make` from an empty `build/`. The picture below is run
-26g.
+passed on run 27 (`runs/hubli_scc_signoff.txt`,
+`runs/top_27_flat_balance.rst`): run 26g carried through two balance
+stages that pad the `chain_so` inputs to flat timing as well as to the
+tile's timing views, the first with pairs of ladder buffers (commit
+1d99cb8). Setup at SS is +0.563 ps and hold at FF +0.246 ps; routing (no
+marker), DRC, LVS, electrical, grid, IR, clocks, crossings, SDC, bench,
+coverage, mutants, equivalence and gate-level simulation pass. Flat timing
+across the hierarchy misses setup at SS on three `chain_so` inputs (-0.98,
+-0.66 and -0.47 ps; run 26g: -3.1 ps on 282 inputs); its hold, skew (95.0 ps
+at SS) and the IR maps pass (hierarchy run 17). The tile's views read these
+inputs about 3 ps of setup better than flat timing does, because the top's
+timer takes the view's pins as lumped capacitances where the tile's nets
+are resistive (`doc/tile_budgets.rst`, Views against flat timing). Run 27
+is rebuilt from committed files only through the abstract swap and `make
+-o` from run 26's chain balance database, not by `make` from an empty
+`build/`. The picture below is run 27.
 
 The tile's Liberty views as `write_timing_model` writes them leave the
 tile's derates out of every setup and hold arc and take every pin at a
@@ -116,19 +117,19 @@ CI.
 | mutants | the sign-off tool's bars | pass, both levels | tile sign-off; top sign-off |
 | top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,323 synthesized (sign-off's count) after clock-gating the FIFO; 7,351 on top-22 with one tile reset register per column | top sign-off; top-22 sign-off; runs/top_cells.rst |
 | top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top sign-off, top-21 |
-| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written. top-26: 8 end-of-line markers left by the last ECO stage and the chain balance stage at the tile pin `scan_in[5]` (440.2 mm). top-26d: no router marker after the chain track stage (31 min 54 s) and the second balance (44 min 7 s), both without a pass bound (440.4 mm). top-26g: no router marker after the third balance (49 min), the pair stage and the fourth balance, each without a pass bound (440.4 mm) | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst; top-26 sign-off, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst |
-| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) on the tile views without derates. top-24, on the corrected views: -20.8 ps on 547 endpoints (535 `chain_so` inputs, worst -16.1 ps; the far tiles' `stim` and `cfg` pins, -20.8 ps). top-25, built on the corrected views: -12.1 ps on 446 (444 `chain_so` inputs and `scan_in[32]`). top-25b (run 25 through the chain balance stage): -12.4 ps on 123, TNS -0.24 ns. top-26 (the wider, centred pads): -9.3 ps on 51, TNS -0.136 ns. top-26d (chain track stage and a second balance): -4.4 ps on 52, TNS -0.063 ns, all `chain_so`. top-26g (SLVT pads, pairs and two more balances): +0.135 ps, met at every corner (run 26f, before the last balance: -0.33 ps on 2) | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst |
-| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). top-24, on the corrected views: -1.4 ps in func at FF (8 `chain_so` inputs), -0.2 ps in shift (1), met at SS and TT. top-25: -13.4 ps in func and shift at FF (700 and 703 `chain_so` inputs), -8.2 ps at TT, -4.5 ps at SS. top-25b: -4.4 ps in func at FF (136), -4.3 ps in shift (129), met at SS and TT. top-26: -5.8 ps at FF on 55 in func and shift, met at SS and TT. top-26d: -3.0 ps in func at FF (24), -3.4 ps in shift (36), all `chain_so`, met at SS and TT. top-26g: +0.543 ps in func at FF, +0.6 ps in shift at FF, met at SS and TT | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst |
-| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over; top-26: 2 pins over, 354.3 ps (one net, not traced); top-26d: none over (a last slew stage after the chain track stage); top-26g: none over | top sign-off, top-21; top-22 and top-23 sign-offs; top-26 sign-off; top-26d sign-off; top-26g sign-off |
-| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met. top-25: setup -12.1 ps at SS, hold -12.9 ps at FF, all but one path on `chain_so`, within about 2 ps of sign-off. top-25b: setup -12.4 ps at SS, hold -6.1 ps at FF in func, -4.8 ps in shift. top-26: setup -14.2 ps at SS, hold -5.8 ps at FF in func, shift met. top-26d: setup -7.6 ps at SS, hold -2.7 ps at FF in func, shift met. top-26g: setup -3.1 ps at SS (`chain_so` -1.6 to -3.1 ps by tile, about 3 ps below sign-off on the tile views), hold +0.3 ps at FF in func, shift met (hold +4.5 ps at SS, +2.9 ps at FF) | `make flat-timing`, hierarchy runs 7 (top-21) to 12 (top-25b), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, hierarchy run 16, runs/top_26e_slvt_pairs.rst |
-| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass. top-25: 79.2 ps at SS and 50.8 ps at FF, 3.7 ps within `fab_clk`: pass; top-25b: 79.5 and 50.9 ps: pass. top-26: 87.5 ps at SS and 63.3 ps at FF: pass. top-26d: 94.8 ps at SS and 61.6 ps at FF: pass. top-26g: 95.0 ps at SS and 61.5 ps at FF, 6.8 ps within `fab_clk`: pass | `make skew`, hierarchy runs 7 to 12, runs/hier_skew.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst |
-| top port clock skew | 50 ps | within the limit at every corner (top-21); top-26d: `mem_clk` 18.7 ps at SS, 30.3 ps at TT, 37.9 ps at FF in func; top-26g: `mem_clk` 18.9 ps at SS, 30.2 ps at TT, 37.7 ps at FF in func | top sign-off, top-21; top-26d sign-off; top-26g sign-off |
-| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221%. top-26d: pass, the top's own cells 1.653% VDD and 1.671% VSS, every sum at 1.25 times within 2.221%. top-26g: pass, the top's own cells 1.653% VDD and 1.671% VSS, the top's share 0.734 to 1.524% at the tiles, every sum at 1.25 times within 2.221%; before the fixes, on a copy of the same top, 2.152 to 3.935% at the tiles and 24.98% VDD at the top's own cells (`runs/ir_before_routed`, `runs/ir_after_routed`) | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst |
-| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776); top-25 and top-25b: DRC clean, one LVS short at the same `scan_out_3` jog of `u_tile5`. top-26: DRC and LVS pass; routing fails on 8 end-of-line markers at the tile pin `scan_in[5]`. top-26d, on the abstract of commit d97609f: routing, DRC and LVS pass. top-26g: routing, DRC and LVS pass | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off |
-| Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22; top-26g: 0.06% of 210,010 (128 SLVT, all `chain_so` pads and pair buffers, in the top's own 23,578; 3,374 LVT) | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22); `make vt-mix` on top-26g (runs/top_26e_slvt_pairs.rst) |
+| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written. top-26: 8 end-of-line markers left by the last ECO stage and the chain balance stage at the tile pin `scan_in[5]` (440.2 mm). top-26d: no router marker after the chain track stage (31 min 54 s) and the second balance (44 min 7 s), both without a pass bound (440.4 mm). top-26g: no router marker after the third balance (49 min), the pair stage and the fourth balance, each without a pass bound (440.4 mm). top-27: no router marker after the two balances to flat timing, each without a pass bound (stages of 46 and 34 min, 440.4 mm) | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst; top-26 sign-off, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst; top-27 sign-off, runs/top_27_flat_balance.rst |
+| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) on the tile views without derates. top-24, on the corrected views: -20.8 ps on 547 endpoints (535 `chain_so` inputs, worst -16.1 ps; the far tiles' `stim` and `cfg` pins, -20.8 ps). top-25, built on the corrected views: -12.1 ps on 446 (444 `chain_so` inputs and `scan_in[32]`). top-25b (run 25 through the chain balance stage): -12.4 ps on 123, TNS -0.24 ns. top-26 (the wider, centred pads): -9.3 ps on 51, TNS -0.136 ns. top-26d (chain track stage and a second balance): -4.4 ps on 52, TNS -0.063 ns, all `chain_so`. top-26g (SLVT pads, pairs and two more balances): +0.135 ps, met at every corner (run 26f, before the last balance: -0.33 ps on 2). top-27 (two balances to flat timing as well): +0.563 ps (`u_tile3` into `sig_data[7]`), met at every corner | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst; top-27 sign-off, runs/top_27_flat_balance.rst |
+| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). top-24, on the corrected views: -1.4 ps in func at FF (8 `chain_so` inputs), -0.2 ps in shift (1), met at SS and TT. top-25: -13.4 ps in func and shift at FF (700 and 703 `chain_so` inputs), -8.2 ps at TT, -4.5 ps at SS. top-25b: -4.4 ps in func at FF (136), -4.3 ps in shift (129), met at SS and TT. top-26: -5.8 ps at FF on 55 in func and shift, met at SS and TT. top-26d: -3.0 ps in func at FF (24), -3.4 ps in shift (36), all `chain_so`, met at SS and TT. top-26g: +0.543 ps in func at FF, +0.6 ps in shift at FF, met at SS and TT. top-27: +0.246 ps in func at FF (`chain_so_2[12]`), +0.3 ps in shift at FF, met at SS and TT | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst; top-27 sign-off, runs/top_27_flat_balance.rst |
+| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over; top-26: 2 pins over, 354.3 ps (one net, not traced); top-26d: none over (a last slew stage after the chain track stage); top-26g: none over; top-27: none over | top sign-off, top-21; top-22 and top-23 sign-offs; top-26 sign-off; top-26d sign-off; top-26g sign-off; top-27 sign-off |
+| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met. top-25: setup -12.1 ps at SS, hold -12.9 ps at FF, all but one path on `chain_so`, within about 2 ps of sign-off. top-25b: setup -12.4 ps at SS, hold -6.1 ps at FF in func, -4.8 ps in shift. top-26: setup -14.2 ps at SS, hold -5.8 ps at FF in func, shift met. top-26d: setup -7.6 ps at SS, hold -2.7 ps at FF in func, shift met. top-26g: setup -3.1 ps at SS (`chain_so` -1.6 to -3.1 ps by tile, about 3 ps below sign-off on the tile views), hold +0.3 ps at FF in func, shift met (hold +4.5 ps at SS, +2.9 ps at FF). top-27: setup -1.0 ps at SS on three `chain_so` inputs (`chain_so_7[6]` -0.98, `chain_so_7[479]` -0.66, `chain_so_2[479]` -0.47 ps), every other input +0.17 ps or more; hold +0.5 ps at FF in func, shift met (hold +4.5 ps at SS, +2.9 ps at FF) | `make flat-timing`, hierarchy runs 7 (top-21) to 12 (top-25b), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, hierarchy run 16, runs/top_26e_slvt_pairs.rst; top-27 sign-off, hierarchy run 17, runs/top_27_flat_balance.rst |
+| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass. top-25: 79.2 ps at SS and 50.8 ps at FF, 3.7 ps within `fab_clk`: pass; top-25b: 79.5 and 50.9 ps: pass. top-26: 87.5 ps at SS and 63.3 ps at FF: pass. top-26d: 94.8 ps at SS and 61.6 ps at FF: pass. top-26g: 95.0 ps at SS and 61.5 ps at FF, 6.8 ps within `fab_clk`: pass. top-27: the same figures: pass | `make skew`, hierarchy runs 7 to 12, runs/hier_skew.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst; hierarchy run 17, runs/top_27_flat_balance.rst |
+| top port clock skew | 50 ps | within the limit at every corner (top-21); top-26d: `mem_clk` 18.7 ps at SS, 30.3 ps at TT, 37.9 ps at FF in func; top-26g and top-27: `mem_clk` 18.9 ps at SS, 30.2 ps at TT, 37.7 ps at FF in func | top sign-off, top-21; top-26d sign-off; top-26g sign-off; top-27 sign-off |
+| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221%. top-26d: pass, the top's own cells 1.653% VDD and 1.671% VSS, every sum at 1.25 times within 2.221%. top-26g: pass, the top's own cells 1.653% VDD and 1.671% VSS, the top's share 0.734 to 1.524% at the tiles, every sum at 1.25 times within 2.221%; before the fixes, on a copy of the same top, 2.152 to 3.935% at the tiles and 24.98% VDD at the top's own cells (`runs/ir_before_routed`, `runs/ir_after_routed`). top-27: pass, the same figures at the top's own cells and tiles, every sum at 1.25 times within 2.222% | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst; hierarchy run 17, runs/top_27_flat_balance.rst |
+| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776); top-25 and top-25b: DRC clean, one LVS short at the same `scan_out_3` jog of `u_tile5`. top-26: DRC and LVS pass; routing fails on 8 end-of-line markers at the tile pin `scan_in[5]`. top-26d, on the abstract of commit d97609f: routing, DRC and LVS pass. top-26g and top-27: routing, DRC and LVS pass | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off; top-27 sign-off |
+| Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22; top-26g: 0.06% of 210,010 (128 SLVT, all `chain_so` pads and pair buffers, in the top's own 23,578; 3,374 LVT); top-27: 0.20% of 210,046 (430 SLVT, all `chain_so` port buffers and pair buffers, in the top's own 23,614; 3,230 LVT) | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22); `make vt-mix` on top-26g (runs/top_26e_slvt_pairs.rst) and top-27 (runs/top_27_flat_balance.rst) |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy runs 7 (top-21) and 8 (top-22, the same widths) |
 
-![Routed top, run top-26g: head at the west, eight tiles, spine between the rows](runs/top_26g_routed.png)
+![Routed top, run top-27: head at the west, eight tiles, spine between the rows](runs/top_27_routed.png)
 
 ## Release 1.0
 
