@@ -733,7 +733,8 @@ Known limits of the top's views
   and M5 north and south, M4 and M6 west). Since commit d97609f the top's
   own wires inside those strips are in it as the tile's are: the pieces of
   a pin's own wire join the pin and the other shapes are blocked (on top
-  run 26g 8,928 pieces and 1,815 shapes, ``build/views_t26g``). Views written
+  run 26g 8,928 pieces and 1,815 shapes, ``build/views_t26g``; top run
+  27 8,928 and 1,807, ``build/views_t27g``). Views written
   before that commit leave them out, and a router could run a wire over a
   jog there, as the top's router did over the tile's on runs 24 and 25.
 * The netlist has no fill, tap or decap cells, and instantiates

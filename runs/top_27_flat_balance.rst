@@ -190,6 +190,30 @@ On run 27 the ``chain_so`` port buffers are 2,889 LVT, 823 RVT and 384
 SLVT (run 26g: 3,036, 945 and 115), and 49 inputs carry a pair buffer
 (13 from stage 8_11, 36 from 8_13), read from ``final.odb``.
 
+Release checks, views and excerpts of run 27
+--------------------------------------------
+
+* ``signoff run signoff/hubli_scc.toml ... --release --out
+  build/signoff27_rel/hubli_scc`` with tile run 20's sign-off beside it
+  (``build/signoff27_rel/scc_tile``): **SIGNOFF PASS, 30 passed**, the
+  record compared with ``runs/signoff.csv`` on 19 items
+  (``runs/hubli_scc_release_signoff.txt``). A first start without the
+  tile's run beside it failed ``levels`` (no run of the tile judged its
+  GDS) and ``record`` (power 17.7 mW without the tiles' own power) and was
+  run again.
+* ``make -j3 views-top VIEWS_OUT=build/views_t27g TOP_BUILD=build/hubli_scc27
+  TILE_BUILD=build/scc_tile20`` (the tile's views copied from
+  ``build/views_t26g``): every view; the 8,894 input checks at each corner
+  agree with the model within 0.001 ps; the abstract adds 8,928 pins' own
+  shapes to their pins and blocks 1,807 other shapes in the pin strips
+  (run 26g: 1,815).
+* ``make timing-excerpts EXCERPT_TILE_SIGNOFF=build/signoff20/scc_tile
+  EXCERPT_TOP_SIGNOFF=build/signoff27/hubli_scc
+  EXCERPT_TILE_VIEWS=build/tile20_views5`` (``runs/timing``,
+  ``runs/timing_summary.rst``): no endpoint of either level misses in the
+  project's own sessions; the top's func setup at SS +0.6 ps, hold at FF
+  +0.2 ps.
+
 Reproducing
 -----------
 

@@ -31,7 +31,8 @@ timer takes the view's pins as lumped capacitances where the tile's nets
 are resistive (`doc/tile_budgets.rst`, Views against flat timing). Run 27
 is rebuilt from committed files only through the abstract swap and `make
 -o` from run 26's chain balance database, not by `make` from an empty
-`build/`. The picture below is run 27.
+`build/`. With `--release` run 27 gives SIGNOFF PASS with 30 passed
+(`runs/hubli_scc_release_signoff.txt`). The picture below is run 27.
 
 The tile's Liberty views as `write_timing_model` writes them leave the
 tile's derates out of every setup and hold arc and take every pin at a
@@ -84,9 +85,12 @@ commit 4f29bbf, `-D tile_views=build/tile20_views5`, `build/signoff26d`),
 and hierarchy run 14 the checks on it. "top-26g sign-off" is the same on
 run top-26g (run 26d through the stages of commits 6c01e50, 0b5cdc6 and
 22aa727, `-D top_build=build/hubli_scc26g`, `build/signoff26g`, with the
-committed pending rows), and hierarchy run 16 the checks on it;
-`runs/hubli_scc_signoff.txt` holds its output (SIGNOFF PASS), and the
-earlier sign-offs' outputs are in that file's history. `.ci/run` (`make ci`) passed on commit
+committed pending rows), and hierarchy run 16 the checks on it.
+"top-27 sign-off" is the same on run top-27 (run 26g through the stages of
+commit 1d99cb8, `-D top_build=build/hubli_scc27`, `build/signoff27`), and
+hierarchy run 17 the checks on it; `runs/hubli_scc_signoff.txt` holds its
+output (SIGNOFF PASS), and the earlier sign-offs' outputs are in that
+file's history. `.ci/run` (`make ci`) passed on commit
 b7aa2ae in a clean clone with an empty `build/` and an empty `HOME` (18
 min 23 s; the commits after it change records, the README and the
 integration notes only). It passed on 8972356 in a clean clone with an empty `build/` and an empty `HOME` (30
@@ -104,7 +108,7 @@ CI.
 |---|---|---|---|
 | throughput | 100% of cycles take a beat | 100.00% (`bench_stim_accept_pct`), both levels | tile sign-off; top sign-off |
 | latency | 5 stim to scan-in, 6 scan-out to response, equal on all tiles | 5 and 6 on all eight tiles, RTL and tile netlist | `make latency` (in `make ci`, and in the release run on 4242b92), runs/latency.rst |
-| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 561 flops on the routed top, with flop outputs delayed by one time unit in the simulation (the release run, without that delay, lost bits in the 8 head chains: a race of the zero-delay models, `runs/scan_shift.rst`) | `make scan-check`, `make scan-check-top` (top-21, 469 s; top-22 and top-23: PASS, 73 chains of 62 to 563 flops, 518 and 504 s; top-25: PASS, 62 to 562 flops, 561 s; top-26g: PASS, 73 chains of 62 to 562 flops, 413 s), runs/scan_shift.rst, runs/top_26e_slvt_pairs.rst |
+| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 561 flops on the routed top, with flop outputs delayed by one time unit in the simulation (the release run, without that delay, lost bits in the 8 head chains: a race of the zero-delay models, `runs/scan_shift.rst`) | `make scan-check`, `make scan-check-top` (top-21, 469 s; top-22 and top-23: PASS, 73 chains of 62 to 563 flops, 518 and 504 s; top-25: PASS, 62 to 562 flops, 561 s; top-26g: PASS, 73 chains of 62 to 562 flops, 413 s; top-27: PASS, the same chains, 534 s), runs/scan_shift.rst, runs/top_26e_slvt_pairs.rst, runs/top_27_flat_balance.rst |
 | reset | no unknown control output after reset | 5 tile and 28 top outputs known | `make xcheck` (in `make ci`, and in the release run on 4242b92), runs/xcheck.rst |
 | tile size | about 20,000 cells | 20,315 cells at `MAPPINGS` = 10 | runs/mappings.rst |
 | tile setup, SS, 5% OCV | 0 ps or better | +0.5 ps (+2.3 ps on tile run 19) | tile sign-off |
@@ -162,17 +166,18 @@ ran on run 21 in the working tree only.
   and record, because the tile's own run lay outside `build/signoff` in
   that working tree (`runs/release_1_0.rst`).
 
-Since release 1.0 the top has reached SIGNOFF PASS on run 26g (above),
-which is not a release: run 26g is built from run 26's chain balance
-database through the abstract swap and `make -o` of later commits
-(`runs/top_26c_track.rst` and `runs/top_26e_slvt_pairs.rst`, Reproducing),
-and `make signoff` from a clean checkout at a later commit, which would
-place and route the top afresh with today's flow (about six hours for the
-top alone on this machine), has not been run. `signoff run
-signoff/hubli_scc.toml --release` on run 26g (`build/signoff26g_rel`, with
-the tile's run 20 sign-off beside it) gives SIGNOFF PASS with 30 passed,
-its record compared with `runs/signoff.csv` on 19 items
-(`runs/hubli_scc_release_signoff.txt`).
+Since release 1.0 the top has reached SIGNOFF PASS on runs 26g and 27
+(above), which are not a release: both are built from run 26's chain
+balance database through the abstract swap and `make -o` of later commits
+(`runs/top_26c_track.rst`, `runs/top_26e_slvt_pairs.rst` and
+`runs/top_27_flat_balance.rst`, Reproducing), and `make signoff` from a
+clean checkout at a later commit, which would place and route the top
+afresh with today's flow (about six hours for the top alone on this
+machine), has not been run. `signoff run signoff/hubli_scc.toml --release`
+on run 27 (`build/signoff27_rel`, with the tile's run 20 sign-off beside
+it) gives SIGNOFF PASS with 30 passed, its record compared with
+`runs/signoff.csv` on 19 items (`runs/hubli_scc_release_signoff.txt`; run
+26g gave the same).
 
 ## RTL freeze
 
@@ -182,14 +187,15 @@ it an RTL change needs a reason from a report, a review or a failing test.
 ## Open items
 
 The closure work is tracked by class. Each item names the top run its
-figures come from: the latest is run 26g (`runs/top_26e_slvt_pairs.rst`),
-which gives SIGNOFF PASS and where only flat timing stays open; the older classes
+figures come from: the latest is run 27 (`runs/top_27_flat_balance.rst`),
+which gives SIGNOFF PASS and where only flat timing stays open, on three
+inputs; run 26g (`runs/top_26e_slvt_pairs.rst`) before it; the older classes
 keep the figures of runs 17 to 25b that closed or last measured them
 (`runs/top_17_balance.rst` to `runs/top_25_views.rst`). Tile figures come
 from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
 
 * Tile chain-side budgets and the `chain_so` window (closed in sign-off on
-  run 26g, flat timing open, see below): the tile
+  runs 26g and 27, flat timing open on three inputs, see below): the tile
   carries its own hold margin at the chain ports (`chain_so` min -12 ps,
   max 705 ps; chain outputs min -16 ps, max 710 ps) and signs off with them
   (tile runs 19 and 20). At the top the window that these budgets leave
@@ -278,8 +284,9 @@ from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
   in the head); the slew stage brought them to 5, one a short. The last
   ECO stage routes without a bound, and run 23 ended with no marker and
   LVS clean. The ECO and slew stages keep their seven-pass bound.
-* Setup and hold on the `chain_so` inputs (closed in sign-off on run 26g:
-  +0.135 ps of setup at SS and +0.543 ps of hold at FF; run 26d: -4.4 ps
+* Setup and hold on the `chain_so` inputs (closed in sign-off on run 27:
+  +0.563 ps of setup at SS and +0.246 ps of hold at FF; run 26g: +0.135 and
+  +0.543 ps; run 26d: -4.4 ps
   on 52 endpoints and -3.0 ps on 24, `runs/top_26e_slvt_pairs.rst`). On
   run 26d 79 of the 86 short inputs still had a window of +2.3 ps or more
   and 7 were below zero, each behind an HB2xp67 pad in RVT. A pad's own
@@ -292,9 +299,19 @@ from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
   the hierarchy still reads these inputs about 3 ps worse at SS than
   sign-off does on the tile's views (-3.1 ps on run 26g), with hold about
   the same in both (per input: setup 0.64 to 3.38 ps, hold -1.43 to
-  +1.26 ps between the views). Every input's window in flat timing is
-  2.7 ps or more; a pad balance held to both views would by these
-  readings leave two inputs short (by 0.97 and 0.49 ps) and was not run.
+  +1.26 ps between the views). The cause is the views' pin model: the
+  top's timer loads each tile pin as one capacitance and the view starts
+  from an ideal edge at the pin, where the tile's nets behind the pins are
+  resistive (576 ohm from `clk` to the root buffer: 3.3 ps of the 3.1 ps
+  gap on `chain_so_3[325]`; `doc/tile_budgets.rst`, Views against flat
+  timing). A correction of the views' clock pin was tried and not kept,
+  since hold would then read better in sign-off than in flat timing at
+  every input. Run 27 pads to both views instead (stages 8_13 with pairs
+  and 8_14, commit 1d99cb8): flat timing misses setup at SS on three
+  inputs, -0.98, -0.66 and -0.47 ps, two of them on the ladder's fastest
+  pad behind the tile's own hold cells; part of it is the register that
+  both analyses count the port delays from, which the final database
+  moved 0.94 ps later than stage 8_14 saw (`runs/top_27_flat_balance.rst`).
   The row stays in `signoff/pending`. History: what a pad can do for an input is setup at SS
   plus about 2.2 times hold at FF, and that sum is set by how the tile's
   clock pin moves against the SDC's reference register from FF to SS
@@ -356,8 +373,9 @@ from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
   was patched at each corner), and `make views-top` on run 26d wrote all
   the top's views, its derated Liberty at SS, TT and FF included
   (`build/views_t26d`, `runs/top_26c_track.rst`, Hand-off views), and
-again on the signed-off run 26g (`build/views_t26g`,
-`runs/top_26e_slvt_pairs.rst`, Hand-off views of run 26g). The
+again on the signed-off runs 26g (`build/views_t26g`,
+`runs/top_26e_slvt_pairs.rst`, Hand-off views of run 26g) and 27
+(`build/views_t27g`, `runs/top_27_flat_balance.rst`). The
   top's abstract carries its own wires in its pin strips since d97609f. The top's Liberty views give `mem_clk` a clock tree path
   whose low end is the earliest tile clock pin, without the tile's own
   insertion, at every corner; the cause was not traced, and the notes say
