@@ -39,10 +39,10 @@ if {![info exists ::writing_views] || !$::writing_views} {
 set outside [at_mean_arrival mem_clk]
 
 # Chain interface
-# The top keeps each tile's band registers within -10 to +15 ps of its own
+# The top keeps each tile's band registers within -10 to +6 ps of its own
 # mean arrival at SS, TT and FF, and flat timing reads the tile's hold up to
 # 6 ps worse than the tile alone. The derivation is in the document Tile
-# port budgets, section Chain ports.
+# port budgets, section Clock window at the chain ports.
 set chain_in [get_ports chain_so*]
 set chain_out [get_ports {chain_si* chain_ce chain_se}]
 set_input_delay {*}$outside -max 705 $chain_in

@@ -146,3 +146,21 @@ marker-proof-negative:
 	@grep "^mutant_proof: FAIL COUNTEREXAMPLE: marker-lost changes" $(PROOF_BUILD)/marker_lost.log || \
 		{ cat $(PROOF_BUILD)/marker_lost.log; echo "marker-proof-negative: the proof failed for another reason"; exit 1; }
 	@echo "marker-proof-negative: the lost marker was caught"
+
+# A shift session must free scan_en so that the clock gates pass the shift
+# clock (flow/hubli_scc/shift_scan_en.tcl): the procedure must report the
+# register behind the gate, and must fail where no register is gated
+.PHONY: shift-gate-check
+shift-gate-check:
+	@mkdir -p $(CHECKS_BUILD)
+	SHIFT_GATE_NETLIST=tests/cases/shift_gate.v sta -no_splash -exit tests/cases/shift_gate.tcl > $(CHECKS_BUILD)/shift_gate.log 2>&1 || \
+		{ cat $(CHECKS_BUILD)/shift_gate.log; echo "shift-gate-check: FAIL on the gated register"; exit 1; }
+	@grep -E "^shift-gate-check: 1 of 2 register data pins have a hold check with scan_en held, 2 with scan_en free" $(CHECKS_BUILD)/shift_gate.log
+	@grep -E "^shift-gate-check: worst hold over the 1 data pins .* at u_gated/D" $(CHECKS_BUILD)/shift_gate.log || \
+		{ cat $(CHECKS_BUILD)/shift_gate.log; echo "shift-gate-check: FAIL the gated register was not reported"; exit 1; }
+	@if SHIFT_GATE_NETLIST=tests/cases/shift_no_gate.v sta -no_splash -exit tests/cases/shift_gate.tcl \
+		> $(CHECKS_BUILD)/shift_no_gate.log 2>&1; then \
+		cat $(CHECKS_BUILD)/shift_no_gate.log; echo "shift-gate-check: FAIL the procedure passed a netlist without a gate"; exit 1; fi
+	@grep "^shift-gate-check: FAIL freeing scan_en timed no further register" $(CHECKS_BUILD)/shift_no_gate.log || \
+		{ cat $(CHECKS_BUILD)/shift_no_gate.log; echo "shift-gate-check: FAIL the ungated netlist failed for another reason"; exit 1; }
+	@echo "shift-gate-check: PASS (the gated register is timed once scan_en is free; an ungated netlist is refused)"

@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-bench-tile ci-bench-top
 
-ci: model-test xcheck latency ci-bench-tile ci-bench-top ci-tile ci-top
+ci: model-test xcheck latency shift-gate-check ci-bench-tile ci-bench-top ci-tile ci-top
 	@echo "ci: all checks passed"
 
 # Run the benches with mutants and coverage at both levels

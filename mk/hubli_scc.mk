@@ -80,7 +80,7 @@ $(TOP_BUILD)/7_1_clock_balance.odb: $(call top_stamp,$(TOP_FLOW)/clock_balance.t
 $(TOP_BUILD)/7_2_global_route.odb: $(call top_stamp,$(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_BUILD)/7_1_clock_balance.odb $(TOP_TIMING))
 	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/global_route.tcl,$(TOP_BUILD)/7_1_clock_balance.odb)
 
-$(TOP_BUILD)/7_3_shift_hold.odb: $(call top_stamp,$(TOP_FLOW)/shift_hold.tcl $(TOP_BUILD)/7_2_global_route.odb $(TOP_TIMING))
+$(TOP_BUILD)/7_3_shift_hold.odb: $(call top_stamp,$(TOP_FLOW)/shift_hold.tcl $(TOP_FLOW)/shift_scan_en.tcl $(TOP_BUILD)/7_2_global_route.odb $(TOP_TIMING))
 	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/shift_hold.tcl,$(TOP_BUILD)/7_2_global_route.odb)
 
 $(TOP_BUILD)/8_route.odb: $(call top_stamp,$(TOP_FLOW)/route.tcl $(TOP_BUILD)/7_3_shift_hold.odb $(TOP_TIMING))
@@ -94,7 +94,7 @@ $(TOP_BUILD)/8_2_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock
 	$(call top_stage,$(TOP_ROUTE_TCL) $(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/8_route.odb)
 
 # Repair hold in shift in a session of its own
-$(TOP_BUILD)/8_3_shift.odb: $(call top_stamp,$(TOP_FLOW)/eco_shift.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_2_eco.odb $(TOP_BUILD)/8_1_parasitics.spef $(TOP_TIMING))
+$(TOP_BUILD)/8_3_shift.odb: $(call top_stamp,$(TOP_FLOW)/eco_shift.tcl $(TOP_FLOW)/shift_scan_en.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_2_eco.odb $(TOP_BUILD)/8_1_parasitics.spef $(TOP_TIMING))
 	$(call top_stage,$(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_shift.tcl,$(TOP_BUILD)/8_2_eco.odb)
 
 # TOP_SHIFT_ECO = 1 takes the final database from the shift ECO

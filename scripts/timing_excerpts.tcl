@@ -25,11 +25,21 @@ link_design $level
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
+# Free scan_en in shift
+# OpenSTA passes no clock through the kit's ICG whose SE is held at 1, so
+# the registers behind the clock gates would be left out. With scan_en
+# free, the shift and the capture paths are both timed at the shift clock.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
 puts "excerpt: $level $mode $corner"
 
 # Summarize and list the ten worst endpoints each way
 set file [open $out w]
 puts $file "Written by scripts/timing_excerpts.tcl (make timing-excerpts) from $netlist and $spef."
+if {$mode eq "shift"} {
+    puts $file "scan_en is left free, so that the clock gates pass the shift clock: capture paths are timed as well."
+}
 puts $file ""
 foreach {check kind} {max setup min hold} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $check]]

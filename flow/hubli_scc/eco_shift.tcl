@@ -19,10 +19,10 @@ source flow/hubli_scc/eco_snapshot.tcl
 # Repair hold with the shift clock on both clock ports
 # The shift clock reaches mem_clk and fab_clk alike, so the crossings
 # between the two trees are timed as one clock here (run 16: -73.6 ps at FF
-# on the CTRL request synchronizer). The case analysis on scan_en stays,
-# since shift is the mode with scan_en high.
-puts "eco shift: before repair"
-report_worst_slack -min -digits 1
+# on the CTRL request synchronizer). scan_en is free (shift_scan_en.tcl),
+# so that the registers behind the clock gates are repaired too.
+source flow/hubli_scc/shift_scan_en.tcl
+set gated_pins [shift_free_scan_en "eco shift: before repair"]
 global_route -start_incremental
 # Leave the tiles' chain inputs alone
 # Their hold in shift and their setup in func share one window of the tile
@@ -38,6 +38,7 @@ unset_dont_touch [get_nets -of_objects [get_pins u_tile*/chain_so*]]
 unset_dont_touch [get_nets {chain_so_*}]
 puts "eco shift: after repair"
 report_worst_slack -min -digits 1
+shift_gated_hold "eco shift: after repair" $gated_pins
 
 set drc_before $build_dir/8_2_eco_drc.rpt
 set drc_after $build_dir/8_3_shift_drc.rpt

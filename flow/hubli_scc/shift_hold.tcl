@@ -15,11 +15,13 @@ estimate_parasitics -global_routing
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 puts "shift hold: before repair"
-report_worst_slack -min -digits 1
+source flow/hubli_scc/shift_scan_en.tcl
+set gated_pins [shift_free_scan_en "shift hold: before repair"]
 
 # Repair hold with the shift clock on both clock ports
-# The case analysis holds scan_en high, and every crossing between the
-# mem_clk and fab_clk trees is timed as one clock.
+# scan_en is free (shift_scan_en.tcl), so that the registers behind the
+# clock gates are repaired too, and every crossing between the mem_clk and
+# fab_clk trees is timed as one clock.
 global_route -start_incremental
 # Leave the tiles' chain inputs alone
 # Their hold in shift and their setup in func share one window of the tile
@@ -41,5 +43,6 @@ puts "shift hold: after repair"
 report_design_area
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+shift_gated_hold "shift hold: after repair" $gated_pins
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $build_dir/7_3_shift_hold.rpt
 write_db $build_dir/7_3_shift_hold.odb
