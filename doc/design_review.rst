@@ -57,10 +57,10 @@ First review
        levels could pass while the flat path failed by the top's buffer,
        wire and clock offset.
      - The tile's late budgets are derived from the top's (see *Tile port
-       budgets*). Its early budgets stay at the top's 0 ps, because holding
-       the clock offset in the tile as well cost more delay at SS than the
-       setup window allowed, so hold across the boundary is closed at the
-       top.
+       budgets*). Its early budgets at the chain ports are -12 ps on
+       ``chain_so`` and -16 ps on the chain outputs, from the -10 to +6 ps
+       clock window (*Tile port budgets*, Clock window at the chain ports);
+       its other early budgets are the top's 0 ps.
      - Tile SDC with the derived budgets, and the flat timing run.
    * - DR-5
      - major
@@ -185,7 +185,8 @@ Specification work
      - minor
      - A signature read issued right after a ``CTRL`` write could snapshot
        the signature before the write took effect.
-     - The snapshot waits until every earlier ``CTRL`` write is in effect.
+     - The snapshot waits until every earlier ``CTRL`` write has reached the
+       tiles' MISRs.
      - Top bench run ``test=misr``.
    * - DR-17
      - major

@@ -282,7 +282,8 @@ low, so one cycle is enough. A word presented while ``rst_n`` is low is not
 taken. After reset the tile expects a header, ``chain_ce``, ``chain_se``,
 ``chain_si``, ``resp_valid`` and ``sig_misr`` are 0, and every mask bit and
 mapping code is 0. ``resp_data`` is not reset and is unknown until the first
-response word.
+response word. Words taken before the reset are dropped: no ``chain_ce``
+pulse or response word follows from them.
 
 Memory reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -295,8 +296,10 @@ Memory reset alone
   zero, its MISR cleared, and ``chain_ce``, ``chain_se`` and ``chain_si`` at
   zero.
 * The fabric domain keeps its registers. ``STATUS.MEM_RESET`` reads 1, and a
-  signature read ends with ERROR. After the reset the memory domain takes
-  ``CTRL.MISR_EN`` from the fabric domain again.
+  signature read ends with ERROR. The reset clears the memory domain's
+  ``MISR_EN``, so responses leave on ``resp_data`` until it has taken
+  ``CTRL.MISR_EN`` from the fabric domain again. ``CTRL_PENDING`` reads 1
+  from the cycle after ``MEM_RESET`` first reads 1 until then.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -346,12 +349,16 @@ Write to ``CTRL``
   The memory domain takes the values in order but may skip a value that was
   overwritten before its round started. A ``MISR_CLEAR`` is never lost, and
   two clears in one round act as one. A fabric reset drops a clear that has
-  not been sent yet.
+  not been sent yet. A memory reset may drop a clear that meets it, since
+  the reset clears the MISR itself. Without a reset, ``CTRL_PENDING`` reads
+  0 at most 11 ``fab_clk`` cycles after the data phase of a ``CTRL`` write.
 
 Read of ``SIG_K``
   The data phase is extended by wait states while the signature is fetched
-  from the memory domain. The value is a snapshot taken after every earlier
-  ``CTRL`` write is in effect. When the fabric domain sees the memory domain
+  from the memory domain. A read that finds ``CTRL_PENDING`` at 0 has at
+  most 7 wait states, and otherwise waits until it reads 0. The value is a
+  snapshot taken after every earlier ``CTRL`` write has reached the tiles'
+  MISRs, so a ``MISR_CLEAR`` written before the read has acted. When the fabric domain sees the memory domain
   in reset at the address phase or during the wait states, or the snapshot
   was taken in reset, the read ends with ERROR. The fabric domain sees a
   memory reset two or three ``fab_clk`` cycles late, so a snapshot taken

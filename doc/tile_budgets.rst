@@ -38,7 +38,8 @@ Budgets
 -------
 
 The late budget adds every term that delays the signal outside the tile.
-The early budget is the top's own, 0 ps, for every port.
+The early budget is the top's own, 0 ps, except at the chain ports, whose
+budgets follow from the clock window (*Clock window at the chain ports*).
 
 =========================================  =============  =============  =============  =============
 tile ports                                 input max      input min      output max     output min

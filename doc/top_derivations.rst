@@ -172,7 +172,31 @@ sent in the first round that starts after its write and is never repeated.
 Writes that come faster than a round are merged, so the memory domain sees
 the values in order but may skip one that was overwritten before its round
 started. A clear is never dropped, and two clears in one round act as one.
-Only a fabric reset drops a clear that has not been sent yet.
+A fabric reset drops a clear that has not been sent yet, and a memory reset
+drops one whose round it swallows, in the reset or in the ``LINK_WAIT``
+window after it; no signature changes by that, because the reset clears
+every MISR and ``MISR_EN``, and no word enters a MISR until ``MISR_EN`` is
+taken again.
+
+A round takes at most 5 ``fab_clk`` cycles. From the crossing times in
+*Waiting after a memory reset*, a toggle launched at a fabric edge L is
+taken by the memory side's first register after its synchronizer within 3
+memory edges, more than 2 and at most 3 ns after L at the rated clocks, and
+the acknowledge is on the fabric synchronizer's output within 3 fabric
+edges after that. The first fabric edge after the take is L + 2 cycles, so
+the acknowledge is there by L + 4, and the fabric side launches the next
+round, or clears the round's flag, at L + 5.
+
+A ``CTRL`` write loads ``CTRL`` and sets the dirty flag at the edge E that
+ends its data phase. At worst a round was launched at E itself with the
+value before the write. It ends by E + 5, where the round that takes the
+write is launched, and that round ends by E + 10, where its flag clears.
+``CTRL_PENDING`` is therefore 0 in the 11th ``fab_clk`` cycle after the
+data phase, and a ``STATUS`` read whose address phase is in that cycle or
+later reads 0: M = 11 cycles, 22 ns at the rated clocks. ``MISR_EN``
+changes when the memory side takes the round: no earlier than a round
+launched at E + 1 allows, more than 4 ns after E, and no later than 3 ns
+after a launch at E + 5, 13 ns after E.
 
 Signature handover
 ~~~~~~~~~~~~~~~~~~
@@ -185,6 +209,21 @@ memory domain was out of reset, and ``sig_ack`` toggles. The fabric side reads
 both only when the synchronized acknowledge matches its request. Both hold
 until the next request, which the fabric side sends only after reading them.
 No bus crosses through a synchronizer.
+
+A read whose address phase ends at the fabric edge S and that finds
+``CTRL_PENDING`` at 0 launches its request at S + 1. The memory side's
+first register after the synchronizer takes it within 3 memory edges, and
+``sig_ack`` toggles one memory edge later, more than 3 and at most 4 ns
+after the launch. The acknowledge is on the fabric synchronizer's output
+within 3 fabric edges after that, by S + 6 if the toggle meets a fabric
+edge, and the read ends its wait at the next edge, S + 7: N = 7 wait
+states. When each synchronizer takes the toggle at the first edge after
+it, the read has 5 or 6, as the phase of the two clocks falls. A read that
+finds ``CTRL_PENDING`` at 1 launches in the cycle after it reads 0, so one
+whose address phase is the data phase of a ``CTRL`` write waits at most
+10 + 7 = 17 cycles (*CTRL handover*). The snapshot is taken after the
+round that made ``CTRL_PENDING`` read 0 has ended, so the tiles' registered
+``cfg_misr_*`` inputs have acted on every earlier ``CTRL`` write.
 
 Waiting after a memory reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,8 +308,8 @@ So the synchronized memory reset must last 3 cycles, and you must hold
 cycles). The handovers need nothing more, because of the waiting times
 above.
 
-``fab_rst_n`` clears ``CTRL``, the pending clear and the dirty flag in one
-edge. The responder and the handovers are not reset by it, and the memory
+``fab_rst_n`` clears ``CTRL`` and the pending clear and sets the dirty flag
+in one edge. The responder and the handovers are not reset by it, and the memory
 domain learns of it only through the normal ``CTRL`` handover. So
 ``fab_rst_n`` must stay low for at least 2 ``fab_clk`` cycles, with no
 condition on ``mem_clk``.
