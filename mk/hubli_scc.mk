@@ -86,6 +86,14 @@ $(TOP_BUILD)/7_3_shift_hold.odb: $(call top_stamp,$(TOP_FLOW)/shift_hold.tcl $(T
 $(TOP_BUILD)/8_route.odb: $(call top_stamp,$(TOP_FLOW)/route.tcl $(TOP_BUILD)/7_3_shift_hold.odb $(TOP_TIMING))
 	$(call top_stage,$(TOP_ROUTE_TCL) $(TOP_FLOW)/route.tcl,$(TOP_BUILD)/7_3_shift_hold.odb)
 
+# The router's marker reports, written by the stage that routes and read by
+# the stage after it: a report that its stage did not write stops the build
+define top_drc_report
+$(TOP_BUILD)/$(1)_drc.rpt: $(TOP_BUILD)/$(1).odb
+	@test -f $$@ || { echo "hubli_scc: $$@ was not written by stage $(1)"; exit 1; }
+endef
+$(foreach stage,8_route 8_2_eco 8_3_shift,$(eval $(call top_drc_report,$(stage))))
+
 # Repair the last timing misses on the extracted routed wires
 $(TOP_BUILD)/8_1_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_route.odb $(TOP_SETUP))
 	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_route.odb)

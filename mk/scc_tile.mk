@@ -98,6 +98,11 @@ $(TILE_BUILD)/8_2_eco.odb: $(call tile_stamp,$(TILE_BUILD)/8_route.odb $(TILE_BU
 $(TILE_BUILD)/final.odb: $(call tile_stamp,$(TILE_BUILD)/8_2_eco.odb $(TILE_FLOW)/final.tcl $(TILE_TCL_INPUTS))
 	$(call tile_tcl,final,,final)
 
+# The final stage's netlist, wires and DEF, which the top's flat sessions
+# read: a file that the stage did not write stops the build
+$(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef $(TILE_BUILD)/final.def: $(TILE_BUILD)/final.odb
+	@test -f $@ || { echo "scc_tile: $@ was not written by the final stage"; exit 1; }
+
 $(TILE_BUILD)/final.gds: $(call tile_stamp,$(TILE_BUILD)/final.odb $(TILE_FLOW)/gds.py flow/common/gds_kit.py)
 	@echo "scc_tile: gds"
 	@klayout -zz -rd design=scc_tile -rd def_file=$(TILE_BUILD)/final.def -rd out_file=$@ \
