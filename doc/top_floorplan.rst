@@ -311,6 +311,11 @@ then setup with a 20 ps margin and hold in func. The second
 (``shift_hold.tcl``) repairs hold in shift, where the shift clock reaches
 both clock ports, in a session of its own, because reading the shift SDC
 over the func SDC in one session stopped the timer (ORD-2018 in run 17).
+It frees ``scan_en`` after reading the shift SDC (``shift_scan_en.tcl``),
+since OpenSTA passes no clock through the kit's ICG whose SE is held at 1,
+so that the registers behind the clock gates (the FIFO entries, R6 and S1)
+are repaired with the rest; the capture paths are then timed at the shift
+clock as well.
 Both work on the guides in the database and end with an incremental
 route, so the detailed router sees their buffers.
 
