@@ -46,6 +46,7 @@ set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Chain ports carry the same hold margin as in func, since both modes share
-# the top's tree (document Tile port budgets, section Chain ports)
+# the top's tree (document Tile port budgets, section Clock window at the
+# chain ports)
 set_input_delay {*}$outside -min -12 [get_ports chain_so*]
 set_output_delay {*}$outside -min -16 [get_ports {chain_si* chain_ce chain_se}]

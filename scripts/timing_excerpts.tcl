@@ -25,12 +25,11 @@ link_design $level
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
-# Free scan_en in shift
-# OpenSTA passes no clock through the kit's ICG whose SE is held at 1, so
-# the registers behind the clock gates would be left out. With scan_en
-# free, the shift and the capture paths are both timed at the shift clock.
+# Hold scan_en at the registers, not at the clock gates, in shift
+# (hier_kit.tcl), so that the clock gates pass the shift clock
+set gate_se_pins 0
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
+    set gate_se_pins [hold_scan_en_at_registers $level]
 }
 puts "excerpt: $level $mode $corner"
 
@@ -38,7 +37,8 @@ puts "excerpt: $level $mode $corner"
 set file [open $out w]
 puts $file "Written by scripts/timing_excerpts.tcl (make timing-excerpts) from $netlist and $spef."
 if {$mode eq "shift"} {
-    puts $file "scan_en is left free, so that the clock gates pass the shift clock: capture paths are timed as well."
+    puts $file "scan_en is held at 1 at the registers' SE pins and left free at the $gate_se_pins clock gates' SE pins, so that the gates pass the shift clock."
+    puts $file "The port delays' reference register was picked as the SDC was read, with scan_en held at its port, so over the ungated registers only."
 }
 puts $file ""
 foreach {check kind} {max setup min hold} {
