@@ -349,12 +349,15 @@ Known limits of the tile's views
   Figures in this document that name views run 3 or earlier come from the
   views without derates.
 
-* The tile's views are written from its ``func`` SDC alone. In ``shift``
-  the tile times no ``chain_so`` path (``scan_en`` at 1 selects the
-  compactor capture flops' scan inputs; ``make chain-budgets`` reads no
-  ``chain_so`` slack in the tile's ``shift`` sessions), but a parent that
-  times ``shift`` through these views still applies the ``func`` checks at
-  the ``chain_so`` pins, so its ``shift`` misses there are pessimistic.
+* The tile's views are written from its ``func`` SDC alone, so a parent
+  that times ``shift`` through them applies the ``func`` checks at the
+  ``chain_so`` pins. In ``shift`` the tile's own sign-off times the
+  ``chain_so`` paths into the compactor capture flops as well, with the
+  same -12 ps min budget (+1.2 ps of hold at FF on tile run 21), because
+  the kit's scan flop has a check on D without a condition on SE.
+  ``make chain-budgets`` holds ``scan_en`` at its port, where OpenSTA passes
+  no clock through the band's clock gates, and so reads no ``chain_so``
+  slack in the tile's ``shift`` sessions.
 
 * The chain port budgets do not carry the top's derates. Their clock window
   (-10 to +6 ps around the top's mean) leaves out the 5% derates that the

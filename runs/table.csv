@@ -126,3 +126,6 @@ top-26g,hubli_scc,sign-off (SIGNOFF PASS; func SS setup; worst hold of both mode
 top-26g,hubli_scc,flat timing (hierarchy run 16; func SS setup; func FF hold),-3.1,,0.3,,,,netlist and SPEF of run tile-20,runs/top_26e_slvt_pairs.rst
 top-27,hubli_scc,sign-off (SIGNOFF PASS; func SS setup; worst hold of both modes),0.563,0,0.246,,0,3844,views of run tile-20 with the d97609f abstract,runs/top_27_flat_balance.rst
 top-27,hubli_scc,flat timing (hierarchy run 17; func SS setup; func FF hold),-1.0,,0.5,,,,netlist and SPEF of run tile-20,runs/top_27_flat_balance.rst
+tile-21,scc_tile,sign-off (SIGNOFF PASS; tile run 20 rebuilt from a clean checkout at 4703018),0.491,0,1.208,,0,3946,,runs/top_28_clean_build.rst
+top-28,hubli_scc,global route (stage 7_2; func setup and hold),-23.0,-4256.9,-4.2,,,62312,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,shift hold at global route (stage 7_3 with scan_en free; shift setup and hold),917.3,,-6.5,,,62313,views of run tile-21,runs/top_28_clean_build.rst

@@ -4,25 +4,38 @@ Timing of both levels by mode and corner
 ``make timing-excerpts`` reads each level's sign-off netlist and SPEF with
 its own SDC, one OpenSTA session per mode and corner, and writes the worst
 setup and hold slack, the number of failing endpoints and the ten worst
-endpoints each way to ``runs/timing/LEVEL_MODE_CORNER.txt``. The tile is
-tile run 20 and the top run top-27 (``runs/top_27_flat_balance.rst``) with
-the tile's corrected views of run 20 and the abstract of commit d97609f
-(``make timing-excerpts EXCERPT_TILE_SIGNOFF=build/signoff20/scc_tile
-EXCERPT_TOP_SIGNOFF=build/signoff27/hubli_scc
-EXCERPT_TILE_VIEWS=build/tile20_views5``; the tile's files are unchanged
-from the run on top-21).
-These sessions are the project's own, not sign-off's: in shift the SDC
-holds ``scan_en`` at 1, so OpenSTA passes no clock through the clock gates
-and the gated registers are not timed, where sign-off times them. They
-read the netlist and the kit's Liberty, where sign-off reads the database
-and a copy of the kit's sequential Liberty whose clock gate arcs drop their
-``when`` conditions (40 lines differ at SS); that is the likely cause of
-the different counts, not confirmed by a run. On top-27 the top's func
-setup at SS reads +0.6 ps here against sign-off's +0.563 ps, func hold at
-FF +0.2 ps against +0.246 ps, and shift hold at FF +2.9 ps against
-sign-off's +0.3 ps. On top-26g the top's func
-setup at SS reads +0.1 ps here against sign-off's +0.135 ps, func hold at
-FF +0.4 ps against +0.543 ps, and shift hold at FF +2.9 ps against
+endpoints each way to ``runs/timing/LEVEL_MODE_CORNER.txt``. The tile's
+files are tile run 21 (the tile rebuilt from a clean checkout at commit
+4703018, signed off in ``build/signoff28/scc_tile``) with the script of
+commit 8439987; its ``func`` files are identical to tile run 20's. The
+top's files are run top-27 (``runs/top_27_flat_balance.rst``) with the
+tile's views of run 20 and the abstract of commit d97609f (``make
+timing-excerpts EXCERPT_TOP_SIGNOFF=build/signoff27/hubli_scc
+EXCERPT_TILE_VIEWS=build/tile20_views5``), written by the script before
+commit 4703018; run 27's sign-off folder is no longer on this machine, so
+they were not written again.
+
+These sessions are the project's own, not sign-off's. In ``shift`` the
+script of commit 8439987 holds ``scan_en`` at 1 at the registers' SE pins
+and leaves it free at the clock gates' SE pins, since OpenSTA passes no
+clock through the kit's ICG whose SE is held at 1; the script before
+commit 4703018, which wrote the top's ``shift`` files, held ``scan_en`` at
+its port, so the registers behind the clock gates were not timed there. In
+both, the SDC picks the port delays' reference register as it is read,
+with ``scan_en`` held at its port, so over the ungated registers only,
+where sign-off picks it over every register. On the tile this moves the
+``chain_so`` paths into the compactor capture flops by 4.6 ps: their worst,
+``u_compactor.capture[292]``, reads -3.4 ps of hold at FF in ``shift``
+here and +1.2 ps in sign-off, and +1.2 ps in the same session with the
+SDC's case analysis moved after the port delays (a trial copy of the SDC,
+not committed). The sessions read the netlist and the kit's Liberty, where
+sign-off reads the database and a copy of the kit's sequential Liberty
+whose clock gate arcs drop their ``when`` conditions (40 lines differ at
+SS). On top-27 the top's func setup at SS reads +0.6 ps here against
+sign-off's +0.563 ps, func hold at FF +0.2 ps against +0.246 ps, and
+shift hold at FF +2.9 ps against sign-off's +0.3 ps. On top-26g the top's
+func setup at SS reads +0.1 ps here against sign-off's +0.135 ps, func
+hold at FF +0.4 ps against +0.543 ps, and shift hold at FF +2.9 ps against
 sign-off's +0.6 ps. On top-26d they read -4.2 ps (48 endpoints) against
 -4.4 ps (52) of setup, and shift hold at FF +2.7 ps against -3.4 ps; on
 top-26 -9.9 ps (72) against -9.3 ps (51) of setup, and on top-25b fewer
@@ -34,9 +47,9 @@ level      mode   corner  setup (ps)   failing     hold (ps)    failing
 scc_tile   func   SS      +0.5         0           +27.3        0
 scc_tile   func   TT      +93.5        0           +10.2        0
 scc_tile   func   FF      +141.4       0           +1.2         0
-scc_tile   shift  SS      +6389.3      0           +31.8        0
-scc_tile   shift  TT      +6554.3      0           +17.7        0
-scc_tile   shift  FF      +6640.9      0           +6.4         0
+scc_tile   shift  SS      +5058.5      0           +18.0        0
+scc_tile   shift  TT      +5654.4      0           +4.0         0
+scc_tile   shift  FF      +5976.6      0           -3.4         11
 hubli_scc  func   SS      +0.6         0           +3.4         0
 hubli_scc  func   TT      +105.6       0           +3.7         0
 hubli_scc  func   FF      +157.7       0           +0.2         0
@@ -45,7 +58,8 @@ hubli_scc  shift  TT      +947.3       0           +8.8         0
 hubli_scc  shift  FF      +960.0       0           +2.9         0
 =========  =====  ======  ===========  ==========  ===========  ==========
 
-On top-27 no endpoint of either level misses in these sessions; the
+On top-27 no endpoint of the top misses in these sessions, and on tile
+run 21 only the 11 compactor capture D pins above in ``shift`` at FF; the
 top's thinnest are a tile output into ``sig_data[7]`` (setup at SS) and
 ``chain_so`` inputs (hold at FF), whose pads were centred on sign-off's
 view of them and on flat timing (``runs/top_27_flat_balance.rst``).

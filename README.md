@@ -34,6 +34,22 @@ is rebuilt from committed files only through the abstract swap and `make
 `build/`. With `--release` run 27 gives SIGNOFF PASS with 30 passed
 (`runs/hubli_scc_release_signoff.txt`). The picture below is run 27.
 
+**Run 27 is not what the flow at HEAD builds.** Since commit 4703018 the
+top's shift hold stage (7_3, `flow/hubli_scc/shift_hold.tcl`) and its
+shift ECO (8_3) free `scan_en` after reading the shift SDC
+(`flow/hubli_scc/shift_scan_en.tcl`): OpenSTA passes no clock through the
+kit's ICG whose SE is held at 1, so up to run 27 these stages left the
+3,840 registers behind the top's 15 clock gates (the FIFO entries, R6 and
+S1) out of the shift hold repair, and only sign-off timed them. Run 28
+rebuilds both levels from a clean checkout on the changed flow
+(`runs/top_28_clean_build.rst`): the tile, tile run 21, gives SIGNOFF PASS
+with tile run 20's figures to the last digit; the top's stage 7_3 now
+times every gated register's D and SI pins (none with `scan_en` held) and
+repaired the one hop out of a FIFO entry within its 10 ps margin. The top
+of run 28 had not been routed, signed off or checked across the hierarchy
+when this was written (the record says how far it ran), so the top's
+figures below stay run 27's.
+
 The tile's Liberty views as `write_timing_model` writes them leave the
 tile's derates out of every setup and hold arc and take every pin at a
 zero transition. Up to run 23 the top was built and signed off on those
@@ -52,7 +68,12 @@ the first top built from the corrected views. The misses are listed in
 Figures name the run that made them. "tile sign-off" is
 `signoff run signoff/scc_tile.toml -D tile_build=build/scc_tile20 --record`
 on commit d2dc64d (tile run 20, `runs/scc_tile_5_south_ties.rst`), which
-gave SIGNOFF PASS. "top sign-off" is `signoff run signoff/hubli_scc.toml
+gave SIGNOFF PASS; tile run 21, the same tile rebuilt from a clean checkout
+at commit 4703018 (`-D tile_build=build/scc_tile21`, `--out
+build/signoff28/scc_tile`), gave SIGNOFF PASS with the same figures, and
+again on commit 8439987, whose tile shift SDC differs in a comment (`--out
+build/signoff28b/scc_tile`, `runs/scc_tile_signoff.txt`,
+`runs/top_28_clean_build.rst`). "top sign-off" is `signoff run signoff/hubli_scc.toml
 -D top_build=build/hubli_scc21 -D tile_views=build/tile20_views -D
 tile_gds=build/tile20_views/scc_tile.gds --record` on run top-21, built
 from commit 4242b92 with tile run 20 (`runs/top_21_head_bits.rst`), with its routing, LVS and DRC run again
@@ -90,7 +111,9 @@ committed pending rows), and hierarchy run 16 the checks on it.
 commit 1d99cb8, `-D top_build=build/hubli_scc27`, `build/signoff27`), and
 hierarchy run 17 the checks on it; `runs/hubli_scc_signoff.txt` holds its
 output (SIGNOFF PASS), and the earlier sign-offs' outputs are in that
-file's history. `.ci/run` (`make ci`) passed on commit
+file's history. `.ci/run` (`make ci`) passed on commit 4703018 in a
+clean clone with an empty `build/` and an empty `HOME` (16 min 40 s,
+beside the tile's build), and on commit
 b7aa2ae in a clean clone with an empty `build/` and an empty `HOME` (18
 min 23 s; the commits after it change records, the README and the
 integration notes only). It passed on 8972356 in a clean clone with an empty `build/` and an empty `HOME` (30
@@ -254,6 +277,27 @@ from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
 * Hold in shift: repaired at global route in a stage of its own
   (`shift_hold.tcl`, run 21: -34.8 to -1.6 ps), leaving the `chain_so`
   nets alone. What is left after routing is the `chain_so` window above.
+  Up to run 27 the stage held `scan_en` at 1 and so repaired none of the
+  3,840 registers behind the top's clock gates; since commit 4703018 it
+  frees `scan_en` and times them (run 28 at global route: no gated register
+  short of shift hold, one hop out of a FIFO entry repaired from +9.9 ps to
+  the 10 ps margin, `runs/top_28_clean_build.rst`). The shift SDCs still
+  pick the port delays' reference register with `scan_en` held, so over
+  the ungated registers, where sign-off picks it over every register: on
+  run 28 at global route the top's input ports read 2.0 ps less shift hold
+  at FF than with sign-off's choice (the repair is conservative there), and
+  the tile's `chain_so` capture paths 4.6 ps less (the tile's shift
+  excerpt at FF reads -3.4 ps on 11 of them where sign-off reads +1.2 ps).
+  Moving the case analysis after the port delays would match sign-off but
+  leaves any session that keeps `scan_en` held without port delays, so the
+  SDCs were not changed.
+* Scripts of earlier runs, kept in the tree and outside make and CI, which
+  a build from the floorplan does not need: `flow/hubli_scc/tile_abstract_swap.tcl`
+  (moves a routed top onto a new tile abstract; ran at commit d97609f on
+  run 26's chain balance database for run 26d) and
+  `flow/hubli_scc/supply_restate.tcl` (states the supply connection rules
+  on a database from a chain that began with that swap; ran at commit
+  df52c19 on run 26f's pair database for run 26g).
 * Slew (met on run 23): the ECO repairs slew before hold and setup, and
   its reroute then lengthens long spine stimulus nets (run 21: six pins
   over 320 ps at SS after `tile_stim_data[156]` grew from 16.5 to 20.8 fF;
@@ -357,6 +401,14 @@ from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
   prove that neither changes a tile port while `scan_en` is low, and the
   proofs fail with a counterexample on a marker stuck at 0
   (runs/xmask_reset_proof.rst, runs/marker_proof.rst). The bars are met.
+  In the first sign-off of tile run 21 (`build/signoff28/scc_tile`) tile
+  mutant 92 (`u_mode_regs.mode_copy` stuck at 1) stayed a survivor as
+  well, where the CI run of the same commit and the second sign-off
+  (`build/signoff28b/scc_tile`) set it aside by the command's rule for a
+  change seen only with a clock gate's test pin high; the command's help
+  says that this analysis may not finish on a large design, and the first
+  run shared the machine with the top's placement. No test was added for
+  it.
 * Hand-off views: `make views` builds every view of both levels
   (`runs/views.rst`, views run 3 on top run 21) and `doc/integration.rst`
   describes them. Since ef47966 its Liberty views carry the derated checks;
@@ -409,6 +461,8 @@ the kit is copied here.
 | `make flat-timing`, `make skew`, `make vt-mix`, `make utilization`, `make channels`, `make ir-maps` | own checks across the hierarchy |
 | `make ir-maps-before` | the same IR maps on a copy of the routed top with the grid as before the IR fixes (`runs/ir_before_after.rst`) |
 | `make marker-proof`, `make xmask-reset-proof` | equivalence proofs that the two surviving mutants change no tile port |
+| `make shift-gate-check` | the shift hold stage's `scan_en` procedure on a gated and an ungated two-flop netlist: the gated register must be timed once `scan_en` is free, the ungated netlist refused (in `make ci`) |
+| `openroad -no_init -no_splash -threads 4 -exit flow/hubli_scc/shift_hold_report.tcl` | with `STAGE_INPUT`, `BUILD_DIR`, `SYNTH_NETLIST` and `TILE_VIEWS` set: the shift hold of a global route database with `scan_en` held and free, over every gated register's D and SI pins: a report, not a check (`runs/top_28_clean_build.rst`) |
 | `openroad -python -no_splash -exit scripts/head_density.py DB` | cell area and signal pins per 3 x 5 um bin of the top's head and the spread of each FIFO bit's flops: a report, not a check (`runs/top_21_head_bits.rst`) |
 | `make timing-excerpts` | worst setup and hold, failing endpoints and the ten worst endpoints per level, mode and corner, from the sign-off netlists and SPEFs, into `runs/timing/` |
 | `make top-final TOP_SHIFT_ECO=1` | the top with its shift-hold ECO stage after routing; the default leaves it out, as runs top-17, top-20 and top-21 were finished (`mk/hubli_scc.mk`) |
