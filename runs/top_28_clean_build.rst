@@ -33,6 +33,7 @@ start (tile synthesis)                           4703018                     19:
 tile to GDS and its three views (tile run 21)    4703018                     20:29
 top: first start, stopped before its first stage 4703018                     20:29
 top floorplan to stage 7_3 (shift hold)          1086eec                     21:09
+top detailed route, no marker after 8 passes     1086eec                     22:13
 ===============================================  ==========================  ==========
 
 The first start of the top stopped at once: make had no rule for the

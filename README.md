@@ -12,10 +12,13 @@ port on the fabric clock for the MISR enables and the signatures.
 
 ![Routed scc_tile, cells by class (north edge: chain-side band)](runs/scc_tile_routed.png)
 
-**Status: both levels give SIGNOFF PASS; flat timing across the
-hierarchy is open on three inputs.** The tile gives SIGNOFF PASS at its own
-level with chain-side hold budgets of its own (tile run 20,
-`runs/scc_tile_signoff.txt`). The top gives SIGNOFF PASS with 29 checks
+**Status: the tile gives SIGNOFF PASS on the flow at HEAD (tile run 21);
+the top gives SIGNOFF PASS on run 27, which was built before the shift
+hold stage changed, and its rebuild on the flow at HEAD (run 28) has not
+finished; flat timing across the hierarchy is open on three inputs of run
+27.** The tile gives SIGNOFF PASS at its own level with chain-side hold
+budgets of its own (tile run 20, and tile run 21 rebuilt from a clean
+checkout with the same figures, `runs/scc_tile_signoff.txt`). The top gives SIGNOFF PASS with 29 checks
 passed on run 27 (`runs/hubli_scc_signoff.txt`,
 `runs/top_27_flat_balance.rst`): run 26g carried through two balance
 stages that pad the `chain_so` inputs to flat timing as well as to the
@@ -111,9 +114,11 @@ committed pending rows), and hierarchy run 16 the checks on it.
 commit 1d99cb8, `-D top_build=build/hubli_scc27`, `build/signoff27`), and
 hierarchy run 17 the checks on it; `runs/hubli_scc_signoff.txt` holds its
 output (SIGNOFF PASS), and the earlier sign-offs' outputs are in that
-file's history. `.ci/run` (`make ci`) passed on commit 4703018 in a
-clean clone with an empty `build/` and an empty `HOME` (16 min 40 s,
-beside the tile's build), and on commit
+file's history. `.ci/run` (`make ci`) passed on commit b174b4b in a
+clean clone with an empty `build/` and an empty `HOME` (22 min 31 s,
+beside the top's detailed route; the commits after it change records and
+documents only), on 4703018 likewise (16 min 40 s, beside the tile's
+build), and on commit
 b7aa2ae in a clean clone with an empty `build/` and an empty `HOME` (18
 min 23 s; the commits after it change records, the README and the
 integration notes only). It passed on 8972356 in a clean clone with an empty `build/` and an empty `HOME` (30
