@@ -63,7 +63,8 @@ shared the machine with the top's placement. The bars were met (2 of 2
 items). The same command on commit 8439987, whose tile shift SDC differs
 in a comment (``--out build/signoff28b/scc_tile``), gave SIGNOFF PASS with
 27 passed and the same figures, and set mutant 92 aside as the CI run did;
-``runs/scc_tile_signoff.txt`` is that run's output.
+``runs/scc_tile_signoff.txt`` is that run's output. ``make scan-check`` on
+tile run 21: PASS, 8 chains of 467 to 472 flops, 3,771 flops (44 s).
 
 Shift hold at global route
 --------------------------
