@@ -34,7 +34,18 @@ tile to GDS and its three views (tile run 21)    4703018                     20:
 top: first start, stopped before its first stage 4703018                     20:29
 top floorplan to stage 7_3 (shift hold)          1086eec                     21:09
 top detailed route, no marker after 8 passes     1086eec                     22:13
+top ECO (8_2)                                    1086eec                     22:54
+top slew stage (8_4)                             1086eec                     23:34
 ===============================================  ==========================  ==========
+
+The detailed route reached no marker on its eighth pass (442.0 mm of
+wire, 65 minutes on eight threads). The ECO read -59.8 ps of setup and
++1.7 ps of hold on the routed wires and, in its own view after repair,
+-3.4 ps of setup and -30.2 ps of hold (the ``chain_so`` inputs, which the
+chain balance stages take); it rerouted 5,583 nets and left 3 router
+markers at its seven-pass bound. The slew stage changed no cell, routed
+the 4 nets with markers again and left 1 marker (442.3 mm); the last ECO
+stage routes without a pass bound.
 
 The first start of the top stopped at once: make had no rule for the
 router's marker reports (``8_route_drc.rpt``, ``8_2_eco_drc.rpt``) or for
