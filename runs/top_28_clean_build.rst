@@ -39,11 +39,12 @@ top slew stage (8_4)                             1086eec                     23:
 ===============================================  ==========================  ==========
 
 The detailed route reached no marker on its eighth pass (442.0 mm of
-wire, 65 minutes on eight threads). The ECO read -59.8 ps of setup and
-+1.7 ps of hold on the routed wires and, in its own view after repair,
--3.4 ps of setup and -30.2 ps of hold (the ``chain_so`` inputs, which the
-chain balance stages take); it rerouted 5,583 nets and left 3 router
-markers at its seven-pass bound. The slew stage changed no cell, routed
+wire, 65 minutes on eight threads). The ECO read -54.5 ps of setup and
+-7.5 ps of hold on the routed wires; it trimmed the tiles' clock branches,
+padded 2,711 ``chain_so`` port buffers (32 inputs still short), repaired
+slew, hold and setup, and in its own view after repair read -3.4 ps of
+setup and -30.2 ps of hold, both left to the stages after it. It rerouted
+5,583 nets and left 3 router markers at its seven-pass bound. The slew stage changed no cell, routed
 the 4 nets with markers again and left 1 marker (442.3 mm); the last ECO
 stage routes without a pass bound.
 
