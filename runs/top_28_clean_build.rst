@@ -36,6 +36,7 @@ top floorplan to stage 7_3 (shift hold)          1086eec                     21:
 top detailed route, no marker after 8 passes     1086eec                     22:13
 top ECO (8_2)                                    1086eec                     22:54
 top slew stage (8_4)                             1086eec                     23:34
+top last ECO stage (8_5)                         1086eec                     00:10
 ===============================================  ==========================  ==========
 
 The detailed route reached no marker on its eighth pass (442.0 mm of
@@ -45,8 +46,11 @@ padded 2,711 ``chain_so`` port buffers (32 inputs still short), repaired
 slew, hold and setup, and in its own view after repair read -3.4 ps of
 setup and -30.2 ps of hold, both left to the stages after it. It rerouted
 5,583 nets and left 3 router markers at its seven-pass bound. The slew stage changed no cell, routed
-the 4 nets with markers again and left 1 marker (442.3 mm); the last ECO
-stage routes without a pass bound.
+the 4 nets with markers again and left 1 marker (442.3 mm). The last ECO
+stage read -31.6 ps of setup and -33.3 ps of hold on the slew stage's
+wires, padded 163 port buffers for 190 endpoints short of hold, and in its
+own view after repair read -3.3 ps of setup and +1.6 ps of hold; it routed
+381 nets again without a pass bound to no marker (442.3 mm).
 
 The first start of the top stopped at once: make had no rule for the
 router's marker reports (``8_route_drc.rpt``, ``8_2_eco_drc.rpt``) or for
