@@ -37,6 +37,7 @@ top detailed route, no marker after 8 passes     1086eec                     22:
 top ECO (8_2)                                    1086eec                     22:54
 top slew stage (8_4)                             1086eec                     23:34
 top last ECO stage (8_5)                         1086eec                     00:10
+top chain balance (8_6)                          1086eec                     00:42
 ===============================================  ==========================  ==========
 
 The detailed route reached no marker on its eighth pass (442.0 mm of
@@ -50,7 +51,13 @@ the 4 nets with markers again and left 1 marker (442.3 mm). The last ECO
 stage read -31.6 ps of setup and -33.3 ps of hold on the slew stage's
 wires, padded 163 port buffers for 190 endpoints short of hold, and in its
 own view after repair read -3.3 ps of setup and +1.6 ps of hold; it routed
-381 nets again without a pass bound to no marker (442.3 mm).
+381 nets again without a pass bound to no marker (442.3 mm). The chain
+balance stage (8_6) found 30 ``chain_so`` endpoints short, gave 24 of their
+port buffers a master that meets both, left 6 short (its view: setup -3.6
+to -1.2 ps, hold +1.9 ps) and routed to no marker (442.3 mm). Stage 8_7
+(chain track) was running when the session that made this record ended,
+and its run stopped with it; stages 8_7 to 8_14, final, GDS, the top's
+sign-off and the hierarchy checks on run 28 have not run.
 
 The first start of the top stopped at once: make had no rule for the
 router's marker reports (``8_route_drc.rpt``, ``8_2_eco_drc.rpt``) or for
@@ -167,9 +174,9 @@ clone's ``build/hubli_scc`` and ``-D tile_views``, ``-D tile_gds`` on its
 Open
 ----
 
-* The top's stages after 7_3 (route, the ECO stages, the four chain
-  balances, the pairs, the two balances to flat timing, final, GDS), the
-  top's sign-off and the hierarchy checks on run 28 had not run when this
-  record was written; see the stage table above for where the run stood.
+* The top's stages from 8_7 on (chain track, slew, three chain balances,
+  the pairs, the two balances to flat timing, final, GDS), the top's
+  sign-off and the hierarchy checks on run 28 have not run. Figures of the
+  stages up to 8_6 are each stage's own view, not sign-off's.
 * Run 27, the signed-off top, was built with the stage that held
   ``scan_en``; it is not what HEAD's flow builds.

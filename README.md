@@ -49,9 +49,10 @@ rebuilds both levels from a clean checkout on the changed flow
 with tile run 20's figures to the last digit; the top's stage 7_3 now
 times every gated register's D and SI pins (none with `scan_en` held) and
 repaired the one hop out of a FIFO entry within its 10 ps margin. The top
-of run 28 had not been routed, signed off or checked across the hierarchy
-when this was written (the record says how far it ran), so the top's
-figures below stay run 27's.
+of run 28 ran through route, the three ECO stages and the first chain
+balance (stage 8_6, no router marker); stages 8_7 to 8_14, final, its
+sign-off and the hierarchy checks have not run, so the top's figures below
+stay run 27's.
 
 The tile's Liberty views as `write_timing_model` writes them leave the
 tile's derates out of every setup and hold arc and take every pin at a
@@ -199,9 +200,10 @@ Since release 1.0 the top has reached SIGNOFF PASS on runs 26g and 27
 balance database through the abstract swap and `make -o` of later commits
 (`runs/top_26c_track.rst`, `runs/top_26e_slvt_pairs.rst` and
 `runs/top_27_flat_balance.rst`, Reproducing), and `make signoff` from a
-clean checkout at a later commit, which would place and route the top
-afresh with today's flow (about six hours for the top alone on this
-machine), has not been run. `signoff run signoff/hubli_scc.toml --release`
+clean checkout at a later commit, which places and routes the top afresh
+with today's flow, has not finished: run 28 (`runs/top_28_clean_build.rst`)
+built both levels from a clean clone at commits 4703018 and 1086eec and
+reached the top's stage 8_6 in about four hours, with the tile signed off. `signoff run signoff/hubli_scc.toml --release`
 on run 27 (`build/signoff27_rel`, with the tile's run 20 sign-off beside
 it) gives SIGNOFF PASS with 30 passed, its record compared with
 `runs/signoff.csv` on 19 items (`runs/hubli_scc_release_signoff.txt`; run
