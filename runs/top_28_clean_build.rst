@@ -160,13 +160,12 @@ Continuing the run
 
 The clone at ``/var/cache/hubli_rel/repo`` (commit 1086eec) holds every
 stage's database in its ``build/``; each stage reruns only when its inputs'
-content changes. The commits after 1086eec change no input of a top stage
-before 8_13; ``scripts/hier_kit.tcl``, an input of the flat sessions of
-stages 8_13 and 8_14, gained a procedure in commit 8439987. Where that
+content changes. The commits after 1086eec change no input of a top
+stage. Where that
 folder is still on the machine, ``git pull`` in the clone and ``make -j3
 top-final`` there go on from the last finished stage; where it is not,
 ``make signoff`` from a clean checkout builds everything again (the tile in
-about 36 minutes, the top to stage 8_5 in about three hours here). The
+about 36 minutes, the top to stage 8_6 in about four hours here). The
 top's sign-off then runs from the working tree with ``-D top_build`` on the
 clone's ``build/hubli_scc`` and ``-D tile_views``, ``-D tile_gds`` on its
 ``build/scc_tile``.

@@ -85,7 +85,7 @@ proc gated_hold {label registers} {
 set gated_registers [gated_registers]
 report_worst_slack -min -digits 1
 gated_hold "scan_en held" $gated_registers
-set gated_pins [shift_free_scan_en "shift hold report"]
+shift_free_scan_en "shift hold report"
 gated_hold "scan_en free" $gated_registers
 report_worst_slack -max -digits 1
 set gated_si {}
