@@ -76,7 +76,7 @@ top-21 trial B,hubli_scc,clock tree on a copy (first balance target kept: top me
 top-21 trial C,hubli_scc,clock tree on a copy (own trunk to the tile pins: top mean 655.1 ps at SS; not taken),,,,,,,routed tile of run tile-20,runs/top_21_head_bits.rst
 top-21 trial R,hubli_scc,tile reset register moved on a copy of the placement; clock tree (not taken),-96.7,-473.3,-5.6,,,,routed tile of run tile-20,runs/top_21_head_bits.rst
 release-1.0,hubli_scc,make signoff from a clean checkout of 4242b92 (byte for byte top-21; scan-check-top failed on its zero-delay race),-27.3,,-4.6,0,0,3857,routed tile of run tile-20,runs/release_1_0.rst
-top-21 trial ECO 1,hubli_scc,ECO on a copy of the routed database without reroute (trim for each tile's score alone; hold cells HB1xp67 only: 1,462 inserted and RSZ-0060; not taken),,,,,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-21 trial ECO 1,hubli_scc,"ECO on a copy of the routed database without reroute (trim for each tile's score alone; hold cells HB1xp67 only: 1,462 inserted and RSZ-0060; not taken)",,,,,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
 top-21 trial ECO 3,hubli_scc,ECO on a copy of the routed database without reroute (wires read per corner; lexicographic trim; port buffers padded: chain_so setup +5.0 to +8.0 ps and hold -1.2 to +9.0 ps in the ECO's view),,,,,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
 top-22,hubli_scc,placed (reset registers kept per column),41.3,0.0,,,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
 top-22,hubli_scc,clock tree,-26.2,-1872.2,3.5,,,,routed tile of run tile-20,runs/top_22_chain_pads.rst
@@ -91,9 +91,9 @@ top-24,hubli_scc,clock tree,-5.4,-25.0,-3.1,,,,routed tile of run tile-20,runs/t
 top-24,hubli_scc,global route after the balance and repair (chain_so pads),-8.8,-113.8,5.2,0,,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,shift hold at global route,,,10.1,0,,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-23,hubli_scc,last ECO stage on run 22's slew-stage database (pads of short scan inputs; slew at 15%; route without a bound: 9 passes to no marker),0.0,,-14.6,0,0,,routed tile of run tile-20,runs/top_22_chain_pads.rst
-top-23,hubli_scc,sign-off (failed: stale pending rows of routing, LVS and slew; open: slack, hold only),0.9,,-16.8,0,0,3903,routed tile of run tile-20,runs/top_22_chain_pads.rst
+top-23,hubli_scc,"sign-off (failed: stale pending rows of routing, LVS and slew; open: slack, hold only)",0.9,,-16.8,0,0,3903,routed tile of run tile-20,runs/top_22_chain_pads.rst
 top-24,hubli_scc,detailed route (no pass bound; stopped after 50 passes),,,,0,1,,routed tile of run tile-20,runs/top_24_fab_head.rst
-top-24,hubli_scc,ECO on the routed wires before its reroute (the ECO's own view; 2,254 port buffers padded),6.9,,-1.8,,,,routed tile of run tile-20,runs/top_24_fab_head.rst
+top-24,hubli_scc,"ECO on the routed wires before its reroute (the ECO's own view; 2,254 port buffers padded)",6.9,,-1.8,,,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,ECO reroute (seven passes),,,,0,3,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,slew stage: the ECO's rerouted wires as it read them (3 markers before its reroute; 0 after),-33.5,,4.0,0,0,,routed tile of run tile-20,runs/top_24_fab_head.rst
 top-24,hubli_scc,last ECO stage (its own view on the old tile views; 0 markers after its reroute),6.3,,5.4,,0,,routed tile of run tile-20,runs/top_24_fab_head.rst
@@ -129,3 +129,8 @@ top-27,hubli_scc,flat timing (hierarchy run 17; func SS setup; func FF hold),-1.
 tile-21,scc_tile,sign-off (SIGNOFF PASS; tile run 20 rebuilt from a clean checkout at 4703018),0.491,0,1.208,,0,3946,,runs/top_28_clean_build.rst
 top-28,hubli_scc,global route (stage 7_2; func setup and hold),-23.0,-4256.9,-4.2,,,62312,views of run tile-21,runs/top_28_clean_build.rst
 top-28,hubli_scc,shift hold at global route (stage 7_3 with scan_en free; shift setup and hold),917.3,,-6.5,,,62313,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,first start (stopped before floorplan: no make rule for the router reports and the tile's final.v and final.spef),,,,,,,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,detailed route (no marker after 8 passes; 442.0 mm),,,,,0,,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,ECO 8_2 (own view after repair; 3 markers left at its bound),-3.4,,-30.2,,3,,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,last ECO 8_5 (own view after repair; no marker),-3.3,,1.6,,0,,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,chain balance 8_6 (own view; 6 chain_so inputs left short; no marker); run stopped in 8_7,-1.2,,1.9,,0,,views of run tile-21,runs/top_28_clean_build.rst

@@ -217,12 +217,15 @@ it an RTL change needs a reason from a report, a review or a failing test.
 ## Open items
 
 The closure work is tracked by class. Each item names the top run its
-figures come from: the latest is run 27 (`runs/top_27_flat_balance.rst`),
-which gives SIGNOFF PASS and where only flat timing stays open, on three
-inputs; run 26g (`runs/top_26e_slvt_pairs.rst`) before it; the older classes
+figures come from: the latest signed off is run 27
+(`runs/top_27_flat_balance.rst`), which gives SIGNOFF PASS and where only
+flat timing stays open, on three inputs; run 28
+(`runs/top_28_clean_build.rst`), on the flow at HEAD, gives the shift hold
+figures at global route and stopped after stage 8_6; run 26g (`runs/top_26e_slvt_pairs.rst`) before it; the older classes
 keep the figures of runs 17 to 25b that closed or last measured them
 (`runs/top_17_balance.rst` to `runs/top_25_views.rst`). Tile figures come
-from tile run 20 (`runs/scc_tile_5_south_ties.rst`).
+from tile run 20 (`runs/scc_tile_5_south_ties.rst`), which tile run 21
+repeats to the last digit.
 
 * Tile chain-side budgets and the `chain_so` window (closed in sign-off on
   runs 26g and 27, flat timing open on three inputs, see below): the tile
