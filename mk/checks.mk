@@ -124,10 +124,11 @@ latency-negative:
 		{ cat $(LATENCY_NEGATIVE)/run.log; echo "latency-negative: the measure failed for another reason"; exit 1; }
 	@echo "latency-negative: the late tile was caught"
 
-# Port equivalence proofs of the tile's run-start marker mutant and of the
-# top's X-mask reset mutant, each on a copy of the tile's RTL
+# Port equivalence proofs of the tile's run-start marker and mode copy
+# mutants and of the top's X-mask reset mutant, each on a copy of the
+# tile's RTL
 PROOF_BUILD ?= $(CHECKS_BUILD)/proofs
-.PHONY: marker-proof marker-proof-negative xmask-reset-proof
+.PHONY: marker-proof marker-proof-negative xmask-reset-proof mode-copy-proof mode-copy-proof-negative
 
 marker-proof:
 	python3 scripts/mutant_proof.py marker --seconds 900 --out $(PROOF_BUILD)/marker
@@ -146,6 +147,21 @@ marker-proof-negative:
 	@grep "^mutant_proof: FAIL COUNTEREXAMPLE: marker-lost changes" $(PROOF_BUILD)/marker_lost.log || \
 		{ cat $(PROOF_BUILD)/marker_lost.log; echo "marker-proof-negative: the proof failed for another reason"; exit 1; }
 	@echo "marker-proof-negative: the lost marker was caught"
+
+mode-copy-proof:
+	python3 scripts/mutant_proof.py mode-copy --seconds 900 --out $(PROOF_BUILD)/mode_copy
+
+# The proof must fail, with a counterexample seen in simulation, when the
+# mode code is never copied
+mode-copy-proof-negative:
+	@mkdir -p $(PROOF_BUILD) && rm -f $(PROOF_BUILD)/mode_copy_lost.log
+	@if python3 scripts/mutant_proof.py mode-copy-lost --seconds 900 --out $(PROOF_BUILD)/mode_copy_lost \
+		> $(PROOF_BUILD)/mode_copy_lost.log 2>&1; then \
+		cat $(PROOF_BUILD)/mode_copy_lost.log; echo "mode-copy-proof-negative: the proof passed a lost mode copy"; exit 1; fi
+	@grep "^mutant_proof: replay: cycle" $(PROOF_BUILD)/mode_copy_lost.log
+	@grep "^mutant_proof: FAIL COUNTEREXAMPLE: mode-copy-lost changes" $(PROOF_BUILD)/mode_copy_lost.log || \
+		{ cat $(PROOF_BUILD)/mode_copy_lost.log; echo "mode-copy-proof-negative: the proof failed for another reason"; exit 1; }
+	@echo "mode-copy-proof-negative: the lost mode copy was caught"
 
 # A shift session must free scan_en so that the clock gates pass the shift
 # clock (flow/hubli_scc/shift_scan_en.tcl): the procedure must report the

@@ -31,6 +31,18 @@ MUTATIONS = {
         "assign mask_copy = 1'b0;",
         "run-start marker stuck at 0, so that no mask is ever copied",
     ),
+    "mode-copy": (
+        "scc_stream_rx.sv",
+        "assign mode_copy = shift_word && first_pending;",
+        "assign mode_copy = 1'b1;",
+        "mode code copy enable stuck at 1 (tile sign-off mutant 92)",
+    ),
+    "mode-copy-lost": (
+        "scc_stream_rx.sv",
+        "assign mode_copy = shift_word && first_pending;",
+        "assign mode_copy = 1'b0;",
+        "mode code copy enable stuck at 0, so that no loaded mapping ever acts",
+    ),
     "xmask-reset": (
         "scc_xmask.sv",
         ".enable      (mask_copy || !rst_n),",
@@ -377,14 +389,17 @@ def main():
         ports = prove(out, "ports", "read_aiger ports.aig; strash; &get; &scorr; &put; constr -N 1; fold; "
                       "pdr -T {seconds}; write_cex -a counterexample.aiw", args.seconds)
     else:
-        say("the lemma does not hold, so the ports are searched without it")
+        say(f"the lemma is {lemma[0]}, so the ports are searched without it")
         ports = prove(out, "ports_alone", "read_aiger ports.aig; strash; &get; &cone -O 0 -a; &scorr; &put; "
                       "pdr -T {seconds}; write_cex -a counterexample.aiw", args.seconds)
 
-    # Pass only on a proof; a counterexample must also show in simulation
-    if lemma[0] == "proved" and ports[0] == "proved":
+    # Pass only on a proof; a counterexample must also show in simulation.
+    # Where the lemma is not proved the ports are searched without it, and
+    # their proof alone is the stronger claim.
+    if ports[0] == "proved":
         say(f"PROVED: {args.mutation} changes no port of scc_tile from a start of zeros, for every input sequence"
-            + (" with scan_en low" if args.scan_enable == "low" else ""))
+            + (" with scan_en low" if args.scan_enable == "low" else "")
+            + ("" if lemma[0] == "proved" else " (ports proved without the mask lemma, which was " + lemma[0] + ")"))
         return
     if ports[0] == "failed":
         say(f"counterexample: the ports differ in cycle {ports[1]} of the model, replayed on the RTL")

@@ -417,8 +417,10 @@ repeats to the last digit.
   (`build/signoff28b/scc_tile`) set it aside by the command's rule for a
   change seen only with a clock gate's test pin high; the command's help
   says that this analysis may not finish on a large design, and the first
-  run shared the machine with the top's placement. No test was added for
-  it.
+  run shared the machine with the top's placement. `make mode-copy-proof`
+  proves that mutant 92 changes no tile port while `scan_en` is low, and
+  fails with a counterexample on a copy stuck at 0
+  (`make mode-copy-proof-negative`, runs/mode_copy_proof.rst).
 * Hand-off views: `make views` builds every view of both levels
   (`runs/views.rst`, views run 3 on top run 21) and `doc/integration.rst`
   describes them. Since ef47966 its Liberty views carry the derated checks;
@@ -470,7 +472,7 @@ the kit is copied here.
 | `make xcheck`, `make scan-check`, `make scan-check-top`, `make latency` | own checks of reset, scan chains at both levels and latency |
 | `make flat-timing`, `make skew`, `make vt-mix`, `make utilization`, `make channels`, `make ir-maps` | own checks across the hierarchy |
 | `make ir-maps-before` | the same IR maps on a copy of the routed top with the grid as before the IR fixes (`runs/ir_before_after.rst`) |
-| `make marker-proof`, `make xmask-reset-proof` | equivalence proofs that the two surviving mutants change no tile port |
+| `make marker-proof`, `make xmask-reset-proof`, `make mode-copy-proof` | equivalence proofs that the surviving mutants change no tile port; `make marker-proof-negative` and `make mode-copy-proof-negative` must find a counterexample |
 | `make shift-gate-check` | the shift hold stage's `scan_en` procedure on a gated and an ungated two-flop netlist: the gated register must be timed once `scan_en` is free, the ungated netlist refused (in `make ci`) |
 | `openroad -no_init -no_splash -threads 4 -exit flow/hubli_scc/shift_hold_report.tcl` | with `STAGE_INPUT`, `BUILD_DIR`, `SYNTH_NETLIST` and `TILE_VIEWS` set: the shift hold of a global route database with `scan_en` held and free, over every gated register's D and SI pins: a report, not a check (`runs/top_28_clean_build.rst`) |
 | `openroad -python -no_splash -exit scripts/head_density.py DB` | cell area and signal pins per 3 x 5 um bin of the top's head and the spread of each FIFO bit's flops: a report, not a check (`runs/top_21_head_bits.rst`) |
