@@ -355,9 +355,13 @@ Known limits of the tile's views
   ``chain_so`` paths into the compactor capture flops as well, with the
   same -12 ps min budget (+1.2 ps of hold at FF on tile run 21), because
   the kit's scan flop has a check on D without a condition on SE.
-  ``make chain-budgets`` holds ``scan_en`` at its port, where OpenSTA passes
-  no clock through the band's clock gates, and so reads no ``chain_so``
-  slack in the tile's ``shift`` sessions.
+  ``make chain-budgets``, like the timing excerpts, holds ``scan_en`` at
+  the registers' SE pins in ``shift`` and leaves it free at the clock
+  gates' (``scripts/scan_en_registers.tcl``), so that the band's gates pass
+  the shift clock and the ``chain_so`` slack is read there too. On tile run
+  21 at FF it reads -3.4 ps, where the sign-off reads +1.2 ps: the shift
+  SDC picks the port delays' reference register with ``scan_en`` held at
+  its port, over the ungated registers only (README, section Open items).
 
 * The chain port budgets do not carry the top's derates. Their clock window
   (-10 to +6 ps around the top's mean) leaves out the 5% derates that the

@@ -217,11 +217,13 @@ hold repair per corner, or a reference that scales with the insertion; it
 was not built. The top pads instead (document Top floorplan, section
 Chain inputs).
 
-In ``shift`` the tile times no ``chain_so`` path: ``scan_en`` at 1 selects
-the capture flops' scan inputs. The tile's views are written from its
-``func`` SDC alone, so in ``shift`` the top still applies the ``func``
-checks at the ``chain_so`` pins, and its ``shift`` misses there are
-pessimistic by the view.
+In ``shift`` the tile still times its ``chain_so`` paths into the capture
+flops, with the same -12 ps min budget, because the kit's scan flop has a
+check on D without a condition on SE. The tile's views are written from its
+``func`` SDC alone, so in ``shift`` the top applies the ``func`` checks at
+the ``chain_so`` pins. ``make chain-budgets`` holds ``scan_en`` at the
+registers' SE pins in ``shift`` and frees it at the clock gates', so that
+the gated capture flops are clocked (``scripts/scan_en_registers.tcl``).
 
 Drivers and loads
 -----------------

@@ -37,8 +37,8 @@ define budget_session
 	@grep "^budgets:" $@.log | sed 's/^/  /'
 endef
 
-$(BUDGET_OUT)/scc_tile_%.tsv: scripts/chain_budgets.tcl scripts/hier_kit.tcl constraints/scc_tile_func.sdc constraints/scc_tile_shift.sdc
+$(BUDGET_OUT)/scc_tile_%.tsv: scripts/chain_budgets.tcl scripts/hier_kit.tcl scripts/scan_en_registers.tcl constraints/scc_tile_func.sdc constraints/scc_tile_shift.sdc
 	$(call budget_session,scc_tile,$(BUDGET_TILE_SIGNOFF))
 
-$(BUDGET_OUT)/hubli_scc_%.tsv: scripts/chain_budgets.tcl scripts/hier_kit.tcl constraints/hubli_scc_func.sdc constraints/hubli_scc_shift.sdc
+$(BUDGET_OUT)/hubli_scc_%.tsv: scripts/chain_budgets.tcl scripts/hier_kit.tcl scripts/scan_en_registers.tcl constraints/hubli_scc_func.sdc constraints/hubli_scc_shift.sdc
 	$(call budget_session,hubli_scc,$(BUDGET_TOP_SIGNOFF))

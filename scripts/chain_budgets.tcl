@@ -17,6 +17,7 @@
 # (top only, may be empty), BUDGET_OUT.
 
 source scripts/hier_kit.tcl
+source scripts/scan_en_registers.tcl
 
 set level $::env(BUDGET_LEVEL)
 set mode $::env(BUDGET_MODE)
@@ -40,6 +41,12 @@ link_design $level
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc
+# In shift, scan_en is held at the registers' SE pins and free at the clock
+# gates', so that the registers behind the gates are clocked
+set gate_se_pins 0
+if {$mode eq "shift"} {
+    set gate_se_pins [hold_scan_en_at_registers "$level $mode $corner"]
+}
 
 # The tile ports that carry a chain or signature budget
 set patterns {chain_so* chain_si* chain_ce* chain_se* sig_*}
@@ -106,4 +113,4 @@ if {$count == 0} {
     puts "FAIL no budgeted port read"
     exit 1
 }
-puts "budgets: $level $mode $corner: $count ports, $swapped port buffers set to '$port_buffer'"
+puts "budgets: $level $mode $corner: $count ports, $swapped port buffers set to '$port_buffer', scan_en free at $gate_se_pins clock gates"
