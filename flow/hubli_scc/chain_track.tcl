@@ -61,8 +61,18 @@ foreach size {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67
         lappend track_masters $master
     }
 }
-set fastest_pad [lindex $pad_ladder 0]
-set slowest_pad [lindex $pad_ladder end]
+# The ladder's ends by delay, named: the ladder lists each drive in LVT,
+# RVT and SLVT, so its first and last masters are not its fastest and
+# slowest (on top run 28 the first, BUFx6f in LVT, let this stage count
+# inputs already on BUFx6f in SLVT as if a pad could still centre them)
+set fastest_pad [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set slowest_pad [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+foreach pad [list $fastest_pad $slowest_pad] {
+    if {$pad eq "NULL" || $pad ni $pad_ladder} {
+        error "chain track: the fastest or slowest pad is not on the ladder"
+    }
+}
+puts "chain track: fastest pad [$fastest_pad getName], slowest pad [$slowest_pad getName]"
 
 # The tile's pins by direction, and whether a port buffer pads an input
 proc tile_pins {tile} {
