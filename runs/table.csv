@@ -134,3 +134,8 @@ top-28,hubli_scc,detailed route (no marker after 8 passes; 442.0 mm),,,,,0,,view
 top-28,hubli_scc,ECO 8_2 (own view after repair; 3 markers left at its bound),-3.4,,-30.2,,3,,views of run tile-21,runs/top_28_clean_build.rst
 top-28,hubli_scc,last ECO 8_5 (own view after repair; no marker),-3.3,,1.6,,0,,views of run tile-21,runs/top_28_clean_build.rst
 top-28,hubli_scc,chain balance 8_6 (own view; 6 chain_so inputs left short; no marker); run stopped in 8_7,-1.2,,1.9,,0,,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,"chain track 8_7 (own view after trim and pads; continued at 6fe2f5c after a stop)",-2.7,,3.6,,0,,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,"chain pairs 8_11 (own view; 3 chain_so inputs on the fastest pad left short)",-1.8,,3.9,,0,,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,"balance to flat timing 8_14 (own view; flat setup -9.70 ps before it)",-3.6,,1.8,,0,,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,"sign-off (SIGNOFF FAIL on slack: 10 chain_so setup endpoints; func SS setup; worst hold of both modes)",-4.993,-14.8,0.769,,0,3845,views of run tile-21,runs/top_28_clean_build.rst
+top-28,hubli_scc,"flat timing (hierarchy run 18; func SS setup; func FF hold)",-9.7,,-6.5,,,,netlist and SPEF of run tile-21,runs/top_28_clean_build.rst

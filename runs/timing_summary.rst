@@ -8,20 +8,22 @@ endpoints each way to ``runs/timing/LEVEL_MODE_CORNER.txt``. The tile's
 files are tile run 21 (the tile rebuilt from a clean checkout at commit
 4703018, signed off in ``build/signoff28/scc_tile``) with the script of
 commit 8439987; its ``func`` files are identical to tile run 20's. The
-top's files are run top-27 (``runs/top_27_flat_balance.rst``) with the
-tile's views of run 20 and the abstract of commit d97609f (``make
-timing-excerpts EXCERPT_TOP_SIGNOFF=build/signoff27/hubli_scc
-EXCERPT_TILE_VIEWS=build/tile20_views5``), written by the script before
-commit 4703018; run 27's sign-off folder is no longer on this machine, so
-they were not written again.
+top's files are run top-28 (``runs/top_28_clean_build.rst``) with tile run
+21's views (``make timing-excerpts
+EXCERPT_TOP_SIGNOFF=build/signoff28/hubli_scc
+EXCERPT_TILE_SIGNOFF=build/signoff28b/scc_tile
+EXCERPT_TILE_VIEWS=build/scc_tile21/views``, commit 12a4b3e); the tile's
+files that this command wrote again differed from the committed ones in
+their first line alone (the sign-off folder's name) and were left as they
+were.
 
 These sessions are the project's own, not sign-off's. In ``shift`` the
 script of commit 8439987 holds ``scan_en`` at 1 at the registers' SE pins
 and leaves it free at the clock gates' SE pins, since OpenSTA passes no
-clock through the kit's ICG whose SE is held at 1; the script before
-commit 4703018, which wrote the top's ``shift`` files, held ``scan_en`` at
-its port, so the registers behind the clock gates were not timed there. In
-both, the SDC picks the port delays' reference register as it is read,
+clock through the kit's ICG whose SE is held at 1; the top's ``shift``
+files of run 27 and earlier were written by the script before commit
+4703018, which held ``scan_en`` at its port, so the registers behind the
+clock gates were not timed there. The SDC picks the port delays' reference register as it is read,
 with ``scan_en`` held at its port, so over the ungated registers only,
 where sign-off picks it over every register. On the tile this moves the
 ``chain_so`` paths into the compactor capture flops by 4.6 ps: their worst,
@@ -31,7 +33,9 @@ SDC's case analysis moved after the port delays (a trial copy of the SDC,
 not committed). The sessions read the netlist and the kit's Liberty, where
 sign-off reads the database and a copy of the kit's sequential Liberty
 whose clock gate arcs drop their ``when`` conditions (40 lines differ at
-SS). On top-27 the top's func setup at SS reads +0.6 ps here against
+SS). On top-28 the top's func setup at SS reads -4.7 ps on 7 endpoints
+here against sign-off's -4.99 ps on 10, func hold at FF +1.5 ps against
++0.77 ps, and shift hold at FF +4.9 ps against +0.9 ps. On top-27 the top's func setup at SS reads +0.6 ps here against
 sign-off's +0.563 ps, func hold at FF +0.2 ps against +0.246 ps, and
 shift hold at FF +2.9 ps against sign-off's +0.3 ps. On top-26g the top's
 func setup at SS reads +0.1 ps here against sign-off's +0.135 ps, func
@@ -50,16 +54,17 @@ scc_tile   func   FF      +141.4       0           +1.2         0
 scc_tile   shift  SS      +5058.5      0           +18.0        0
 scc_tile   shift  TT      +5654.4      0           +4.0         0
 scc_tile   shift  FF      +5976.6      0           -3.4         11
-hubli_scc  func   SS      +0.6         0           +3.4         0
-hubli_scc  func   TT      +105.6       0           +3.7         0
-hubli_scc  func   FF      +157.7       0           +0.2         0
-hubli_scc  shift  SS      +918.4       0           +6.5         0
-hubli_scc  shift  TT      +947.3       0           +8.8         0
-hubli_scc  shift  FF      +960.0       0           +2.9         0
+hubli_scc  func   SS      -4.7         7           +18.5        0
+hubli_scc  func   TT      +102.3       0           +11.7        0
+hubli_scc  func   FF      +155.1       0           +1.5         0
+hubli_scc  shift  SS      +913.8       0           +3.5         0
+hubli_scc  shift  TT      +944.8       0           +13.1        0
+hubli_scc  shift  FF      +958.3       0           +4.9         0
 =========  =====  ======  ===========  ==========  ===========  ==========
 
-On top-27 no endpoint of the top misses in these sessions, and on tile
-run 21 only the 11 compactor capture D pins above in ``shift`` at FF; the
-top's thinnest are a tile output into ``sig_data[7]`` (setup at SS) and
-``chain_so`` inputs (hold at FF), whose pads were centred on sign-off's
-view of them and on flat timing (``runs/top_27_flat_balance.rst``).
+On top-28 the top misses setup at SS on 7 ``chain_so`` inputs of
+``u_tile2`` and ``u_tile6`` in these sessions (sign-off: 10), and no other
+endpoint misses; on tile run 21 only the 11 compactor capture D pins above
+miss, in ``shift`` at FF. On top-27 no endpoint of the top missed; its
+thinnest were a tile output into ``sig_data[7]`` (setup at SS) and
+``chain_so`` inputs (hold at FF).
