@@ -312,7 +312,10 @@ with ``build/signoff28/scc_tile`` the sign-off of tile run 21.
   ``u_tile1/resp_data[2]`` into ``column_data[34]`` -0.6 ps, where
   sign-off on the views meets hold (+0.8 ps at worst). The ``chain_so``
   inputs meet hold (+1.1 ps at worst, ``chain_so_4``). Shift at SS meets
-  (hold +3.5 ps). The ``resp_data`` misses were not traced; each runs from
+  (hold +3.5 ps). Sign-off reads the same three paths at +4.9, +7.7 and
+  +10.7 ps at FF in func (``timing/func/FF/sta.tsv``), so flat timing reads
+  them 10.7 to 11.4 ps worse than the tile's views do. The ``resp_data``
+  misses were not traced further; each runs from
   the tile's ``resp_data`` flop through the tile's port buffer to the top
   flop, with the tile's clock through its delay chain (``u_tile4``'s
   trimmed in 8_7) and the top flop's through nine ``clock_delay`` cells.

@@ -391,8 +391,8 @@ meets shift hold at every corner (+0.9 ps at FF, +3.5 ps at SS). The shift SDCs 
   inputs' setup on the wrong fastest pad (above, status; mended in
   f61664f, not yet rebuilt). Flat timing on run 28 also misses hold at FF
   on three `resp_data` paths out of `u_tile4`, `u_tile0` and `u_tile1`
-  (-6.5 ps at worst), which sign-off on the views meets; this was not
-  traced. History: what a pad can do for an input is setup at SS
+  (-6.5 ps at worst), which sign-off on the views reads 10.7 to 11.4 ps
+  better (+4.9 ps at worst); this was not traced. History: what a pad can do for an input is setup at SS
   plus about 2.2 times hold at FF, and that sum is set by how the tile's
   clock pin moves against the SDC's reference register from FF to SS
   (2.04 times for the reference register, 1.50 times for the tile pin on
