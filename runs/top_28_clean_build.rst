@@ -331,7 +331,10 @@ with ``build/signoff28/scc_tile`` the sign-off of tile run 21.
 Continuing the run
 ------------------
 
-Run 29 goes on in the clone (``/var/cache/hubli_rel/run_top3.sh``,
+When the session that made this record stopped, run 29's stage 8_7 had
+repeated the trial's trim and pads to the figure (setup +2.1 ps, hold
++2.0 ps after its hold repair, eight threads) and was in its detailed
+route; the stop ends the run. Run 29 goes on in the clone (``/var/cache/hubli_rel/run_top3.sh``,
 ``make -j3 top-final`` at commit f61664f): stage 8_7 and every stage after
 it are made again, since ``chain_track.tcl`` is an input of 8_7. Where the
 folder is still on the machine, ``git pull`` in the clone and the same

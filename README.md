@@ -124,7 +124,9 @@ tile_gds=build/scc_tile21/final.gds`, `build/signoff28`,
 `runs/hubli_scc_signoff_28.txt`, SIGNOFF FAIL on slack), and hierarchy
 run 18 the checks on it (`build/hier28`, `runs/top_28_clean_build.rst`).
 `.ci/run` passed on commit 12a4b3e in a clean clone with an empty `build/`
-and an empty `HOME` (14 min 54 s, beside the top's route). `.ci/run` (`make ci`) passed on commit b174b4b in a
+and an empty `HOME` (14 min 54 s, beside the top's route), and on 5825e23
+likewise (17 min 59 s, beside run 29's chain track stage; the commit after
+it changes records only). `.ci/run` (`make ci`) passed on commit b174b4b in a
 clean clone with an empty `build/` and an empty `HOME` (22 min 31 s,
 beside the top's detailed route; the commits after it change records and
 documents only), on 4703018 likewise (16 min 40 s, beside the tile's
