@@ -216,6 +216,10 @@ grid, electrical, clocks, crossings, SDC, exceptions, bench, coverage,
 gate-level simulation, equivalence and mutants pass. Cell area 3,844.7
 um2, wire 442,327 um, power 118.4 mW, 36,604 timed endpoints.
 
+The run had the committed ``signoff/pending`` of that commit (the flat
+timing row alone); the setup miss, flat timing and IR maps of run 28 are
+rows of it since.
+
 Worst slack of sign-off's timing (``timing/MODE/CORNER/sta.tsv``):
 
 =====  ======  ====================================  ====================================

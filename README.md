@@ -47,7 +47,10 @@ on 22 `chain_so` inputs; hold -6.5 ps at FF on three `resp_data` paths
 from `u_tile4`, `u_tile0` and `u_tile1` into `u_resp_merge.column_data`,
 in func and in shift); the IR maps fail on the top's own cells (1.805%
 on VSS at `clkbuf_0_mem_clk`, limit 1.8%); skew (84.8 ps at SS), scan
-shift and Vt mix pass. The top of run 27 (`runs/top_27_flat_balance.rst`) gives SIGNOFF
+shift and Vt mix pass. The setup miss, flat timing and the IR maps are
+rows of `signoff/pending`, added after run 28's sign-off, which ran
+with the flat timing row alone; a pending row does not sign a miss off.
+The top of run 27 (`runs/top_27_flat_balance.rst`) gives SIGNOFF
 PASS with 29 checks (setup +0.563 ps, hold +0.246 ps,
 `runs/hubli_scc_signoff.txt`, and with `--release` 30 passed,
 `runs/hubli_scc_release_signoff.txt`), but it was made from run 26's
