@@ -335,3 +335,34 @@ every input. The views stay as described above, and the top's last two
 balance stages (8_13 and 8_14) meet flat timing and the views both, with
 each input's gap measured on the stage's own wires
 (``flow/hubli_scc/chain_balance.tcl``, ``runs/top_27_flat_balance.rst``).
+
+Clock-to-output arcs
+~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` gives each output one arc from ``clk``, with no
+derate, and the top derates that arc early for hold and late for setup. The
+arc is not the tile's earliest arrival: on tile run 21 it is the latest
+plain arrival (within 0.5 ps) for 362 of the 587 outputs at FF and 347
+at SS, and lies between the latest and the earliest plain arrival, within
+1 ps, for the rest (``chain_si[497]``: 179.1
+ps in the view, 191.7 ps latest and 180.0 ps earliest in the tile). The
+top's hold through a tile output therefore reads the output later than the
+tile's own derated analysis does. ``make tile-view-spread`` measures it
+(``scripts/view_spread.tcl`` in a session set up as the view's, with each
+output at 2 fF, and ``scripts/view_spread.py`` beside the view): the view's
+arc at the top's early derate of 0.95 stands -0.88 to 12.62 ps (median
+9.64 ps) after the tile's earliest derated arrival at FF, and 0.14 to
+33.32 ps (median 23.58 ps) at SS, widest on ``chain_se``. On
+``resp_data[12]`` at FF, at the 1.83 fF that the top gives it, the view
+gives 174.6 ps and the tile 164.3 ps earliest plain and 156.1 ps earliest
+derated (a session as above with that load alone), so sign-off reads the hold
+of ``u_tile4/resp_data[12]`` into ``u_resp_merge.column_data[140]`` on top
+run 28 at +4.94 ps and flat timing, which times the tile's own cells, at
+-6.5 ps. For setup the same arcs stand up to 12.6 ps (FF) and 30.2 ps (SS)
+before the tile's latest plain arrival, on ``chain_si`` outputs.
+
+Flat timing is the reference for every path that leaves a tile. The views
+are not mended: a derate on the tile's cell in the top's SDC that covers
+the spread (0.886 early at FF and 0.863 at SS) would move sign-off's
+hold to flat timing's, and the top would then need its hold repaired on
+those paths.

@@ -135,6 +135,26 @@ tile-final: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.gds
 tile-views: $(TILE_VIEWS)/scc_tile.lef $(TILE_VIEWS)/scc_tile_SS.lib $(TILE_VIEWS)/scc_tile_TT.lib \
 	$(TILE_VIEWS)/scc_tile_FF.lib
 
+# The views' clock-to-output arcs against the tile's own arrivals, at the
+# fast and slow corners (scripts/view_spread.tcl and .py): a measurement for
+# the records, which fails only when it can't be made. It reads a built
+# tile as it stands and builds nothing.
+TILE_SPREAD_LOAD ?= 2
+.PHONY: tile-view-spread
+tile-view-spread:
+	@for file in $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef $(TILE_VIEWS)/scc_tile_FF.lib $(TILE_VIEWS)/scc_tile_SS.lib; do \
+		test -f $$file || { echo "scc_tile: view spread needs $$file"; exit 1; }; done
+	@mkdir -p $(TILE_VIEWS)/spread
+	@for corner in FF SS; do \
+		echo "scc_tile: view spread $$corner"; \
+		$(TILE_ENV) CORNER=$$corner STAGE_INPUT=$(TILE_BUILD)/final.odb LOAD=$(TILE_SPREAD_LOAD) \
+			OUT=$(TILE_VIEWS)/spread/arrivals_$$corner.tsv $(TILE_TCL) scripts/view_spread.tcl \
+			> $(TILE_VIEWS)/spread/$$corner.log 2>&1 || { tail -20 $(TILE_VIEWS)/spread/$$corner.log; exit 1; }; \
+		grep "^view spread:" $(TILE_VIEWS)/spread/$$corner.log; \
+		python3 scripts/view_spread.py $(TILE_VIEWS)/scc_tile_$$corner.lib $(TILE_VIEWS)/spread/arrivals_$$corner.tsv \
+			--load $(TILE_SPREAD_LOAD) --out $(TILE_VIEWS)/spread/spread_$$corner.tsv || exit 1; \
+	done
+
 # Abstract of the placed tile, so that the top floorplan can start early
 tile-placed-lef: $(TILE_BUILD)/5_place.odb
 	@mkdir -p $(TILE_VIEWS)
