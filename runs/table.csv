@@ -139,3 +139,9 @@ top-28,hubli_scc,"chain pairs 8_11 (own view; 3 chain_so inputs on the fastest p
 top-28,hubli_scc,"balance to flat timing 8_14 (own view; flat setup -9.70 ps before it)",-3.6,,1.8,,0,,views of run tile-21,runs/top_28_clean_build.rst
 top-28,hubli_scc,"sign-off (SIGNOFF FAIL on slack: 10 chain_so setup endpoints; func SS setup; worst hold of both modes)",-4.993,-14.8,0.769,,0,3845,views of run tile-21,runs/top_28_clean_build.rst
 top-28,hubli_scc,"flat timing (hierarchy run 18; func SS setup; func FF hold)",-9.7,,-6.5,,,,netlist and SPEF of run tile-21,runs/top_28_clean_build.rst
+top-29,hubli_scc,"chain track 8_7 (own view after trim and pads, fastest and slowest pads named; from run 28's 8_6)",2.1,0,2.0,,0,,views of run tile-21,runs/top_29_chain_track.rst
+top-29,hubli_scc,"chain balance 8_10 (own view; 2 short inputs met)",0.1,,1.7,,0,,views of run tile-21,runs/top_29_chain_track.rst
+top-29,hubli_scc,"balance to flat timing 8_13 (own view; flat setup -5.72 ps before it; 305 of 309 short met)",4.5,,1.9,,0,,views of run tile-21,runs/top_29_chain_track.rst
+top-29,hubli_scc,"balance to flat timing 8_14 (own view; flat setup -2.92 ps before it; no marker, 442.3 mm)",4.3,,1.8,,0,,views of run tile-21,runs/top_29_chain_track.rst
+top-29,hubli_scc,"sign-off (SIGNOFF PASS, 29 passed; func SS setup; worst hold of both modes)",2.882,0,1.496,,0,3844,views of run tile-21,runs/top_29_chain_track.rst
+top-29,hubli_scc,"flat timing (hierarchy run 19; func SS setup; func FF hold)",-1.7,,-6.4,,,,netlist and SPEF of run tile-21,runs/top_29_chain_track.rst

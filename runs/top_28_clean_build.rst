@@ -335,6 +335,9 @@ with ``build/signoff28/scc_tile`` the sign-off of tile run 21.
 Continuing the run
 ------------------
 
+Run 29 finished and gives SIGNOFF PASS: ``runs/top_29_chain_track.rst``.
+The rest of this section is as it was written before it ran.
+
 When the session that made this record stopped, run 29's stage 8_7 had
 repeated the trial's trim and pads to the figure (setup +2.1 ps, hold
 +2.0 ps after its hold repair, eight threads) and was in its detailed

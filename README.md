@@ -12,52 +12,50 @@ port on the fabric clock for the MISR enables and the signatures.
 
 ![Routed scc_tile, cells by class (north edge: chain-side band)](runs/scc_tile_routed.png)
 
-**Status: the tile gives SIGNOFF PASS on the flow at HEAD (tile run 21).
-The top's rebuild from a clean checkout (run 28) gives SIGNOFF FAIL on
-setup alone: -5.0 ps at SS on ten `chain_so` inputs of `u_tile2`,
-`u_tile6` and `u_tile7`; every other check passes, hold included in both
-modes. Its cause is found and mended in the chain track stage (commit
-f61664f), and run 29, stage 8_7 onwards with that commit, has not
-finished. Run 27 gives SIGNOFF PASS but is not what the flow builds.
-Flat timing across the hierarchy is open.** The tile gives SIGNOFF PASS at
-its own level with chain-side hold budgets of its own (tile run 20, and
-tile run 21 rebuilt from a clean checkout with the same figures,
-`runs/scc_tile_signoff.txt`).
+**Status: both levels give SIGNOFF PASS on the flow at HEAD. The tile:
+tile run 21. The top: run 29 (`runs/top_29_chain_track.rst`), 29 passed,
+setup +2.882 ps at SS and hold +1.496 ps at FF, met in both modes at
+every corner. Flat timing across the hierarchy (-1.7 ps of setup, -6.4 ps
+of hold) and the IR maps' share for the top's own cells (1.805% against
+1.8%) are open.** The tile gives SIGNOFF PASS at its own level with
+chain-side hold budgets of its own (tile run 20, and tile run 21 rebuilt
+from a clean checkout with the same figures, `runs/scc_tile_signoff.txt`).
 
-Run 28 (`runs/top_28_clean_build.rst`) built both levels from a clean
-clone with `make` alone, the shift hold stage (7_3) and shift ECO (8_3)
-freeing `scan_en` after the shift SDC (commit 4703018), so that they time
-the 3,840 registers behind the top's 15 clock gates, which OpenSTA leaves
-unclocked with the gates' SE pins held at 1. Its sign-off
-(`runs/hubli_scc_signoff_28.txt`, `build/signoff28/hubli_scc`): 28
-passed, slack failed, setup -4.99 ps at SS in func
-(`u_tile2/chain_so[479]`; 10 endpoints, 14.8 ps in all), hold +0.8 ps at
-FF in func and +0.9 ps at FF in shift, met at every corner; routing (no
-marker), DRC, LVS, electrical, grid, IR, clocks, crossings, SDC, bench,
-coverage, mutants, equivalence and gate-level simulation pass. The setup
-misses come from the chain track stage (8_7): it took the pad ladder's
-first and last masters for its fastest and slowest pads, which since SLVT
-joined the ladder they are not, counted inputs already on the fastest pad
-as if a pad could still centre them, and traded 2.6 ps (`u_tile2`) and
-1.8 ps (`u_tile6`) of their setup for hold. Commit f61664f names the two
-pads; the stage's trial on run 28's 8_6 database then reads setup +2.1 ps
-and hold +2.0 ps after its trim and pads (run 28's stage: -2.7 and +3.6
-ps). Hierarchy run 18 on run 28: flat timing fails (setup -9.7 ps at SS
-on 22 `chain_so` inputs; hold -6.5 ps at FF on three `resp_data` paths
-from `u_tile4`, `u_tile0` and `u_tile1` into `u_resp_merge.column_data`,
-in func and in shift); the IR maps fail on the top's own cells (1.805%
-on VSS at `clkbuf_0_mem_clk`, limit 1.8%); skew (84.8 ps at SS), scan
-shift and Vt mix pass. The setup miss, flat timing and the IR maps are
-rows of `signoff/pending`, added after run 28's sign-off, which ran
-with the flat timing row alone; a pending row does not sign a miss off.
-The top of run 27 (`runs/top_27_flat_balance.rst`) gives SIGNOFF
-PASS with 29 checks (setup +0.563 ps, hold +0.246 ps,
-`runs/hubli_scc_signoff.txt`, and with `--release` 30 passed,
-`runs/hubli_scc_release_signoff.txt`), but it was made from run 26's
-database through the abstract swap and `make -o`, with the shift hold
-stage that held `scan_en`, and its chain track stage ran before SLVT
-joined the ladder. The picture below is run 27; run 28's is
-`runs/top_28_routed.png`.
+Runs 28 and 29 are the top as `make` builds it at HEAD. Run 28
+(`runs/top_28_clean_build.rst`) built both levels from a clean clone, the
+shift hold stage (7_3) and shift ECO (8_3) freeing `scan_en` after the
+shift SDC (commit 4703018), so that they time the 3,840 registers behind
+the top's 15 clock gates, which OpenSTA leaves unclocked with the gates'
+SE pins held at 1; the run record shows the stage's report before and
+after its repair over those registers (worst +9.9 ps before, +10.1 ps
+after, at global route). Run 28 gave SIGNOFF FAIL on setup alone (-4.99
+ps at SS on ten `chain_so` inputs), which its chain track stage (8_7) had
+traded for hold: it took the pad ladder's first and last masters for its
+fastest and slowest pads, which since SLVT joined the ladder they are
+not. Commit f61664f names the two pads, and run 29 made stage 8_7 and
+every stage after it again on run 28's stage 8_6 database; no input of
+the stages up to 8_6 changed after run 28. Its sign-off
+(`runs/hubli_scc_signoff_29.txt`, also `runs/hubli_scc_signoff.txt`,
+`build/signoff29/hubli_scc`): SIGNOFF PASS, 29 passed; setup +2.88 ps
+(`u_tile3/chain_so[479]`), hold +1.50 ps at FF in func and +1.7 ps at FF
+in shift over every register that the shift clock reaches; routing (no
+marker, 442.35 mm), DRC, LVS, electrical, grid, IR, clocks, crossings,
+SDC, bench, coverage, mutants, equivalence and gate-level simulation
+pass. Hierarchy run 19 on run 29: scan shift (73 chains), Vt mix (1.19%
+SLVT) and skew (77.8 ps at SS) pass; flat timing fails (setup -1.7 ps at
+SS on `chain_so_7[479]` and -0.2 ps on `chain_so_3[479]`, both on the
+fastest pad; hold -6.4 ps at FF on `resp_data` paths from `u_tile4` and
+`u_tile0` into `u_resp_merge.column_data`, in func and in shift); the IR
+maps fail on the top's own cells (1.805% on VSS at `clkbuf_0_mem_clk`).
+The hold gap between sign-off (+5.0 ps) and flat timing (-6.4 ps) on
+those paths is the tile views' clock-to-output arc, which
+`write_timing_model` sets at the tile's latest plain arrival and the top
+derates early (`doc/tile_budgets.rst`, Clock-to-output arcs). Both are
+rows of `signoff/pending`; a pending row does not sign a miss off. Run 27
+(`runs/top_27_flat_balance.rst`) also gave SIGNOFF PASS, but was made
+through the abstract swap and `make -o` with the shift hold stage that
+held `scan_en`; it is not what the flow builds. The picture below is run
+29.
 
 The tile's Liberty views as `write_timing_model` writes them leave the
 tile's derates out of every setup and hold arc and take every pin at a
@@ -126,7 +124,14 @@ file's history. "top-28 sign-off" is the same on run top-28, built by
 tile_gds=build/scc_tile21/final.gds`, `build/signoff28`,
 `runs/hubli_scc_signoff_28.txt`, SIGNOFF FAIL on slack), and hierarchy
 run 18 the checks on it (`build/hier28`, `runs/top_28_clean_build.rst`).
-`.ci/run` passed on commit 12a4b3e in a clean clone with an empty `build/`
+"top-29 sign-off" is the same on run top-29, run 28's database from stage
+8_6 through the stages of commit f61664f (`-D
+top_build=build/hubli_scc29`, `build/signoff29`,
+`runs/hubli_scc_signoff_29.txt`, SIGNOFF PASS), and hierarchy run 19 the
+checks on it (`build/hier29`, `runs/top_29_chain_track.rst`).
+`.ci/run` passed on commit 211fbda in a clean clone with an empty
+`build/` and an empty `HOME` (15 min 17 s; the commits after it change
+records, documents and `signoff/pending` only). It passed on commit 12a4b3e in a clean clone with an empty `build/`
 and an empty `HOME` (14 min 54 s, beside the top's route), and on 5825e23
 likewise (17 min 59 s, beside run 29's chain track stage; the commit after
 it changes records only). `.ci/run` (`make ci`) passed on commit b174b4b in a
@@ -151,7 +156,7 @@ CI.
 |---|---|---|---|
 | throughput | 100% of cycles take a beat | 100.00% (`bench_stim_accept_pct`), both levels | tile sign-off; top sign-off |
 | latency | 5 stim to scan-in, 6 scan-out to response, equal on all tiles | 5 and 6 on all eight tiles, RTL and tile netlist | `make latency` (in `make ci`, and in the release run on 4242b92), runs/latency.rst |
-| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 561 flops on the routed top, with flop outputs delayed by one time unit in the simulation (the release run, without that delay, lost bits in the 8 head chains: a race of the zero-delay models, `runs/scan_shift.rst`) | `make scan-check`, `make scan-check-top` (top-21, 469 s; top-22 and top-23: PASS, 73 chains of 62 to 563 flops, 518 and 504 s; top-25: PASS, 62 to 562 flops, 561 s; top-26g: PASS, 73 chains of 62 to 562 flops, 413 s; top-27: PASS, the same chains, 534 s; top-28: PASS, 73 chains of 62 to 563 flops, 535 s), runs/scan_shift.rst, runs/top_26e_slvt_pairs.rst, runs/top_27_flat_balance.rst |
+| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 561 flops on the routed top, with flop outputs delayed by one time unit in the simulation (the release run, without that delay, lost bits in the 8 head chains: a race of the zero-delay models, `runs/scan_shift.rst`) | `make scan-check`, `make scan-check-top` (top-21, 469 s; top-22 and top-23: PASS, 73 chains of 62 to 563 flops, 518 and 504 s; top-25: PASS, 62 to 562 flops, 561 s; top-26g: PASS, 73 chains of 62 to 562 flops, 413 s; top-27: PASS, the same chains, 534 s; top-28: PASS, 73 chains of 62 to 563 flops, 535 s; top-29: PASS, the same chains, 441 s), runs/scan_shift.rst, runs/top_26e_slvt_pairs.rst, runs/top_27_flat_balance.rst |
 | reset | no unknown control output after reset | 5 tile and 28 top outputs known | `make xcheck` (in `make ci`, and in the release run on 4242b92), runs/xcheck.rst |
 | tile size | about 20,000 cells | 20,315 cells at `MAPPINGS` = 10 | runs/mappings.rst |
 | tile setup, SS, 5% OCV | 0 ps or better | +0.5 ps (+2.3 ps on tile run 19) | tile sign-off |
@@ -164,19 +169,19 @@ CI.
 | mutants | the sign-off tool's bars | pass, both levels | tile sign-off; top sign-off |
 | top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,323 synthesized (sign-off's count) after clock-gating the FIFO; 7,351 on top-22 with one tile reset register per column | top sign-off; top-22 sign-off; runs/top_cells.rst |
 | top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top sign-off, top-21 |
-| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written. top-26: 8 end-of-line markers left by the last ECO stage and the chain balance stage at the tile pin `scan_in[5]` (440.2 mm). top-26d: no router marker after the chain track stage (31 min 54 s) and the second balance (44 min 7 s), both without a pass bound (440.4 mm). top-26g: no router marker after the third balance (49 min), the pair stage and the fourth balance, each without a pass bound (440.4 mm). top-27: no router marker after the two balances to flat timing, each without a pass bound (stages of 46 and 34 min, 440.4 mm). top-28, from a clean clone: no router marker after every stage from the detailed route on (442.3 mm), GDS written | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst; top-26 sign-off, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst; top-27 sign-off, runs/top_27_flat_balance.rst |
-| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) on the tile views without derates. top-24, on the corrected views: -20.8 ps on 547 endpoints (535 `chain_so` inputs, worst -16.1 ps; the far tiles' `stim` and `cfg` pins, -20.8 ps). top-25, built on the corrected views: -12.1 ps on 446 (444 `chain_so` inputs and `scan_in[32]`). top-25b (run 25 through the chain balance stage): -12.4 ps on 123, TNS -0.24 ns. top-26 (the wider, centred pads): -9.3 ps on 51, TNS -0.136 ns. top-26d (chain track stage and a second balance): -4.4 ps on 52, TNS -0.063 ns, all `chain_so`. top-26g (SLVT pads, pairs and two more balances): +0.135 ps, met at every corner (run 26f, before the last balance: -0.33 ps on 2). top-27 (two balances to flat timing as well): +0.563 ps (`u_tile3` into `sig_data[7]`), met at every corner. top-28 (a clean build): -4.99 ps on 10 `chain_so` inputs of `u_tile2`, `u_tile6` and `u_tile7`, TNS -0.015 ns, from the chain track stage's pad ends (mended in f61664f, not yet rebuilt); met at TT and FF | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst; top-27 sign-off, runs/top_27_flat_balance.rst |
-| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). top-24, on the corrected views: -1.4 ps in func at FF (8 `chain_so` inputs), -0.2 ps in shift (1), met at SS and TT. top-25: -13.4 ps in func and shift at FF (700 and 703 `chain_so` inputs), -8.2 ps at TT, -4.5 ps at SS. top-25b: -4.4 ps in func at FF (136), -4.3 ps in shift (129), met at SS and TT. top-26: -5.8 ps at FF on 55 in func and shift, met at SS and TT. top-26d: -3.0 ps in func at FF (24), -3.4 ps in shift (36), all `chain_so`, met at SS and TT. top-26g: +0.543 ps in func at FF, +0.6 ps in shift at FF, met at SS and TT. top-27: +0.246 ps in func at FF (`chain_so_2[12]`), +0.3 ps in shift at FF, met at SS and TT. top-28, with the shift hold stage timing the gated registers: +0.8 ps in func at FF (`u_tile4/chain_so[1]`), +0.9 ps in shift at FF, met at SS and TT | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst; top-27 sign-off, runs/top_27_flat_balance.rst |
-| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over; top-26: 2 pins over, 354.3 ps (one net, not traced); top-26d: none over (a last slew stage after the chain track stage); top-26g: none over; top-27: none over | top sign-off, top-21; top-22 and top-23 sign-offs; top-26 sign-off; top-26d sign-off; top-26g sign-off; top-27 sign-off |
-| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met. top-25: setup -12.1 ps at SS, hold -12.9 ps at FF, all but one path on `chain_so`, within about 2 ps of sign-off. top-25b: setup -12.4 ps at SS, hold -6.1 ps at FF in func, -4.8 ps in shift. top-26: setup -14.2 ps at SS, hold -5.8 ps at FF in func, shift met. top-26d: setup -7.6 ps at SS, hold -2.7 ps at FF in func, shift met. top-26g: setup -3.1 ps at SS (`chain_so` -1.6 to -3.1 ps by tile, about 3 ps below sign-off on the tile views), hold +0.3 ps at FF in func, shift met (hold +4.5 ps at SS, +2.9 ps at FF). top-27: setup -1.0 ps at SS on three `chain_so` inputs (`chain_so_7[6]` -0.98, `chain_so_7[479]` -0.66, `chain_so_2[479]` -0.47 ps), every other input +0.17 ps or more; hold +0.5 ps at FF in func, shift met (hold +4.5 ps at SS, +2.9 ps at FF). top-28: setup -9.7 ps at SS (22 `chain_so` inputs, worst `chain_so_2[479]`), hold -6.5 ps at FF in func and in shift on three `resp_data` paths (`u_tile4` -6.5, `u_tile0` -3.0, `u_tile1` -0.6 ps into `u_resp_merge.column_data`), hold at SS in shift +3.5 ps | `make flat-timing`, hierarchy runs 7 (top-21) to 12 (top-25b), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, hierarchy run 16, runs/top_26e_slvt_pairs.rst; top-27 sign-off, hierarchy run 17, runs/top_27_flat_balance.rst |
-| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass. top-25: 79.2 ps at SS and 50.8 ps at FF, 3.7 ps within `fab_clk`: pass; top-25b: 79.5 and 50.9 ps: pass. top-26: 87.5 ps at SS and 63.3 ps at FF: pass. top-26d: 94.8 ps at SS and 61.6 ps at FF: pass. top-26g: 95.0 ps at SS and 61.5 ps at FF, 6.8 ps within `fab_clk`: pass. top-27: the same figures: pass. top-28: 84.8 ps at SS and 61.0 ps at FF in both modes, 2.2 ps within `fab_clk` at SS: pass | `make skew`, hierarchy runs 7 to 12, runs/hier_skew.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst; hierarchy run 17, runs/top_27_flat_balance.rst |
-| top port clock skew | 50 ps | within the limit at every corner (top-21); top-26d: `mem_clk` 18.7 ps at SS, 30.3 ps at TT, 37.9 ps at FF in func; top-26g and top-27: `mem_clk` 18.9 ps at SS, 30.2 ps at TT, 37.7 ps at FF in func | top sign-off, top-21; top-26d sign-off; top-26g sign-off; top-27 sign-off |
-| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221%. top-26d: pass, the top's own cells 1.653% VDD and 1.671% VSS, every sum at 1.25 times within 2.221%. top-26g: pass, the top's own cells 1.653% VDD and 1.671% VSS, the top's share 0.734 to 1.524% at the tiles, every sum at 1.25 times within 2.221%; before the fixes, on a copy of the same top, 2.152 to 3.935% at the tiles and 24.98% VDD at the top's own cells (`runs/ir_before_routed`, `runs/ir_after_routed`). top-27: pass, the same figures at the top's own cells and tiles, every sum at 1.25 times within 2.222%. top-28: fail on one item, the top's own cells 1.805% VSS at `clkbuf_0_mem_clk` (1.552% VDD), every tile instance within its limits (the top's share 0.727 to 1.522%, every sum at 1.25 times within 2.219%), not traced | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst; hierarchy run 17, runs/top_27_flat_balance.rst |
-| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776); top-25 and top-25b: DRC clean, one LVS short at the same `scan_out_3` jog of `u_tile5`. top-26: DRC and LVS pass; routing fails on 8 end-of-line markers at the tile pin `scan_in[5]`. top-26d, on the abstract of commit d97609f: routing, DRC and LVS pass. top-26g and top-27: routing, DRC and LVS pass | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off; top-27 sign-off |
-| Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22; top-26g: 0.06% of 210,010 (128 SLVT, all `chain_so` pads and pair buffers, in the top's own 23,578; 3,374 LVT); top-27: 0.20% of 210,046 (430 SLVT, all `chain_so` port buffers and pair buffers, in the top's own 23,614; 3,230 LVT); top-28: 1.27% of 210,025 (2,669 SLVT in the top's own 23,593, 11.31% of them; 1,501 LVT) | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22); `make vt-mix` on top-26g (runs/top_26e_slvt_pairs.rst) and top-27 (runs/top_27_flat_balance.rst) |
+| top layout | routed, signals to M7 | top-21: routed with no router marker after the route stage and after the ECO's reroute (430.1 mm of wire). top-22: the route stage reached no marker on its 14th pass without a bound; the ECO's bounded reroute left 615 and the slew stage 5. top-23: the last ECO stage routed without a bound to no marker (439.2 mm), GDS written. top-26: 8 end-of-line markers left by the last ECO stage and the chain balance stage at the tile pin `scan_in[5]` (440.2 mm). top-26d: no router marker after the chain track stage (31 min 54 s) and the second balance (44 min 7 s), both without a pass bound (440.4 mm). top-26g: no router marker after the third balance (49 min), the pair stage and the fourth balance, each without a pass bound (440.4 mm). top-27: no router marker after the two balances to flat timing, each without a pass bound (stages of 46 and 34 min, 440.4 mm). top-28, from a clean clone: no router marker after every stage from the detailed route on (442.3 mm), GDS written. top-29: no router marker after every stage from 8_7 on (442.35 mm), GDS written | top sign-off, top-21; top-23 sign-off; runs/top_21_head_bits.rst, runs/top_22_chain_pads.rst; top-26 sign-off, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst; top-27 sign-off, runs/top_27_flat_balance.rst; top-29 sign-off, runs/top_29_chain_track.rst |
+| top setup, SS | 0 ps or better | top-21: -27.3 ps (51 endpoints: the merged tile reset register into `u_tile3`, `u_tile7` and `u_tile6`, 46 `chain_so` inputs at -0.1 to -7.9 ps). top-22: -49.0 ps on 4 endpoints after the ECO's reroute. top-23: met at every corner (+0.9 ps) on the tile views without derates. top-24, on the corrected views: -20.8 ps on 547 endpoints (535 `chain_so` inputs, worst -16.1 ps; the far tiles' `stim` and `cfg` pins, -20.8 ps). top-25, built on the corrected views: -12.1 ps on 446 (444 `chain_so` inputs and `scan_in[32]`). top-25b (run 25 through the chain balance stage): -12.4 ps on 123, TNS -0.24 ns. top-26 (the wider, centred pads): -9.3 ps on 51, TNS -0.136 ns. top-26d (chain track stage and a second balance): -4.4 ps on 52, TNS -0.063 ns, all `chain_so`. top-26g (SLVT pads, pairs and two more balances): +0.135 ps, met at every corner (run 26f, before the last balance: -0.33 ps on 2). top-27 (two balances to flat timing as well): +0.563 ps (`u_tile3` into `sig_data[7]`), met at every corner. top-28 (a clean build): -4.99 ps on 10 `chain_so` inputs of `u_tile2`, `u_tile6` and `u_tile7`, TNS -0.015 ns, from the chain track stage's pad ends (mended in f61664f); met at TT and FF. top-29 (run 28 from stage 8_7 with f61664f): +2.882 ps (`u_tile3/chain_so[479]`), met at every corner | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst; top-27 sign-off, runs/top_27_flat_balance.rst; top-29 sign-off, runs/top_29_chain_track.rst |
+| top hold, SS and FF | 0 ps or better | top-21: -4.6 ps in func at FF (103 `chain_so` inputs), -4.3 ps in shift (71). top-22: -12.9 and -14.4 ps. top-23: -16.8 ps in func at FF (59: the scan pipeline's first flops, 35 `chain_so` inputs, `write_select` and `head_select`), -16.6 ps in shift (55). top-24, on the corrected views: -1.4 ps in func at FF (8 `chain_so` inputs), -0.2 ps in shift (1), met at SS and TT. top-25: -13.4 ps in func and shift at FF (700 and 703 `chain_so` inputs), -8.2 ps at TT, -4.5 ps at SS. top-25b: -4.4 ps in func at FF (136), -4.3 ps in shift (129), met at SS and TT. top-26: -5.8 ps at FF on 55 in func and shift, met at SS and TT. top-26d: -3.0 ps in func at FF (24), -3.4 ps in shift (36), all `chain_so`, met at SS and TT. top-26g: +0.543 ps in func at FF, +0.6 ps in shift at FF, met at SS and TT. top-27: +0.246 ps in func at FF (`chain_so_2[12]`), +0.3 ps in shift at FF, met at SS and TT. top-28, with the shift hold stage timing the gated registers: +0.8 ps in func at FF (`u_tile4/chain_so[1]`), +0.9 ps in shift at FF, met at SS and TT. top-29: +1.496 ps in func at FF (`u_tile4/chain_so[2]`), +1.7 ps in shift at FF, met at SS and TT | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, runs/top_26e_slvt_pairs.rst; top-27 sign-off, runs/top_27_flat_balance.rst; top-29 sign-off, runs/top_29_chain_track.rst |
+| top slew, SS | 320 ps | top-21: 6 pins over, worst 348.8 ps; top-22: 2 pins, 328.4 ps; top-23: none over; top-26: 2 pins over, 354.3 ps (one net, not traced); top-26d: none over (a last slew stage after the chain track stage); top-26g: none over; top-27: none over; top-29: none over (worst 299.4 ps) | top sign-off, top-21; top-22 and top-23 sign-offs; top-26 sign-off; top-26d sign-off; top-26g sign-off; top-27 sign-off; top-29 sign-off, runs/top_29_chain_track.rst |
+| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | top-21: setup -67.5 ps at SS (the merged tile reset register into u_tile7; chain_so -11.8 to -17.1 ps), hold -12.9 ps at FF in func and -18.1 ps in shift. top-23: setup -39.3 ps at SS, hold -12.2 ps at FF in func, -16.0 ps in shift, all on `chain_so`, the tiles' bands 14 to 36 ps after the top's mean at SS. top-24, with the port reference over the top's own registers as sign-off takes it: setup -25.0 ps at SS (`chain_so` -7.6 to -22.5 ps by tile, within 0.6 to 6.6 ps of sign-off on the corrected views), hold -0.9 ps at FF, shift at SS met. top-25: setup -12.1 ps at SS, hold -12.9 ps at FF, all but one path on `chain_so`, within about 2 ps of sign-off. top-25b: setup -12.4 ps at SS, hold -6.1 ps at FF in func, -4.8 ps in shift. top-26: setup -14.2 ps at SS, hold -5.8 ps at FF in func, shift met. top-26d: setup -7.6 ps at SS, hold -2.7 ps at FF in func, shift met. top-26g: setup -3.1 ps at SS (`chain_so` -1.6 to -3.1 ps by tile, about 3 ps below sign-off on the tile views), hold +0.3 ps at FF in func, shift met (hold +4.5 ps at SS, +2.9 ps at FF). top-27: setup -1.0 ps at SS on three `chain_so` inputs (`chain_so_7[6]` -0.98, `chain_so_7[479]` -0.66, `chain_so_2[479]` -0.47 ps), every other input +0.17 ps or more; hold +0.5 ps at FF in func, shift met (hold +4.5 ps at SS, +2.9 ps at FF). top-28: setup -9.7 ps at SS (22 `chain_so` inputs, worst `chain_so_2[479]`), hold -6.5 ps at FF in func and in shift on three `resp_data` paths (`u_tile4` -6.5, `u_tile0` -3.0, `u_tile1` -0.6 ps into `u_resp_merge.column_data`), hold at SS in shift +3.5 ps. top-29: setup -1.7 ps at SS (`chain_so_7[479]`; `chain_so_3[479]` -0.2 ps; both on the fastest pad), hold -6.4 ps at FF in func and in shift on `resp_data` paths from `u_tile4` and `u_tile0` into `u_resp_merge.column_data` (sign-off on the views +5.0 to +6.4 ps: the views' clock-to-output arcs, `doc/tile_budgets.rst`), hold at SS in shift +3.5 ps | `make flat-timing`, hierarchy runs 7 (top-21) to 12 (top-25b), runs/hier_flat_timing.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, hierarchy run 14, runs/top_26c_track.rst; top-26g sign-off, hierarchy run 16, runs/top_26e_slvt_pairs.rst; top-27 sign-off, hierarchy run 17, runs/top_27_flat_balance.rst; hierarchy run 19, runs/top_29_chain_track.rst |
+| clock skew across the hierarchy | 100 ps | top-21: 76.4 ps at SS and 55.6 ps at FF in both modes. top-22 and top-23: 120.7 and 122.5 ps at SS (`mem_clk`), about 120 ps within `fab_clk`, about 197 ps for the shift clock at SS: fail, from four `fab_clk` registers placed in the spine. top-24 (every `fab_clk` register in the head): 84.2 ps at SS and 59.5 ps at FF (`mem_clk`), 85.3 ps for the shift clock, 7.7 ps within `fab_clk`: pass. top-25: 79.2 ps at SS and 50.8 ps at FF, 3.7 ps within `fab_clk`: pass; top-25b: 79.5 and 50.9 ps: pass. top-26: 87.5 ps at SS and 63.3 ps at FF: pass. top-26d: 94.8 ps at SS and 61.6 ps at FF: pass. top-26g: 95.0 ps at SS and 61.5 ps at FF, 6.8 ps within `fab_clk`: pass. top-27: the same figures: pass. top-28: 84.8 ps at SS and 61.0 ps at FF in both modes, 2.2 ps within `fab_clk` at SS: pass. top-29: 77.8 ps at SS and 55.1 ps at FF in both modes, 2.2 ps within `fab_clk` at SS: pass | `make skew`, hierarchy runs 7 to 12, runs/hier_skew.rst, runs/top_24_fab_head.rst, runs/top_25_views.rst; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst; hierarchy run 17, runs/top_27_flat_balance.rst; hierarchy run 19, runs/top_29_chain_track.rst |
+| top port clock skew | 50 ps | within the limit at every corner (top-21); top-26d: `mem_clk` 18.7 ps at SS, 30.3 ps at TT, 37.9 ps at FF in func; top-26g and top-27: `mem_clk` 18.9 ps at SS, 30.2 ps at TT, 37.7 ps at FF in func; top-29: `mem_clk` 36.8 ps at SS, 29.8 ps at TT, 28.6 ps at FF in func | top sign-off, top-21; top-26d sign-off; top-26g sign-off; top-27 sign-off; top-29 sign-off, runs/top_29_chain_track.rst |
+| static IR drop, top share | 1.8% at power-virus power | top-21: 0.73% to 1.52% at every tile instance, 1.54% VDD and 1.77% VSS at the top's own cells; every sum at 1.25 times within 1.14 to 2.22%; the tile's own share 0.42% VDD and 0.54% VSS in every instance; before the fixes, on the same top, 2.16 to 3.94% at the tiles and 27.6% at the top's own cells. top-22 and top-23: the top's own cells 1.805% VDD and 2.027% VSS at spine clock delay buffers beside the misplaced `fab_clk` registers (fails), every instance within its limits. top-24: the top's own cells 1.630% VDD and 1.726% VSS, every instance and sum within its limits: pass. top-25b and top-26: pass, the top's own cells 1.564% VDD and 1.792% VSS (top-25b), 1.663% VDD and 1.720% VSS (top-26), every sum at 1.25 times within 2.221%. top-26d: pass, the top's own cells 1.653% VDD and 1.671% VSS, every sum at 1.25 times within 2.221%. top-26g: pass, the top's own cells 1.653% VDD and 1.671% VSS, the top's share 0.734 to 1.524% at the tiles, every sum at 1.25 times within 2.221%; before the fixes, on a copy of the same top, 2.152 to 3.935% at the tiles and 24.98% VDD at the top's own cells (`runs/ir_before_routed`, `runs/ir_after_routed`). top-27: pass, the same figures at the top's own cells and tiles, every sum at 1.25 times within 2.222%. top-28: fail on one item, the top's own cells 1.805% VSS at `clkbuf_0_mem_clk` (1.552% VDD), every tile instance within its limits (the top's share 0.727 to 1.522%, every sum at 1.25 times within 2.219%). top-29: the same item fails, 1.805% VSS at `clkbuf_0_mem_clk` (1.554% VDD), every tile instance within its limits (every sum at 1.25 times within 2.218%); the buffer sits in a row of clock cells about 27 um from the nearest VSS feed and reads 2.26% at 1.25 times the power, within the 3% total | `make ir-maps` and `make ir-maps-before`, hierarchy runs 7 to 10, runs/hier_ir_maps.rst, runs/top_24_fab_head.rst; top sign-off; hierarchy runs 12 and 13, runs/top_25_views.rst, runs/top_26_pads.rst; hierarchy run 14, runs/top_26c_track.rst; hierarchy run 16, runs/top_26e_slvt_pairs.rst; hierarchy run 17, runs/top_27_flat_balance.rst; hierarchy run 19, runs/top_29_chain_track.rst |
+| top DRC, LVS | no error class beyond a stock block's | top-21 and top-23: pass (DRC in the deck's sampled windows; LVS traced to the cells' pins, the kit having no LVS deck); top-22: LVS failed on one short; top-24: one LVS short and two M5.S.2 spacings at `u_tile5`'s north edge, from tile pin jogs that the abstract left open (abstract fixed in 7dd5776); top-25 and top-25b: DRC clean, one LVS short at the same `scan_out_3` jog of `u_tile5`. top-26: DRC and LVS pass; routing fails on 8 end-of-line markers at the tile pin `scan_in[5]`. top-26d, on the abstract of commit d97609f: routing, DRC and LVS pass. top-26g, top-27 and top-29: routing, DRC and LVS pass | top sign-off, top-21; top-22 to top-25b sign-offs; top-26 sign-off, hierarchy run 13, runs/top_26_pads.rst; top-26d sign-off, runs/top_26c_track.rst; top-26g sign-off; top-27 sign-off; top-29 sign-off, runs/top_29_chain_track.rst |
+| Vt mix | SLVT at most 35% | 0% of 210,028 cells (625 LVT in the top's own 23,596); 0% of 210,333 on top-22; top-26g: 0.06% of 210,010 (128 SLVT, all `chain_so` pads and pair buffers, in the top's own 23,578; 3,374 LVT); top-27: 0.20% of 210,046 (430 SLVT, all `chain_so` port buffers and pair buffers, in the top's own 23,614; 3,230 LVT); top-28: 1.27% of 210,025 (2,669 SLVT in the top's own 23,593, 11.31% of them; 1,501 LVT); top-29: 1.19% of 210,025 (2,501 SLVT in the top's own 23,593, 10.60%; 1,669 LVT) | `make vt-mix`, hierarchy runs 7 (top-21) and 8 (top-22); `make vt-mix` on top-26g (runs/top_26e_slvt_pairs.rst) and top-27 (runs/top_27_flat_balance.rst); hierarchy run 19, runs/top_29_chain_track.rst |
 | top channels | at most 12 um | column channels 3.89 and 4.03 um, spine 11.88 um, head 30.10 um | `make channels`, hierarchy runs 7 (top-21) and 8 (top-22, the same widths) |
 
-![Routed top, run top-27: head at the west, eight tiles, spine between the rows](runs/top_27_routed.png)
+![Routed top, run top-29: head at the west, eight tiles, spine between the rows](runs/top_29_routed.png)
 
 ## Release 1.0
 
@@ -233,20 +238,22 @@ it an RTL change needs a reason from a report, a review or a failing test.
 ## Open items
 
 The closure work is tracked by class. Each item names the top run its
-figures come from: the latest signed off is run 27
-(`runs/top_27_flat_balance.rst`), which gives SIGNOFF PASS and where only
-flat timing stays open, on three inputs; run 28
-(`runs/top_28_clean_build.rst`), built by `make` from a clean clone, gives
-SIGNOFF FAIL on ten `chain_so` setup endpoints and fails flat timing
-(hierarchy run 18); run 29, its stages from 8_7 on with the chain track
-stage of f61664f, has not finished; run 26g (`runs/top_26e_slvt_pairs.rst`) before it; the older classes
+figures come from: the latest signed off is run 29
+(`runs/top_29_chain_track.rst`), built by `make` (run 28's clean build to
+stage 8_6, the stages after it with the chain track stage of f61664f),
+which gives SIGNOFF PASS and where flat timing and the IR maps' share for
+the top's own cells stay open (hierarchy run 19); run 28
+(`runs/top_28_clean_build.rst`) before it gave SIGNOFF FAIL on ten
+`chain_so` setup endpoints; run 27 (`runs/top_27_flat_balance.rst`) and
+run 26g (`runs/top_26e_slvt_pairs.rst`) before them; the older classes
 keep the figures of runs 17 to 25b that closed or last measured them
 (`runs/top_17_balance.rst` to `runs/top_25_views.rst`). Tile figures come
 from tile run 20 (`runs/scc_tile_5_south_ties.rst`), which tile run 21
 repeats to the last digit.
 
 * Tile chain-side budgets and the `chain_so` window (closed in sign-off on
-  runs 26g and 27, flat timing open on three inputs, see below): the tile
+  runs 26g, 27 and 29, flat timing open on two inputs of run 29, see
+  below): the tile
   carries its own hold margin at the chain ports (`chain_so` min -12 ps,
   max 705 ps; chain outputs min -16 ps, max 710 ps) and signs off with them
   (tile runs 19 and 20). At the top the window that these budgets leave
@@ -333,7 +340,7 @@ meets shift hold at every corner (+0.9 ps at FF, +3.5 ps at SS). The shift SDCs 
   run 22, after the slew stage: two at 328.4 ps). The last ECO stage
   (`eco_final.tcl`) repairs with a 15% margin, and run 23 has no pin over.
 * IR (met on runs 21, 24, 25 and 25b; the top's own cells failed on runs
-  22, 23 and 28; 1.792% VSS against 1.8% on run 25b): the spine hot
+  22, 23, 28 and 29; 1.792% VSS against 1.8% on run 25b): the spine hot
   spot of run 16 is fixed in the top's power grid, and tile run 20 ties
   the rows of its south drivers at half the strap pitch. On run 21 the
   maps pass every item (hierarchy run 7), the top's own cells reaching
@@ -348,7 +355,14 @@ meets shift hold at every corner (+0.9 ps at FF, +3.5 ps at SS). The shift SDCs 
   workload's port activity; this was left as it is. Run 28 fails one
   item: the top's own cells reach 1.805% on VSS at the clock root buffer
   `clkbuf_0_mem_clk` (run 27: 1.671% at the same buffer; hierarchy run
-  18), not traced; it is a row of `signoff/pending`.
+  18), and run 29 the same (hierarchy run 19). The buffer, at (209.0, 75.1)
+  um, stands in a row of clock buffers and clock delay cells at y = 75.06
+  um, about 27 um from the nearest VSS feed of the bump array (x = 236 to
+  241 um, y = 62 to 78 um); at 1.25 times the power it reads 2.26%, within
+  the 3% total, so the miss is against the project's split of the total
+  into 1.8% for the top and 0.6% for the tile. It is not mended (a
+  placement change of the clock row or a strap near it would need a new
+  top run); it is a row of `signoff/pending`.
 * Routing, LVS and DRC (met on runs 21 and 23; routing and DRC met on runs
   25 and 25b, LVS open there on a tile pin jog, see below): the head's router markers
   of runs 19 and 20 came from the head pack spreading each FIFO bit's 13
@@ -394,10 +408,24 @@ meets shift hold at every corner (+0.9 ps at FF, +3.5 ps at SS). The shift SDCs 
   22; the views read its inputs 2.1 to 6.6 ps better than flat timing
   (run 27: 0.8 to 3.5 ps), and its chain track stage traded the worst
   inputs' setup on the wrong fastest pad (above, status; mended in
-  f61664f, not yet rebuilt). Flat timing on run 28 also misses hold at FF
-  on three `resp_data` paths out of `u_tile4`, `u_tile0` and `u_tile1`
-  (-6.5 ps at worst), which sign-off on the views reads 10.7 to 11.4 ps
-  better (+4.9 ps at worst); this was not traced. History: what a pad can do for an input is setup at SS
+  f61664f). Run 29, run 28 from stage 8_7 with that commit, meets setup
+  in sign-off (+2.88 ps) and misses it in flat timing by 1.7 ps on
+  `chain_so_7[479]` and 0.2 ps on `chain_so_3[479]`, both on the ladder's
+  fastest pad, where no pair met them in stages 8_13 and 8_14. Flat timing
+  on runs 28 and 29 also misses hold at FF on `resp_data` paths out of
+  `u_tile4` and `u_tile0` (run 29: -6.4 ps at worst; run 28 also
+  `u_tile1`), which sign-off on the views reads 10.7 to 11.4 ps better
+  (+5.0 ps at worst). The cause is the views' clock-to-output arc:
+  `write_timing_model` gives each tile output one arc at the tile's latest
+  plain arrival, which the top derates early for hold, where flat timing
+  takes the tile's earliest derated arrival; `make tile-view-spread` on
+  tile run 21 puts the arc up to 12.6 ps after that arrival at FF (median
+  9.6 ps; `doc/tile_budgets.rst`, Clock-to-output arcs). A trial session
+  on run 28's sign-off inputs with an early derate of 0.886 on the tile's
+  cells at FF took sign-off's worst hold in func from +4.94 to -6.23 ps,
+  15 `resp_data` paths short (flat timing on run 28: -6.5 ps), so such a
+  derate in the top's SDC and a hold repair would close the gap; it needs
+  a new top run and was not made. History: what a pad can do for an input is setup at SS
   plus about 2.2 times hold at FF, and that sum is set by how the tile's
   clock pin moves against the SDC's reference register from FF to SS
   (2.04 times for the reference register, 1.50 times for the tile pin on
