@@ -9,21 +9,19 @@ hand-off views and what you need to place, clock, reset, test and power
 it. Behaviour at the ports is in *Hubli-SCC interface*, and the reasons
 behind the sizes are in *Hubli-SCC specification*.
 
-The signed-off top is run 27 (``runs/top_27_flat_balance.rst``): top run
-26g (``runs/top_26e_slvt_pairs.rst``, top run 26 carried onto the tile
-abstract of commit d97609f and through the chain track, slew and four
-balance stages and the pair stage, on tile run 20) through two more
-balance stages, which changed ``chain_so`` port buffer masters and put 36
-more pair buffers before ``chain_so`` pads. It gives SIGNOFF PASS
+The signed-off top is run 29 (``runs/top_29_chain_track.rst``): the top
+that ``make`` builds at the flow's current commit, from run 28's build
+from a clean checkout (``runs/top_28_clean_build.rst``) up to the chain
+balance stage 8_6 and the chain track, slew, balance and pair stages of
+commit f61664f after it, on tile run 21. It gives SIGNOFF PASS
 (``runs/hubli_scc_signoff.txt``, with its outputs in
-``build/signoff27/hubli_scc``). Its views were written by ``make
-views-top`` on it (``build/views_t27g``). Its port clock skew, skew across
+``build/signoff29/hubli_scc``). Its views were written by ``make
+views-top`` on it (``build/views_t29``). Its port clock skew, skew across
 the hierarchy, IR maps and Vt mix are also in the README's targets table.
-The sections below give run 26g's figures where the two stages change
-nothing that they describe (pins, clock insertion, scan chains, bumps and
-IR: hierarchy run 17 on run 27 reads the same skew and IR figures as
-hierarchy run 16 on run 26g), and run 27's for the port buffers, the Vt
-mix and the known limits.
+Run 28, and so run 29, was placed and routed afresh; the sections below give the figures
+of the earlier signed-off tops 26g and 27 (same floorplan, pins and bumps)
+where they say so, and were not read again on run 29 except for the Vt
+mix and the known limits, which give run 29's figures.
 
 Every figure below names the run that made it. Tile run 20 is the routed
 tile in ``build/scc_tile20``, which gives SIGNOFF PASS
@@ -685,16 +683,16 @@ on VDD (``clock_feed_2``) and 1.42% on VSS (``clock_delay_791`` at 3.7,
 Vt mix
 ~~~~~~
 
-On top run 27 the top's own cells are 23,614: 19,954 RVT, 3,230 LVT and
-430 SLVT (1.82%). The SLVT cells are 384 ``chain_so`` pads and 46 of the
-49 buffers that the pair and balance stages put before a pad (run 26g:
-23,578 cells, 128 SLVT). Their delay grows least
-from FF to SS, and so widens those inputs' window between setup at SS and
-hold at FF. SLVT is on the top flow's dont-use list for every other cell. With the eight tiles of
-run 20 the partition has 210,046 cells, 3,694 of them LVT (58 in each
-tile) and 430 SLVT (0.20%), against the limit of 35% SLVT (``make
-vt-mix`` of hierarchy run 17 on ``build/scc_tile20/final.odb`` and
-``build/hubli_scc27/final.odb``, ``runs/top_27_flat_balance.rst``).
+On top run 29 the top's own cells are 23,593: 19,423 RVT, 1,669 LVT and
+2,501 SLVT (10.60%). The SLVT cells are ``chain_so`` pads of the pad
+ladder and buffers that the pair and balance stages put before a pad (top
+run 27: 430 SLVT of 23,614). Their delay grows least from FF to SS, and
+so widens those inputs' window between setup at SS and hold at FF. SLVT
+is on the top flow's dont-use list for every other cell. With the eight
+tiles of run 21 the partition has 210,025 cells, 2,133 of them LVT (58 in
+each tile) and 2,501 SLVT (1.19%), against the limit of 35% SLVT (``make
+vt-mix`` of hierarchy run 19 on ``build/scc_tile21/final.odb`` and
+``build/hubli_scc29/final.odb``, ``runs/top_29_chain_track.rst``).
 
 Signatures
 ~~~~~~~~~~
@@ -707,25 +705,27 @@ memory domain and returns ERROR while the memory domain is in reset.
 Known limits of the top's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Top run 27 gives SIGNOFF PASS with 29 checks passed
-  (``runs/hubli_scc_signoff.txt``, ``build/signoff27/hubli_scc/report.json``).
-  The worst setup is +0.563 ps at SS (``u_tile3`` into ``sig_data[7]``),
-  and the worst hold +0.246 ps at FF in ``func`` (``chain_so_2[12]`` into
-  ``u_tile2``) and +0.3 ps in ``shift``. No pin is over the 320 ps slew
-  limit. Routing has no marker, and DRC and LVS pass. The margins on the
-  ``chain_so`` inputs are thin, because the last balances centred their
-  pads on a 0.6 ps hold margin and a 0 ps setup margin in the flow's view,
-  and because the port delays count from the register nearest the mean
-  arrival, whose choice can move every input by up to 0.9 ps
-  (``runs/top_27_flat_balance.rst``).
+* Top run 29 gives SIGNOFF PASS with 29 checks passed
+  (``runs/hubli_scc_signoff.txt``, ``build/signoff29/hubli_scc/report.json``).
+  The worst setup is +2.88 ps at SS (``chain_so_3[479]`` into
+  ``u_tile3``), and the worst hold +1.50 ps at FF in ``func``
+  (``chain_so_4[2]`` into ``u_tile4``) and +1.7 ps in ``shift``. No pin is
+  over the 320 ps slew limit. Routing has no marker, and DRC and LVS pass.
+  The margins on the ``chain_so`` inputs are thin, because the last
+  balances centred their pads on small margins in the flow's view.
 
-* Flat timing across the hierarchy (hierarchy run 17) misses setup at SS
-  on three inputs: ``chain_so_7[6]`` into ``u_tile7`` (-0.98 ps),
-  ``chain_so_7[479]`` (-0.66 ps) and ``chain_so_2[479]`` (-0.47 ps). It
-  meets hold (+0.5 ps at FF in ``func``, +4.5 ps at SS and +2.9 ps at FF in
-  ``shift``). It is the one open row of ``signoff/pending``. The top's
-  views time the tiles by the tile's Liberty views, as sign-off does, so
-  this miss does not show in them.
+* Flat timing across the hierarchy (hierarchy run 19) misses setup at SS
+  on two inputs on the ladder's fastest pad: ``chain_so_7[479]`` into
+  ``u_tile7`` (-1.7 ps) and ``chain_so_3[479]`` (-0.2 ps). It misses hold
+  at FF, in ``func`` and ``shift``, on paths from tile registers into the
+  top's response merge: ``u_tile4/resp_data[12]`` into
+  ``u_resp_merge.column_data[140]`` (-6.4 ps), ``u_tile0/resp_data[19]``
+  and ``u_tile4/resp_data[17]`` (-4.8 ps each). Sign-off and the top's
+  views time the tiles by the tile's Liberty views, whose clock-to-output
+  arcs stand at the tile's latest plain arrival and are derated early by
+  the top, so these paths read +5.0 to +6.4 ps there and the miss does not
+  show in the top's views (*Tile port budgets*, Clock-to-output arcs). It
+  is an open row of ``signoff/pending``.
 
 * In the Liberty views of top run 26g the ``mem_clk`` clock tree path at
   SS is not the top's insertion. Its max (492.0 ps) is the latest tile

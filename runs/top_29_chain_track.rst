@@ -27,10 +27,16 @@ The clone of run 28 (``/var/cache/hubli_rel/repo``, ``build/`` linked to
 ``/var/cache/hubli_rel/build``), pulled to commit f633292, whose top stage
 inputs are those of f61664f; ``make -j3 top-final`` with every stage at
 its make file's pinned thread count. Run 28's own build was copied aside
-first (``/var/cache/hubli_rel/hubli_scc28``).
+first (``/var/cache/hubli_rel/hubli_scc28``). Between commit 6fe2f5c, at
+which run 28 finished, and the commit of this record, ``git diff`` over
+``flow``, ``constraints``, ``rtl`` and the make files changes
+``flow/hubli_scc/chain_track.tcl`` (f61664f) and, in the make files, only
+targets that build no stage (``tile-view-spread``, the checks and the
+budgets); run 29 is therefore what ``make top-final`` builds at HEAD,
+given that each stage repeats at its pinned thread count.
 
 ===============================================  ==========
-step                                             finished
+step                                             time (UTC)
 ===============================================  ==========
 start, first session (stage 8_7)                 06:29
 stopped by the session's end in 8_7's route
@@ -50,8 +56,8 @@ Each start was ``make -j3 top-final`` in the clone with no change to a
 committed file; make went on from the first stage whose database was not
 written. The second start wrote its log over the first's, so the first
 start's figures are not kept (the run 28 record, section Continuing the
-run, says where it stood). Stage 8_14's parasitics and flat sessions had been written before
-the second stop and were not made again.
+run, says where it stood). Stage 8_14's parasitics and flat sessions had
+been written before the second stop and were not made again.
 
 Stages 8_7 to 8_14
 ------------------
@@ -139,9 +145,24 @@ since sign-off's Liberty passes the clock through the gates.
 beside the top's output folder (``build/signoff29_rel_a/hubli_scc``):
 SIGNOFF FAIL, 28 passed, failed ``levels`` (no run of the tile judged its
 GDS) and ``record`` (power 17.2 mW without the tiles' own power against
-the recorded 118.39 mW), as run 27's first release run did. It was run
-again with tile run 21's sign-off (``build/signoff28b/scc_tile``) linked
-beside it (``build/signoff29_rel``).
+the recorded 118.39 mW), as run 27's first release run did. Run again
+from the working tree at commit c34402e with tile run 21's sign-off
+(``build/signoff28b/scc_tile``) linked beside it (``--out
+build/signoff29_rel/hubli_scc``): **SIGNOFF PASS hubli_scc: 30 passed**
+(not applicable: frozen, antenna, rebuilt, faults), its record compared
+with ``runs/signoff.csv`` on 19 items (``runs/hubli_scc_release_signoff.txt``).
+
+Hand-off views
+--------------
+
+``make -j3 views-top VIEWS_OUT=build/views_t29 TOP_BUILD=build/hubli_scc29
+TILE_BUILD=build/scc_tile21``: every view of the top (GDS, LEF, netlist,
+SPEF, Liberty and SDC at SS, TT and FF, and the clock reports); the 8,894
+input checks at each corner agree with the model within 0.000 ps; the
+abstract adds 8,928 pins' own shapes to their pins and blocks 1,836 other
+shapes in the pin strips (run 27: 1,807). The tile's Liberty views that
+the same command wrote are byte for byte those of the tile flow
+(``build/scc_tile21/views``).
 
 Timing excerpts
 ---------------

@@ -214,21 +214,22 @@ ran on run 21 in the working tree only.
   and record, because the tile's own run lay outside `build/signoff` in
   that working tree (`runs/release_1_0.rst`).
 
-Since release 1.0 the top has reached SIGNOFF PASS on runs 26g and 27
-(above), which are not a release: both are built from run 26's chain
+Since release 1.0 the top has reached SIGNOFF PASS on runs 26g, 27 and
+29, none of them a release. Runs 26g and 27 are built from run 26's chain
 balance database through the abstract swap and `make -o` of later commits
 (`runs/top_26c_track.rst`, `runs/top_26e_slvt_pairs.rst` and
-`runs/top_27_flat_balance.rst`, Reproducing), and `make signoff` from a
-clean checkout at a later commit, which places and routes the top afresh
-with today's flow, has not finished: run 28 (`runs/top_28_clean_build.rst`)
-built both levels from a clean clone at commits 4703018 and 1086eec and
-reached the top's final database and GDS in about eight and a half hours
-over two sessions, with the tile signed off; the top gives SIGNOFF FAIL on
-setup (above). `signoff run signoff/hubli_scc.toml --release`
-on run 27 (`build/signoff27_rel`, with the tile's run 20 sign-off beside
-it) gives SIGNOFF PASS with 30 passed, its record compared with
-`runs/signoff.csv` on 19 items (`runs/hubli_scc_release_signoff.txt`; run
-26g gave the same).
+`runs/top_27_flat_balance.rst`, Reproducing). Run 29 is what `make` builds
+at HEAD: run 28 (`runs/top_28_clean_build.rst`) built both levels from a
+clean clone at commits 4703018 and 1086eec, and run 29
+(`runs/top_29_chain_track.rst`) made its stages from 8_7 on again with the
+chain track stage of f61664f; no input of the earlier stages changed
+after run 28. The two together took about eight hours of top flow over
+several sessions; a single `make signoff` from a clean checkout at HEAD
+has not been run. `signoff run signoff/hubli_scc.toml --release` on run
+29 (`build/signoff29_rel`, with tile run 21's sign-off beside it) gives
+SIGNOFF PASS with 30 passed, its record compared with `runs/signoff.csv`
+on 19 items (`runs/hubli_scc_release_signoff.txt`; runs 26g and 27 gave
+the same).
 
 ## RTL freeze
 
@@ -497,8 +498,9 @@ meets shift hold at every corner (+0.9 ps at FF, +3.5 ps at SS). The shift SDCs 
   the top's views, its derated Liberty at SS, TT and FF included
   (`build/views_t26d`, `runs/top_26c_track.rst`, Hand-off views), and
 again on the signed-off runs 26g (`build/views_t26g`,
-`runs/top_26e_slvt_pairs.rst`, Hand-off views of run 26g) and 27
-(`build/views_t27g`, `runs/top_27_flat_balance.rst`). The
+`runs/top_26e_slvt_pairs.rst`, Hand-off views of run 26g), 27
+(`build/views_t27g`, `runs/top_27_flat_balance.rst`) and 29
+(`build/views_t29`, `runs/top_29_chain_track.rst`, Hand-off views). The
   top's abstract carries its own wires in its pin strips since d97609f. The top's Liberty views give `mem_clk` a clock tree path
   whose low end is the earliest tile clock pin, without the tile's own
   insertion, at every corner; the cause was not traced, and the notes say
