@@ -129,9 +129,10 @@ run 18 the checks on it (`build/hier28`, `runs/top_28_clean_build.rst`).
 top_build=build/hubli_scc29`, `build/signoff29`,
 `runs/hubli_scc_signoff_29.txt`, SIGNOFF PASS), and hierarchy run 19 the
 checks on it (`build/hier29`, `runs/top_29_chain_track.rst`).
-`.ci/run` passed on commit 211fbda in a clean clone with an empty
-`build/` and an empty `HOME` (15 min 17 s; the commits after it change
-records, documents and `signoff/pending` only). It passed on commit 12a4b3e in a clean clone with an empty `build/`
+`.ci/run` passed on commit c34402e in a clean clone with an empty
+`build/` and an empty `HOME` (23 min 25 s, beside run 29's release
+sign-off and views; the commits after it change records and documents
+only), and on 211fbda likewise (15 min 17 s). It passed on commit 12a4b3e in a clean clone with an empty `build/`
 and an empty `HOME` (14 min 54 s, beside the top's route), and on 5825e23
 likewise (17 min 59 s, beside run 29's chain track stage; the commit after
 it changes records only). `.ci/run` (`make ci`) passed on commit b174b4b in a
