@@ -18,10 +18,11 @@ commit f61664f after it, on tile run 21. It gives SIGNOFF PASS
 ``build/signoff29/hubli_scc``). Its views were written by ``make
 views-top`` on it (``build/views_t29``). Its port clock skew, skew across
 the hierarchy, IR maps and Vt mix are also in the README's targets table.
-Run 28, and so run 29, was placed and routed afresh; the sections below give the figures
-of the earlier signed-off tops 26g and 27 (same floorplan, pins and bumps)
-where they say so, and were not read again on run 29 except for the Vt
-mix and the known limits, which give run 29's figures.
+Run 28, and so run 29, was placed and routed afresh; the sections below
+give the figures of the earlier signed-off tops 26g and 27 (same
+floorplan, pins and bumps) where they say so, and were not read again on
+run 29 except for the Vt mix and the known limits, which give run 29's
+figures.
 
 Every figure below names the run that made it. Tile run 20 is the routed
 tile in ``build/scc_tile20``, which gives SIGNOFF PASS
@@ -711,8 +712,9 @@ Known limits of the top's views
   ``u_tile3``), and the worst hold +1.50 ps at FF in ``func``
   (``chain_so_4[2]`` into ``u_tile4``) and +1.7 ps in ``shift``. No pin is
   over the 320 ps slew limit. Routing has no marker, and DRC and LVS pass.
-  The margins on the ``chain_so`` inputs are thin, because the last
-  balances centred their pads on small margins in the flow's view.
+  The margins on the ``chain_so`` inputs are thin, because the last two
+  balances (stages 8_13 and 8_14) centred their pads with the 0.3 ps
+  flat-timing margin that their logs print.
 
 * Flat timing across the hierarchy (hierarchy run 19) misses setup at SS
   on two inputs on the ladder's fastest pad: ``chain_so_7[479]`` into

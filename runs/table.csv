@@ -145,3 +145,5 @@ top-29,hubli_scc,"balance to flat timing 8_13 (own view; flat setup -5.72 ps bef
 top-29,hubli_scc,"balance to flat timing 8_14 (own view; flat setup -2.92 ps before it; no marker, 442.3 mm)",4.3,,1.8,,0,,views of run tile-21,runs/top_29_chain_track.rst
 top-29,hubli_scc,"sign-off (SIGNOFF PASS, 29 passed; func SS setup; worst hold of both modes)",2.882,0,1.496,,0,3844,views of run tile-21,runs/top_29_chain_track.rst
 top-29,hubli_scc,"flat timing (hierarchy run 19; func SS setup; func FF hold)",-1.7,,-6.4,,,,netlist and SPEF of run tile-21,runs/top_29_chain_track.rst
+top-29,hubli_scc,"release sign-off without the tile's run beside it (SIGNOFF FAIL on levels and record: power 17.2 mW without the tiles)",2.882,0,1.496,,0,3844,views of run tile-21,runs/top_29_chain_track.rst
+top-29,hubli_scc,"release sign-off with tile run 21's sign-off beside it (SIGNOFF PASS, 30 passed; record equal on 19 items)",2.882,0,1.496,,0,3844,views of run tile-21,runs/top_29_chain_track.rst

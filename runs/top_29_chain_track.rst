@@ -17,8 +17,9 @@ again with that commit, on run 28's database up to stage 8_6.
 
 Stages up to 8_6, and with them the shift hold stage 7_3 and its report
 of the gated registers before and after its repair, are run 28's: see
-that record, section Shift hold at global route. The shift ECO (8_3) is
-not part of ``make top-final`` and did not run.
+that record, section Shift hold at global route. The shift ECO (8_3)
+feeds the later stages only with ``TOP_SHIFT_ECO = 1``, which neither run
+set, so it did not run.
 
 Run
 ---
@@ -227,7 +228,10 @@ with ``build/signoff29/scc_tile`` a link to the sign-off of tile run 21.
   um, about 27 um from the nearest VSS feed of the bump array; at 1.25
   times the power it reads 2.26%, within the 3% total, so the miss is
   against the project's split of the total into 1.8% for the top and 0.6%
-  for the tile. Sign-off's own IR check passes.
+  for the tile. The row, the distance and the 1.25-times figure were
+read on run 28's database by hand, not by a committed script; the buffer
+and its neighbours stand at the same places in run 29, whose later stages
+did not move them. Sign-off's own IR check passes.
 
 Open
 ----
@@ -238,7 +242,7 @@ Open
   views' clock-to-output arcs read about 11 ps better than flat timing.
   A covering early derate on the tile's cells in the top's SDC (0.886 at
   FF, 0.863 at SS, measured on run 28's sign-off inputs by a trial
-  session) and a hold repair of those paths would mend the second; that is
+  session, not a committed script) and a hold repair of those paths would mend the second; that is
   a change of the top's constraints and a new top run, not made here.
 * The IR maps fail on the top's own cells at ``clkbuf_0_mem_clk``
   (1.805% on VSS against the project's 1.8%), as on run 28; not mended.

@@ -157,7 +157,7 @@ CI.
 |---|---|---|---|
 | throughput | 100% of cycles take a beat | 100.00% (`bench_stim_accept_pct`), both levels | tile sign-off; top sign-off |
 | latency | 5 stim to scan-in, 6 scan-out to response, equal on all tiles | 5 and 6 on all eight tiles, RTL and tile netlist | `make latency` (in `make ci`, and in the release run on 4242b92), runs/latency.rst |
-| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 561 flops on the routed top, with flop outputs delayed by one time unit in the simulation (the release run, without that delay, lost bits in the 8 head chains: a race of the zero-delay models, `runs/scan_shift.rst`) | `make scan-check`, `make scan-check-top` (top-21, 469 s; top-22 and top-23: PASS, 73 chains of 62 to 563 flops, 518 and 504 s; top-25: PASS, 62 to 562 flops, 561 s; top-26g: PASS, 73 chains of 62 to 562 flops, 413 s; top-27: PASS, the same chains, 534 s; top-28: PASS, 73 chains of 62 to 563 flops, 535 s; top-29: PASS, the same chains, 441 s), runs/scan_shift.rst, runs/top_26e_slvt_pairs.rst, runs/top_27_flat_balance.rst |
+| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on the routed tile; 73 chains of 62 to 563 flops on the routed top (top-29), with flop outputs delayed by one time unit in the simulation (the release run, without that delay, lost bits in the 8 head chains: a race of the zero-delay models, `runs/scan_shift.rst`) | `make scan-check`, `make scan-check-top` (top-21, 469 s; top-22 and top-23: PASS, 73 chains of 62 to 563 flops, 518 and 504 s; top-25: PASS, 62 to 562 flops, 561 s; top-26g: PASS, 73 chains of 62 to 562 flops, 413 s; top-27: PASS, the same chains, 534 s; top-28: PASS, 73 chains of 62 to 563 flops, 535 s; top-29: PASS, the same chains, 441 s), runs/scan_shift.rst, runs/top_26e_slvt_pairs.rst, runs/top_27_flat_balance.rst |
 | reset | no unknown control output after reset | 5 tile and 28 top outputs known | `make xcheck` (in `make ci`, and in the release run on 4242b92), runs/xcheck.rst |
 | tile size | about 20,000 cells | 20,315 cells at `MAPPINGS` = 10 | runs/mappings.rst |
 | tile setup, SS, 5% OCV | 0 ps or better | +0.5 ps (+2.3 ps on tile run 19) | tile sign-off |
