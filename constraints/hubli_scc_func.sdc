@@ -13,6 +13,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Tile clock-to-output derate
+# The path counts from the project's root, where the flow and sign-off
+# read this file.
+source constraints/hubli_scc_tile_derate.sdc
+
 # Scan enable
 # Hold scan_en low, because functional streaming and at-speed capture both
 # run with the chains in their capture position.

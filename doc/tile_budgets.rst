@@ -339,30 +339,61 @@ each input's gap measured on the stage's own wires
 Clock-to-output arcs
 ~~~~~~~~~~~~~~~~~~~~
 
-``write_timing_model`` gives each output one arc from ``clk``, with no
-derate, and the top derates that arc early for hold and late for setup. The
-arc is not the tile's earliest arrival: on tile run 21 it is the latest
-plain arrival (within 0.5 ps) for 362 of the 587 outputs at FF and 347
-at SS, and lies between the latest and the earliest plain arrival, within
-1 ps, for the rest (``chain_si[497]``: 179.1
-ps in the view, 191.7 ps latest and 180.0 ps earliest in the tile). The
-top's hold through a tile output therefore reads the output later than the
-tile's own derated analysis does. ``make tile-view-spread`` measures it
-(``scripts/view_spread.tcl`` in a session set up as the view's, with each
-output at 2 fF, and ``scripts/view_spread.py`` beside the view): the view's
-arc at the top's early derate of 0.95 stands -0.88 to 12.62 ps (median
-9.64 ps) after the tile's earliest derated arrival at FF, and 0.14 to
-33.32 ps (median 23.58 ps) at SS, widest on ``chain_se``. On
-``resp_data[12]`` at FF, at the 1.83 fF that the top gives it, the view
-gives 174.6 ps and the tile 164.3 ps earliest plain and 156.1 ps earliest
-derated (a session as above with that load alone), so sign-off reads the hold
-of ``u_tile4/resp_data[12]`` into ``u_resp_merge.column_data[140]`` on top
-run 28 at +4.94 ps and flat timing, which times the tile's own cells, at
--6.5 ps. For setup the same arcs stand up to 12.6 ps (FF) and 30.2 ps (SS)
-before the tile's latest plain arrival, on ``chain_si`` outputs.
+``write_timing_model`` gives each output one arc from ``clk`` over the
+output load, at or near the tile's latest arrival with no derate and with
+``scan_en`` held low. The top derates its cells by 0.95 early and 1.05
+late, which on such an arc reads a tile output too late for hold and too
+early for setup. The tile's views therefore carry arcs that the top derates
+back to the tile's own window:
 
-Flat timing is the reference for every path that leaves a tile. The views
-are not mended: a derate on the tile's cell in the top's SDC that covers
-the spread (0.886 early at FF and 0.863 at SS) would move sign-off's
-hold to flat timing's, and the top would then need its hold repaired on
-those paths.
+* ``scripts/view_arcs.tcl`` runs in the session that writes the view, after
+  the input checks. It reads the SDC again, frees ``scan_en`` so that the
+  shift paths count too, and measures the earliest and the latest derated
+  arrival at every output from the tile's registers, for each edge and at
+  each load of the arc's table. The wires are read again at each load,
+  because a net's reduced parasitics keep the port load of their first
+  delay calculation.
+* ``scripts/view_arcs.py`` sets each table value to the geometric mean of
+  the two, sqrt(latest x earliest), and writes the corner's largest
+  r = sqrt(latest / earliest). It fails when an output, edge or load has no
+  measurement, when an arc is not a rising-edge arc from ``clk``, when the
+  arrivals do not grow with the load, and when the model's own arrival (its
+  table at the net's own capacitance) lies outside the window measured
+  without a port load. ``make view-arcs-negative`` shows it failing on a
+  table with a row removed and on a window without the model's value.
+* ``make tile-derate`` writes ``hubli_scc_tile_derate.sdc`` into the views
+  folder from the three corners' largest r. You copy it over
+  ``constraints/hubli_scc_tile_derate.sdc`` with ``make tile-derate-update``.
+  Both top SDCs read it after their global derates, and it derates the cell
+  delays of the tile instances by r late and 1/r early, rounded outwards,
+  so each arc gives back the tile's latest arrival for setup and its
+  earliest for hold. An instance derate replaces the global one, so neither
+  figure is ever easier than 1.05 and 0.95. A tile read as a netlist, as in
+  flat timing, is a hierarchical instance and keeps the derates of its own
+  cells.
+* The top's stages stop while the committed fragment differs from the one
+  that the tile's views give (``tile-derate-check``, which
+  ``make tile-derate-negative`` shows failing on a changed copy).
+
+``make tile-views tile-derate`` on tile run 22 gives:
+
+======  =========  ==================================  =====  =====
+corner  largest r  output, edge and load               early  late
+======  =========  ==================================  =====  =====
+SS      1.0931     ``chain_si[8]``, rise, 0.72 fF
+TT      1.0910     ``chain_si[23]``, rise, 0.72 fF
+FF      1.0875     ``chain_si[44]``, rise, 0.72 fF
+all                                                    0.914  1.094
+======  =========  ==================================  =====  =====
+
+On ``resp_data[12]`` at FF and 1.44 fF the model gives 173.9 ps on the
+rising edge, the tile 155.8 ps earliest and 182.9 ps latest, and the view
+now 168.8 ps, which the top reads as 154.3 ps for hold and 184.7 ps for
+setup.
+
+The model counts each load of its index as the whole net's and leaves out
+the tile's own wire to the port. On an output with a long port wire its
+table stands below the tile's earliest derated arrival, by up to 7.1 ps at
+SS on ``chain_si[497]``, which has 6.4 fF of wire inside the tile. The
+measured window includes that wire at every load, so the patched arc does
+too.

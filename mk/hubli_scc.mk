@@ -27,7 +27,12 @@ $(TOP_STAMPS)/%.sha: % top-force
 top-force:
 
 TOP_SETUP := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/load.tcl constraints/hubli_scc_func.sdc constraints/hubli_scc_shift.sdc \
-	$(TOP_TILE_VIEWS)/scc_tile.lef
+	constraints/hubli_scc_tile_derate.sdc $(TOP_TILE_VIEWS)/scc_tile.lef
+
+# Stop when the committed tile derate is not the one that the tile's views
+# give (tile-derate-check, mk/scc_tile.mk)
+$(TOP_STAMPS)/constraints/hubli_scc_tile_derate.sdc.sha: tile-derate-check
+
 TOP_TIMING := $(TOP_SETUP) $(TOP_TILE_VIEWS)/scc_tile_SS.lib $(TOP_TILE_VIEWS)/scc_tile_FF.lib
 
 # Run one stage on the previous stage's database and keep its log

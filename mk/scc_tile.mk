@@ -112,15 +112,25 @@ $(TILE_BUILD)/final.gds: $(call tile_stamp,$(TILE_BUILD)/final.odb $(TILE_FLOW)/
 TILE_VIEWS := $(TILE_BUILD)/views
 # write_timing_model's view leaves out the derates: view_checks.tcl measures
 # each input's derated checks in the same session, and view_patch.py puts
-# them into the view as tables over the input transition.
+# them into the view as tables over the input transition. view_arcs.tcl
+# measures each output's earliest and latest derated arrival at the view's
+# loads, and view_arcs.py sets the clk arcs between them and writes the
+# corner's largest ratio for the top's tile derate.
 $(TILE_VIEWS)/scc_tile_%.lib: $(call tile_stamp,$(TILE_BUILD)/final.odb $(TILE_FLOW)/views.tcl $(TILE_FLOW)/clock_pin.tcl \
-		scripts/view_checks.tcl scripts/view_patch.py $(TILE_TCL_INPUTS))
+		scripts/view_checks.tcl scripts/view_patch.py scripts/view_arcs.tcl scripts/view_arcs.py $(TILE_TCL_INPUTS))
 	@mkdir -p $(TILE_VIEWS)/model
+	@rm -f $(TILE_VIEWS)/scc_tile_$*_arcs.txt
 	$(call tile_tcl,views,$(TILE_BUILD)/final.odb,views_$*,CORNER=$* OUTPUT=$(TILE_VIEWS)/model/scc_tile_$*.lib \
-		CHECKS=$(TILE_VIEWS)/model/scc_tile_$*_checks.tsv)
-	@python3 scripts/view_patch.py $(TILE_VIEWS)/model/scc_tile_$*.lib $(TILE_VIEWS)/model/scc_tile_$*_checks.tsv $@ \
-		> $(TILE_LOGS)/views_$*_patch.log 2>&1 || { cat $(TILE_LOGS)/views_$*_patch.log; rm -f $@; exit 1; }
+		CHECKS=$(TILE_VIEWS)/model/scc_tile_$*_checks.tsv ARCS=$(TILE_VIEWS)/model/scc_tile_$*_arcs.tsv)
+	@grep "^view_arcs:" $(TILE_LOGS)/views_$*.log | sed 's/^/scc_tile:   /'
+	@python3 scripts/view_patch.py $(TILE_VIEWS)/model/scc_tile_$*.lib $(TILE_VIEWS)/model/scc_tile_$*_checks.tsv \
+		$(TILE_VIEWS)/model/scc_tile_$*_checked.lib > $(TILE_LOGS)/views_$*_patch.log 2>&1 || \
+		{ cat $(TILE_LOGS)/views_$*_patch.log; rm -f $@; exit 1; }
 	@sed 's/^/scc_tile:   /' $(TILE_LOGS)/views_$*_patch.log
+	@python3 scripts/view_arcs.py $(TILE_VIEWS)/model/scc_tile_$*_checked.lib $(TILE_VIEWS)/model/scc_tile_$*_arcs.tsv $@ \
+		--corner $* --result $(TILE_VIEWS)/scc_tile_$*_arcs.txt > $(TILE_LOGS)/views_$*_arcs.log 2>&1 || \
+		{ cat $(TILE_LOGS)/views_$*_arcs.log; rm -f $@ $(TILE_VIEWS)/scc_tile_$*_arcs.txt; exit 1; }
+	@sed 's/^/scc_tile:   /' $(TILE_LOGS)/views_$*_arcs.log
 
 $(TILE_VIEWS)/scc_tile.lef: $(call tile_stamp,$(TILE_BUILD)/final.odb $(TILE_FLOW)/abstract.tcl $(TILE_TCL_INPUTS))
 	@mkdir -p $(TILE_VIEWS)
@@ -154,6 +164,73 @@ tile-view-spread:
 		python3 scripts/view_spread.py $(TILE_VIEWS)/scc_tile_$$corner.lib $(TILE_VIEWS)/spread/arrivals_$$corner.tsv \
 			--load $(TILE_SPREAD_LOAD) --out $(TILE_VIEWS)/spread/spread_$$corner.tsv || exit 1; \
 	done
+
+# Derate of the tile instances for the top, from the views' largest ratios
+# The top's stages stop when the committed copy differs from the one that
+# the views of the tile it is built on give (TOP_TILE_VIEWS, mk/hubli_scc.mk).
+# Views without a tile Liberty, as in the floorplan stages of continuous
+# integration, time no path through the tiles, and are not compared.
+TILE_DERATE := $(TILE_VIEWS)/hubli_scc_tile_derate.sdc
+TILE_DERATE_COMMITTED ?= constraints/hubli_scc_tile_derate.sdc
+TILE_DERATE_CORNERS := SS TT FF
+TILE_DERATE_SDC := constraints/hubli_scc_func.sdc constraints/hubli_scc_shift.sdc
+$(TILE_DERATE): $(foreach corner,$(TILE_DERATE_CORNERS),$(TILE_VIEWS)/scc_tile_$(corner).lib) scripts/tile_derate.py \
+		$(TILE_DERATE_SDC)
+	python3 scripts/tile_derate.py --corners "$(TILE_DERATE_CORNERS)" \
+		$(addprefix --sdc ,$(TILE_DERATE_SDC)) --out $@ \
+		$(foreach corner,$(TILE_DERATE_CORNERS),$(TILE_VIEWS)/scc_tile_$(corner)_arcs.txt) || { rm -f $@; exit 1; }
+
+.PHONY: tile-derate tile-derate-update tile-derate-check tile-derate-negative view-arcs-negative
+tile-derate: $(TILE_DERATE)
+
+tile-derate-update: $(TILE_DERATE)
+	cp $(TILE_DERATE) constraints/hubli_scc_tile_derate.sdc
+
+TOP_TILE_DERATE = $(TOP_TILE_VIEWS)/hubli_scc_tile_derate.sdc
+tile-derate-check: $(if $(filter $(TILE_VIEWS),$(TOP_TILE_VIEWS)),$(TILE_DERATE))
+	@if [ -f $(TOP_TILE_DERATE) ]; then \
+		cmp -s $(TOP_TILE_DERATE) $(TILE_DERATE_COMMITTED) || { diff $(TILE_DERATE_COMMITTED) $(TOP_TILE_DERATE); \
+			echo "tile-derate: FAIL $(TILE_DERATE_COMMITTED) differs from $(TOP_TILE_DERATE), run make tile-derate-update"; \
+			exit 1; }; \
+		echo "tile-derate: $(TILE_DERATE_COMMITTED) is the one that $(TOP_TILE_VIEWS) gives"; \
+	elif ls $(TOP_TILE_VIEWS)/scc_tile_*.lib > /dev/null 2>&1; then \
+		echo "tile-derate: FAIL $(TOP_TILE_VIEWS) has tile Liberty views but no $(notdir $(TOP_TILE_DERATE))"; exit 1; \
+	else \
+		echo "tile-derate: $(TOP_TILE_VIEWS) has no tile Liberty, so no path through the tiles is timed and the derate is not compared"; \
+	fi
+
+# The check must fail on a committed derate with another late figure
+tile-derate-negative: $(TILE_DERATE)
+	@mkdir -p $(TILE_NEGATIVE)
+	sed 's/-late [0-9.]*/-late 1.001/' $(TILE_DERATE) > $(TILE_NEGATIVE)/tile_derate.sdc
+	@! cmp -s $(TILE_NEGATIVE)/tile_derate.sdc $(TILE_DERATE) || { echo "tile-derate-negative: the bad copy is not different"; exit 1; }
+	@if $(MAKE) --no-print-directory tile-derate-check TOP_TILE_VIEWS=$(TILE_VIEWS) \
+		TILE_DERATE_COMMITTED=$(TILE_NEGATIVE)/tile_derate.sdc > $(TILE_NEGATIVE)/tile_derate.log 2>&1; then \
+		cat $(TILE_NEGATIVE)/tile_derate.log; echo "tile-derate-negative: the check passed a changed derate"; exit 1; fi
+	@grep "tile-derate: FAIL $(TILE_NEGATIVE)/tile_derate.sdc differs" $(TILE_NEGATIVE)/tile_derate.log || \
+		{ cat $(TILE_NEGATIVE)/tile_derate.log; echo "tile-derate-negative: the check failed for another reason"; exit 1; }
+	@echo "tile-derate-negative: the changed derate was caught"
+
+# The arc patch must fail on a measurement with a row removed, and on one
+# whose window leaves out the model's value
+VIEW_ARCS_CORNER ?= FF
+VIEW_ARCS_MODEL := $(TILE_VIEWS)/model/scc_tile_$(VIEW_ARCS_CORNER)
+view-arcs-negative: $(TILE_VIEWS)/scc_tile_$(VIEW_ARCS_CORNER).lib
+	@mkdir -p $(TILE_NEGATIVE)
+	sed '4d' $(VIEW_ARCS_MODEL)_arcs.tsv > $(TILE_NEGATIVE)/arcs_short.tsv
+	@if python3 scripts/view_arcs.py $(VIEW_ARCS_MODEL)_checked.lib $(TILE_NEGATIVE)/arcs_short.tsv $(TILE_NEGATIVE)/short.lib \
+		--corner $(VIEW_ARCS_CORNER) --result $(TILE_NEGATIVE)/short_arcs.txt > $(TILE_NEGATIVE)/arcs_short.log 2>&1; then \
+		echo "view-arcs-negative: the patch passed a measurement with a row removed"; exit 1; fi
+	@grep "view_arcs: FAIL .* differ from the measured loads" $(TILE_NEGATIVE)/arcs_short.log || \
+		{ cat $(TILE_NEGATIVE)/arcs_short.log; echo "view-arcs-negative: the patch failed for another reason"; exit 1; }
+	@echo "view-arcs-negative: the removed row was caught"
+	awk 'BEGIN { FS = OFS = "\t" } NR == 2 { $$6 = $$5 } { print }' $(VIEW_ARCS_MODEL)_arcs.tsv > $(TILE_NEGATIVE)/arcs_narrow.tsv
+	@if python3 scripts/view_arcs.py $(VIEW_ARCS_MODEL)_checked.lib $(TILE_NEGATIVE)/arcs_narrow.tsv $(TILE_NEGATIVE)/narrow.lib \
+		--corner $(VIEW_ARCS_CORNER) --result $(TILE_NEGATIVE)/narrow_arcs.txt > $(TILE_NEGATIVE)/arcs_narrow.log 2>&1; then \
+		echo "view-arcs-negative: the patch passed a window without the model's value"; exit 1; fi
+	@grep "view_arcs: FAIL .* outside the derated window" $(TILE_NEGATIVE)/arcs_narrow.log || \
+		{ cat $(TILE_NEGATIVE)/arcs_narrow.log; echo "view-arcs-negative: the patch failed for another reason"; exit 1; }
+	@echo "view-arcs-negative: the window without the model's value was caught"
 
 # Abstract of the placed tile, so that the top floorplan can start early
 tile-placed-lef: $(TILE_BUILD)/5_place.odb

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source scripts/view_checks.tcl
+source scripts/view_arcs.tcl
 
 # Read one corner only, so that the view's clock-to-output is that corner's
 set corner $::env(CORNER)
@@ -24,3 +25,6 @@ puts "views: $::env(OUTPUT) at a clock transition of $clock_transition ps"
 
 # Derated checks at the data transitions of the top's port buffers
 view_checks {clk} {0 20 40 80 160} $::env(CHECKS)
+
+# Derated clock-to-output window of every output
+view_arcs $::env(OUTPUT) constraints/scc_tile_func.sdc $build_dir/final.spef $::env(ARCS)
