@@ -12,8 +12,8 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_ENV = BUILD_DIR=$(TOP_BUILD) SYNTH_NETLIST=$(TOP_NETLIST) TILE_VIEWS=$(TOP_TILE_VIEWS)
 TOP_PYTHON := openroad -python -no_splash -threads 4 -exit
 TOP_TCL := openroad -no_init -no_splash -threads 4 -exit
-# Detailed routing runs on eight threads, pinned so that it repeats exactly
-TOP_ROUTE_TCL := env THREADS=8 openroad -no_init -no_splash -threads 8 -exit
+# Detailed routing runs on twelve threads, pinned so that it repeats exactly
+TOP_ROUTE_TCL := env THREADS=12 openroad -no_init -no_splash -threads 12 -exit
 
 # Stamp each input by its content, so that a stage reruns when an input
 # changes and never because one was only touched

@@ -57,6 +57,27 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 set_dont_use $dont_use
 
+# Spread the clock cells east of the head
+# The tree's balance chains stand at the pins they delay, so up to a hundred
+# BUFx12f cells packed the spine's middle around clkbuf_0_mem_clk, where the
+# top's own drop on VSS reached its 1.8% share. Each clock cell is padded by
+# its own width, so the legalizer spreads the chains over twice the rows.
+proc pad_clock_cells {} {
+    global head_width
+    set block [ord::get_db_block]
+    set head_edge [expr {([[$block getCoreArea] xMin] + $head_width * [$block getDbUnitsPerMicron])}]
+    set padded {}
+    foreach inst [$block getInsts] {
+        if {![string match {clock_*} [$inst getName]] && ![string match {clk*} [$inst getName]]} continue
+        if {[[$inst getMaster] isBlock] || [lindex [$inst getLocation] 0] < $head_edge} continue
+        lappend padded [$inst getName]
+    }
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 9 -right 9
+    }
+    return [llength $padded]
+}
+
 # Legalize with the fixed port buffers free to move
 # The resizer may widen a port buffer in place, and the legalizer moves no
 # fixed cell, so the port buffers are freed for it and fixed again after.
@@ -69,6 +90,7 @@ proc legalize {} {
             $inst setPlacementStatus PLACED
         }
     }
+    pad_clock_cells
     detailed_placement
     foreach inst $port_buffers {
         $inst setPlacementStatus FIRM
