@@ -123,73 +123,31 @@ TOP_SHIFT_ECO ?= 0
 TOP_ECO_OUT := $(if $(filter 1,$(TOP_SHIFT_ECO)),$(TOP_BUILD)/8_3_shift.odb,$(TOP_BUILD)/8_2_eco.odb)
 TOP_ECO_DRC := $(basename $(TOP_ECO_OUT))_drc.rpt
 
-# Extract the ECO's rerouted wires and repair slew and capacitance on them
-$(TOP_BUILD)/8_4_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_ECO_OUT) $(TOP_SETUP))
+# The ECO stages after the first: the last ECO (8_5) repairs slew, hold and
+# setup on the first ECO's extracted wires and routes to no marker; the
+# chain track (8_7) gives each tile's clock branch the corner tracking,
+# centres the chain_so pads again and repairs what they leave; two balances
+# to flat timing (8_13, 8_14) centre the pads once more against both the
+# tile's views and flat timing. On top run 29 (commit c34402e, whose make
+# files run them) the slew stages 8_4 and 8_8 changed no cell, and the
+# balances 8_9, 8_11 and 8_12 found no short input; the balances 8_6 and
+# 8_10 and the pairs of 8_11 did the work that 8_7, 8_13 and 8_14 do again
+# (8_13 pairs). Each stage takes 30 to 40 minutes, and the thirteen stages
+# with the route did not fit in one working day. eco_slew.tcl and
+# chain_pair.tcl stay in flow/hubli_scc but are no stage of this flow.
+$(TOP_BUILD)/8_5_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_ECO_OUT) $(TOP_SETUP))
 	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_ECO_OUT))
 
-$(TOP_BUILD)/8_4_slew.odb: $(call top_stamp,$(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_ECO_OUT) $(TOP_ECO_DRC) $(TOP_BUILD)/8_4_parasitics.spef $(TOP_TIMING))
-	$(call top_stage,env ECO_DRC=$(TOP_ECO_DRC) $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_slew.tcl,$(TOP_ECO_OUT))
-
-# Repair the last misses on the slew stage's extracted wires
-$(TOP_BUILD)/8_5_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_4_slew.odb $(TOP_SETUP))
-	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_4_slew.odb)
-
-$(TOP_BUILD)/8_5_final_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco_final.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_4_slew.odb $(TOP_BUILD)/8_5_parasitics.spef $(TOP_TIMING))
-	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_4_slew_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_final.tcl,$(TOP_BUILD)/8_4_slew.odb)
-
-# Balance the port-buffered inputs between setup and hold
-$(TOP_BUILD)/8_6_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_SETUP))
-	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_5_final_eco.odb)
-
-$(TOP_BUILD)/8_6_chain_balance.odb: $(call top_stamp,$(TOP_FLOW)/chain_balance.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_6_parasitics.spef $(TOP_TIMING))
-	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_5_final_eco_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_balance.tcl,$(TOP_BUILD)/8_5_final_eco.odb)
+$(TOP_BUILD)/8_5_final_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco_final.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_ECO_OUT) $(TOP_ECO_DRC) $(TOP_BUILD)/8_5_parasitics.spef $(TOP_TIMING))
+	$(call top_stage,env ECO_DRC=$(TOP_ECO_DRC) $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_final.tcl,$(TOP_ECO_OUT))
 
 # Give each tile's clock branch the corner tracking that widens its window,
 # centre the pads again and repair what they leave (chain_track.tcl)
-$(TOP_BUILD)/8_7_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_6_chain_balance.odb $(TOP_SETUP))
-	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_6_chain_balance.odb)
+$(TOP_BUILD)/8_7_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_SETUP))
+	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_5_final_eco.odb)
 
-$(TOP_BUILD)/8_7_chain_track.odb: $(call top_stamp,$(TOP_FLOW)/chain_track.tcl $(TOP_FLOW)/clock_slack.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_6_chain_balance.odb $(TOP_BUILD)/8_7_parasitics.spef $(TOP_TIMING))
-	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_6_chain_balance_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_track.tcl,$(TOP_BUILD)/8_6_chain_balance.odb)
-
-# Repair slew once more on the last reroute's extracted wires
-$(TOP_BUILD)/8_8_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_7_chain_track.odb $(TOP_SETUP))
-	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_7_chain_track.odb)
-
-$(TOP_BUILD)/8_8_slew.odb: $(call top_stamp,$(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_7_chain_track.odb $(TOP_BUILD)/8_8_parasitics.spef $(TOP_TIMING))
-	$(call top_stage,env SLEW_STAGE=8_8 ECO_DRC=$(TOP_BUILD)/8_7_chain_track_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_slew.tcl,$(TOP_BUILD)/8_7_chain_track.odb)
-
-# Balance the port-buffered inputs once more on the last route
-$(TOP_BUILD)/8_9_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_8_slew.odb $(TOP_SETUP))
-	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_8_slew.odb)
-
-$(TOP_BUILD)/8_9_chain_balance.odb: $(call top_stamp,$(TOP_FLOW)/chain_balance.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_8_slew.odb $(TOP_BUILD)/8_9_parasitics.spef $(TOP_TIMING))
-	$(call top_stage,env BALANCE_STAGE=8_9 ECO_DRC=$(TOP_BUILD)/8_8_slew_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_balance.tcl,$(TOP_BUILD)/8_8_slew.odb)
-
-# Balance them a third time on that balance's own route, with SLVT on the
-# ladder (chain_pad.tcl): the 8_9 stage pads on the wires of the route before
-# it, and its reroute moves the inputs again
-$(TOP_BUILD)/8_10_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_9_chain_balance.odb $(TOP_SETUP))
-	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_9_chain_balance.odb)
-
-$(TOP_BUILD)/8_10_chain_balance.odb: $(call top_stamp,$(TOP_FLOW)/chain_balance.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_9_chain_balance.odb $(TOP_BUILD)/8_10_parasitics.spef $(TOP_TIMING))
-	$(call top_stage,env BALANCE_STAGE=8_10 BALANCE_MARGIN=0.6 ECO_DRC=$(TOP_BUILD)/8_9_chain_balance_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_balance.tcl,$(TOP_BUILD)/8_9_chain_balance.odb)
-
-# Pair the port buffers of the inputs that one master cannot centre
-$(TOP_BUILD)/8_11_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_10_chain_balance.odb $(TOP_SETUP))
-	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_10_chain_balance.odb)
-
-$(TOP_BUILD)/8_11_chain_pair.odb: $(call top_stamp,$(TOP_FLOW)/chain_pair.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_10_chain_balance.odb $(TOP_BUILD)/8_11_parasitics.spef $(TOP_TIMING))
-	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_10_chain_balance_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_pair.tcl,$(TOP_BUILD)/8_10_chain_balance.odb)
-
-# Balance the pads and pairs once more on the pairs' own route: the pair
-# stage chooses on the wires before it, and sign-off of run 26f read two
-# paired inputs 0.2 and 0.3 ps short of setup at SS
-$(TOP_BUILD)/8_12_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_11_chain_pair.odb $(TOP_SETUP))
-	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_11_chain_pair.odb)
-
-$(TOP_BUILD)/8_12_chain_balance.odb: $(call top_stamp,$(TOP_FLOW)/chain_balance.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_11_chain_pair.odb $(TOP_BUILD)/8_12_parasitics.spef $(TOP_TIMING))
-	$(call top_stage,env BALANCE_STAGE=8_12 BALANCE_MARGIN=0.6 ECO_DRC=$(TOP_BUILD)/8_11_chain_pair_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_balance.tcl,$(TOP_BUILD)/8_11_chain_pair.odb)
+$(TOP_BUILD)/8_7_chain_track.odb: $(call top_stamp,$(TOP_FLOW)/chain_track.tcl $(TOP_FLOW)/clock_slack.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_7_parasitics.spef $(TOP_TIMING))
+	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_5_final_eco_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_track.tcl,$(TOP_BUILD)/8_5_final_eco.odb)
 
 # Balance to flat timing as well: the tile's views read the chain_so
 # inputs' setup at SS about 3 ps better than flat timing does, and their
@@ -228,7 +186,7 @@ $(foreach gaps,$(TOP_FLAT_GAPS),$(call top_flat_gaps,$(1),$(word 1,$(subst _, ,$
 $(TOP_BUILD)/$(1)_chain_balance.odb: $(call top_stamp,$(TOP_FLOW)/chain_balance.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(2) $(TOP_BUILD)/$(1)_parasitics.spef $(foreach gaps,$(TOP_FLAT_GAPS),$(TOP_BUILD)/$(1)_flat_$(gaps).tsv) $(TOP_TIMING))
 	$$(call top_stage,env BALANCE_STAGE=$(1) BALANCE_MARGIN=0.6 BALANCE_FLAT=$(TOP_BUILD)/$(1)_flat_ BALANCE_FLAT_MARGIN=0.3 BALANCE_PAIRS=$(3) ECO_DRC=$(basename $(2))_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_balance.tcl,$(2))
 endef
-$(eval $(call top_flat_balance,8_13,$(TOP_BUILD)/8_12_chain_balance.odb,1))
+$(eval $(call top_flat_balance,8_13,$(TOP_BUILD)/8_7_chain_track.odb,1))
 $(eval $(call top_flat_balance,8_14,$(TOP_BUILD)/8_13_chain_balance.odb,0))
 
 $(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_SETUP))

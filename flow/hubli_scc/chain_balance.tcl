@@ -17,27 +17,15 @@
 # first master from BUFx6f in LVT down to HB2xp67 that met both, from a
 # ladder of its own.
 
-# The same script balances once more after the chain track stage
-# (BALANCE_STAGE=8_9): on run 26c that stage's reroute of 11,600 nets moved
-# the chain_so inputs by a few ps (setup at SS -4.0 to -7.0 ps in the
-# flow's view) and put scan_pipe_scan_in_52 at -24.7 ps of setup at SS on
-# its D, which the pads had not scored.
-#
-# A third balance (BALANCE_STAGE=8_10) pads on the second one's own route,
-# with SLVT on the ladder (chain_pad.tcl), to a hold margin of 0.6 ps
-# (BALANCE_MARGIN). On top run 26d's final database with sign-off's
-# parasitics, this flow's view (func) read hold at FF 0.3 ps worse than
-# sign-off in func and within 0.1 ps of sign-off in shift (-3.3, -3.0 and
-# -3.4 ps); the 8_9 stage's view, on its own extraction of the wires before
-# its reroute, read -3.1 ps, 0.3 ps better than sign-off in shift. 0.6 ps
-# covers both. The earlier stages keep 2 ps, because a later stage reroutes
-# after them.
-#
-# A fourth balance (BALANCE_STAGE=8_12) runs on the route of the pair stage
-# (chain_pair.tcl), which chooses its pairs on the wires before it: on top
-# run 26f sign-off read u_tile7/chain_so[15], paired at 2.5 ps of setup in
-# the pair stage's view, at -0.3 ps. A paired input's port buffer is scored
-# first and the buffer before it next (pad_port_inputs).
+# The flow runs it twice after the chain track stage (mk/hubli_scc.mk), as
+# stages 8_13 and 8_14, each on its own extraction of the wires before it
+# and with flat timing's slacks (BALANCE_FLAT), to a hold margin of 0.6 ps
+# (BALANCE_MARGIN): on top run 26d's final database this flow's view read
+# hold at FF within 0.3 ps of sign-off in both modes. Stage 8_13 also pairs
+# the port buffers of the inputs that one master leaves short
+# (BALANCE_PAIRS); a paired input's port buffer is scored first and the
+# buffer before it next (pad_port_inputs). Stage 8_14 balances once more on
+# 8_13's route, since the pairs are chosen on the wires before it.
 set balance_stage 8_6
 if {[info exists ::env(BALANCE_STAGE)]} {
     set balance_stage $::env(BALANCE_STAGE)

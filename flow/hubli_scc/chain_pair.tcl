@@ -1,6 +1,10 @@
 # hubli_scc pairs of port buffers on the chain_so inputs that one master
 # cannot centre
 
+# Not a stage of the flow: the make files of commit c34402e (top run 29)
+# run it as stage 8_11; the flow now pairs in the first balance to flat
+# timing (chain_balance.tcl with BALANCE_PAIRS=1, stage 8_13).
+
 # The balance stages give each short input's port buffer one master of
 # chain_pad.tcl's ladder. With SLVT on the ladder, the third balance of top
 # run 26e (BALANCE_STAGE=8_10) left six inputs short in the flow's view

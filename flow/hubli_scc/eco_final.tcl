@@ -1,16 +1,16 @@
 # hubli_scc last timing and electrical ECO on the routed database
 
-# Sign-off on run 22 left a few misses after the slew stage, each of a
-# kind the earlier stages repair but whose reroute moved it again: two pins
-# at 328 ps of slew at SS (the slew stage's reroute of the ECO's marked
-# nets lengthened other spine stimulus nets), hold at FF on the scan
-# inputs' first pipeline flops (-12.9 ps in func, -14.4 ps in shift), setup
-# at SS on four endpoints (-4.9 ps, u_tile7/sig_misr[4] to sig_data[4]),
-# and five router markers after the slew stage's seven passes. This stage
-# reads the extracted wires of the slew stage, pads the port buffers of
-# inputs short of hold as chain_pad.tcl does for chain_so, repairs slew
-# with a wider margin, then hold and setup, and routes its changes until no
-# marker is left.
+# Sign-off on run 22 left a few misses after the first ECO's reroute, each
+# of a kind the earlier stages repair but whose reroute moved it again: two
+# pins at 328 ps of slew at SS (the reroute lengthened other spine stimulus
+# nets), hold at FF on the scan inputs' first pipeline flops (-12.9 ps in
+# func, -14.4 ps in shift), setup at SS on four endpoints (-4.9 ps,
+# u_tile7/sig_misr[4] to sig_data[4]), and router markers left by a
+# bounded reroute. This stage reads the extracted wires of the first ECO
+# (8_2), pads the port buffers of inputs short of hold as chain_pad.tcl
+# does for chain_so, repairs slew with a wider margin, then hold and setup,
+# and routes its changes and the first ECO's markers until no marker is
+# left.
 
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
@@ -64,7 +64,7 @@ puts "eco final: after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Route the changes and the slew stage's markers until no marker is left
+# Route the changes and the first ECO's markers until no marker is left
 set drc_before [previous_drc_report]
 set drc_after $build_dir/8_5_final_eco_drc.rpt
 set eco_route_unbounded 1

@@ -1,5 +1,9 @@
 # hubli_scc slew and capacitance repair on the ECO's rerouted wires
 
+# Not a stage of the flow: the make files of commit c34402e (top run 29)
+# run it as stages 8_4 and 8_8; the flow now goes from the first ECO to
+# the last (eco_final.tcl), which repairs slew itself (mk/hubli_scc.mk).
+
 # The timing ECO routes the nets of its new cells and of their neighbours
 # again, and a long net routed again can come out longer. On run 21 three
 # S2 spine stimulus nets grew by 11 to 26% in that reroute (tile_stim_data
