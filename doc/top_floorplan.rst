@@ -380,8 +380,8 @@ in the middle of its window (``pad_buffer``). The global route stage pads
 before any signal wire is drawn, with its setup and hold repair kept off
 these buffers, the ECO pads again after its trim, the last ECO stage pads
 the inputs short of hold (the scan inputs too, whose port buffer may sit
-between two hold cells), and the chain balance stage pads every input
-short of either on the routed wires. The ECO's trim of the two clock
+between two hold cells), and the chain track stage and the two balances
+after it pad every input short of either on the routed wires. The ECO's trim of the two clock
 buffers next to each tile first lets every input meet setup at SS once its
 hold is padded, at about 2.5 ps of SS delay for each ps of FF delay of a
 hold cell, then takes the best hold, and passes over any master that puts
@@ -410,32 +410,26 @@ after the chain balance stage, ``runs/top_26c_track.rst``) gives each cell
 of a tile's delay chain the master, no wider than its own, that raises the
 tile's worst input and output, counting each padded input at the value
 its pad can centre it at; the masters it takes are weaker buffers, whose
-delay grows more from FF to SS at the chain's loads. It then centres the
-pads again, repairs the hold that no pad reaches and slew, and routes its
-changes without a pass bound; a last slew stage (``eco_slew.tcl`` with
-``SLEW_STAGE=8_8``) extracts that route and repairs slew once more, and a
-second chain balance stage (``chain_balance.tcl`` with
-``BALANCE_STAGE=8_9``) centres the pads on the last route. On run 26d the
-top's sign-off is open on ``chain_so`` slack alone: -4.4 ps of setup at
-SS and -3.0 ps of hold at FF (run 26: -9.3 and -5.8 ps).
+delay grows more from FF to SS at the chain's loads. It runs on the last
+ECO stage's route, then centres the pads again, repairs the hold that no
+pad reaches and slew, and routes its changes without a pass bound.
 
 The pad itself moves the window too: with the derates its delay d counts
 as 2.09 d(FF) - 1.05 d(SS), about nothing for RVT masters and +0.26 to
 +0.40 ps a ps of FF delay for SLVT ones (``scripts/vt_ratio.py``). On run
 26d the inputs below zero sat behind HB2xp67 pads in RVT. The ladder
 therefore holds every size in RVT, LVT and SLVT (SLVT stays on the
-dont-use list everywhere else), and three stages follow the second
-balance (``runs/top_26e_slvt_pairs.rst``): a third balance on the second's
-own route to a hold margin of 0.6 ps (``BALANCE_STAGE=8_10``), a pair
-stage (``chain_pair.tcl``) that puts a second ladder buffer before the pad
-of an input that no single master centres, since the masters' FF delays
-lie a few ps apart, and a fourth balance on the pairs' route
-(``BALANCE_STAGE=8_12``), which scores a paired input's pad first and
-the buffer before it next.
+dont-use list everywhere else). Since the masters' FF delays lie a few ps
+apart, no single master centres some inputs; the first balance to flat
+timing (below) puts a second ladder buffer before the pad of such an
+input, and scores a paired input's pad first and the buffer before it
+next (``runs/top_26e_slvt_pairs.rst``).
 
 Flat timing reads the ``chain_so`` inputs' setup at SS about 3 ps worse
 than sign-off does through the tile's views (document Tile port budgets,
-section Views against flat timing), so the last two stages pad to both
+section Views against flat timing), so the two stages after the chain
+track (``chain_balance.tcl``, stages 8_13 and 8_14, to a hold margin of
+0.6 ps) pad to both
 (``runs/top_27_flat_balance.rst``). Each runs three flat sessions of both
 levels on its own netlist and wires (``scripts/flat_gaps.tcl``), takes each
 input's gap between its own view and flat timing, and needs the view's

@@ -43,3 +43,12 @@ puts "views: $name $corner model in $::env(VIEWS_OUTPUT)"
 source scripts/view_checks.tcl
 # VIEWS_CHECK_METHOD: search for the tile, vertex for the top (mk/views.mk)
 view_checks [lsort -unique $clock_ports] {0 20 40 80 160} $::env(VIEWS_CHECKS) $::env(VIEWS_CHECK_METHOD)
+
+# Derated clock-to-output window of every output
+# The top derates the tile instances by this window's spread
+# (constraints/hubli_scc_tile_derate.sdc), so the tile's view takes it as
+# the tile flow's own view does. VIEWS_ARCS is empty for the top.
+if {$::env(VIEWS_ARCS) ne ""} {
+    source scripts/view_arcs.tcl
+    view_arcs $::env(VIEWS_OUTPUT) $::env(VIEWS_SDC) $::env(VIEWS_SPEF) $::env(VIEWS_ARCS)
+}
