@@ -128,7 +128,10 @@ TOP_ECO_DRC := $(basename $(TOP_ECO_OUT))_drc.rpt
 # chain track (8_7) gives each tile's clock branch the corner tracking,
 # centres the chain_so pads again and repairs what they leave; two balances
 # to flat timing (8_13, 8_14) centre the pads once more against both the
-# tile's views and flat timing. On top run 29 (commit c34402e, whose make
+# tile's views and flat timing; the output ECO (8_15) repairs setup on the
+# paths that leave the tiles, which the balances leave as they find them,
+# with a clock delay in front of a capture register where resizing falls
+# short. On top run 29 (commit c34402e, whose make
 # files run them) the slew stages 8_4 and 8_8 changed no cell, and the
 # balances 8_9, 8_11 and 8_12 found no short input; the balances 8_6 and
 # 8_10 and the pairs of 8_11 did the work that 8_7, 8_13 and 8_14 do again
@@ -189,8 +192,16 @@ endef
 $(eval $(call top_flat_balance,8_13,$(TOP_BUILD)/8_7_chain_track.odb,1))
 $(eval $(call top_flat_balance,8_14,$(TOP_BUILD)/8_13_chain_balance.odb,0))
 
-$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_SETUP))
-	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_14_chain_balance.odb)
+# Repair setup on the paths that leave the tiles last, with the chain_so
+# port buffers kept as the balances left them (eco_outputs.tcl)
+$(TOP_BUILD)/8_15_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_SETUP))
+	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_14_chain_balance.odb)
+
+$(TOP_BUILD)/8_15_tile_outputs.odb: $(call top_stamp,$(TOP_FLOW)/eco_outputs.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_BUILD)/8_15_parasitics.spef $(TOP_TIMING))
+	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_14_chain_balance_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_outputs.tcl,$(TOP_BUILD)/8_14_chain_balance.odb)
+
+$(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_15_tile_outputs.odb $(TOP_SETUP))
+	$(call top_stage,$(TOP_TCL) $(TOP_FLOW)/final.tcl,$(TOP_BUILD)/8_15_tile_outputs.odb)
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS
 $(TOP_BUILD)/final.gds: $(call top_stamp,$(TOP_FLOW)/gds.py flow/common/gds_kit.py $(TOP_BUILD)/final.odb $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/scc_tile.lef)
@@ -206,7 +217,7 @@ top-place: $(TOP_BUILD)/5_place.odb
 top-cts: $(TOP_BUILD)/6_cts.odb
 top-global-route: $(TOP_BUILD)/7_3_shift_hold.odb
 top-route: $(TOP_BUILD)/8_route.odb
-top-eco: $(TOP_BUILD)/8_3_shift.odb $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_14_chain_balance.odb
+top-eco: $(TOP_BUILD)/8_3_shift.odb $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_15_tile_outputs.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 # Draw the placed top for the README and the run records
