@@ -9,35 +9,31 @@ hand-off views and what you need to place, clock, reset, test and power
 it. Behaviour at the ports is in *Hubli-SCC interface*, and the reasons
 behind the sizes are in *Hubli-SCC specification*.
 
-The signed-off top is run 29 (``runs/top_29_chain_track.rst``): the top
-that ``make`` builds at the flow's current commit, from run 28's build
-from a clean checkout (``runs/top_28_clean_build.rst``) up to the chain
-balance stage 8_6 and the chain track, slew, balance and pair stages of
-commit f61664f after it, on tile run 21. It gives SIGNOFF PASS
-(``runs/hubli_scc_signoff.txt``, with its outputs in
-``build/signoff29/hubli_scc``). Its views were written by ``make
-views-top`` on it (``build/views_t29``). Its port clock skew, skew across
-the hierarchy, IR maps and Vt mix are also in the README's targets table.
-Run 28, and so run 29, was placed and routed afresh; the sections below
-give the figures of the earlier signed-off tops 26g and 27 (same
-floorplan, pins and bumps) where they say so, and were not read again on
-run 29 except for the Vt mix and the known limits, which give run 29's
-figures.
+The latest finished top is run 29 (``runs/top_29_chain_track.rst``), the
+top that ``make`` builds at commit c34402e, on tile run 21. The flow at the
+current commit builds the top differently (README, Status) and has not yet
+finished a top, so no figure below comes from it. The sign-off command
+gives SIGNOFF PASS on both levels (``runs/hubli_scc_signoff_29.txt``,
+``runs/scc_tile_signoff.txt``), but the design is not signed off, because
+the project's own flat timing across the hierarchy and IR maps fail on run
+29 (hierarchy run 19, see Power and Known limits of the top's views). The
+views of run 29 were written by ``make views-top`` (``build/views_t29``).
 
-Every figure below names the run that made it. Tile run 20 is the routed
-tile in ``build/scc_tile20``, which gives SIGNOFF PASS
-(``runs/scc_tile_signoff.txt``). Top run 26g is the routed top in
-``build/hubli_scc26g``, built and signed off on the tile views of
-``build/tile20_views5``. Hierarchy run 16 is the flat timing, skew and IR
-maps of top run 26g with tile run 20 and both sign-off SPEFs
-(``build/hier26g``). The top's figures were read from run 26g's data: its
-``final.odb`` with read-only OpenDB scripts (pins, port buffers, bumps,
-clock gates and scan chains), its sign-off outputs, its views and their
-clock reports, and hierarchy run 16. A figure that could not be read there
-keeps the run that made it, and the text says why. The tile's views
-described here are those of views run 3 (``runs/views.rst``, whose tile
-part is that of views run 2). Figures of top run 21 stand only where the
-text names that run. Later builds of either level are not described here.
+Every figure below names the run that made it. Tile run 21 is the routed
+tile in ``build/scc_tile21``, built from a clean checkout, whose sign-off
+figures are those of tile run 20 (``build/scc_tile20``) to the last digit
+(``runs/top_28_clean_build.rst``, Tile run 21). Hierarchy run 19 is the
+scan shift, Vt mix, flat timing, skew and IR maps of top run 29 with tile
+run 21 (``build/hier29``). Run 29 was placed and routed afresh, and many
+figures below were read only on earlier runs: tile run 20, top run 26g
+(``build/hubli_scc26g``, built and signed off on the tile views of
+``build/tile20_views5``) with its hierarchy run 16 (``build/hier26g``),
+and top run 27. They were read from those runs' ``final.odb`` with
+read-only OpenDB scripts, from their sign-off outputs, and from their views
+and clock reports. Figures of tile run 20 were not read again on tile run
+21, and figures of top runs 26g and 27 were not read again on run 29. The
+tile's views named here are those of views run 3 (``runs/views.rst``, whose
+tile part is that of views run 2), written from tile run 20.
 
 Views
 -----
@@ -58,11 +54,13 @@ variable                  default                                 what it names
 
 To write the views of the runs named above elsewhere, for example::
 
-   make views TILE_BUILD=build/scc_tile20 TOP_BUILD=build/hubli_scc26g VIEWS_OUT=build/views26g
+   make views TILE_BUILD=build/scc_tile21 TOP_BUILD=build/hubli_scc29 VIEWS_OUT=build/views29
 
-The views of top run 26g in ``build/views_t26g`` were written by ``make
-views-top`` into a folder that already held the tile's views of tile run
-20 (``runs/top_26e_slvt_pairs.rst``, Hand-off views of run 26g).
+The views of top run 29 in ``build/views_t29`` were written by ``make
+views-top`` with ``TILE_BUILD=build/scc_tile21``. The tile's Liberty views
+that it wrote there are byte for byte those of the tile flow
+(``build/scc_tile21/views``; ``runs/top_29_chain_track.rst``, Hand-off
+views).
 
 ``make views-tile`` and ``make views-top`` make one level each. The top's
 Liberty and SDC sessions read the tile's Liberty views from the same
@@ -120,14 +118,30 @@ tables over the constrained pin's transition (template
 at a zero transition equals the model's own value. On tile run 20 all 1,112
 checks at each corner agree with the model to 0.000 ps, and the hand-off
 tile views written by ``make views`` (into ``build/views_t20``) are line
-for line the tile flow's own (``build/tile20_views2``). On top run 26g
-the 8,894 input checks at each corner agree with the model to 0.000 ps,
-except those of ``mem_rst_n`` and ``fab_rst_n``. The SDC bounds these two
-with ``set_max_delay``, so ``view_patch.py`` shifts their derated rows by
-the model's offset from the analysis
-(``build/views_t26g/hubli_scc/logs/hubli_scc_CORNER_patch.log``). The delay arcs
-(clock-to-output and the clock tree paths) are derated by the level above
-as cell delays. The top's clock ports stay at a zero transition in the
+for line the tile flow's own (``build/tile20_views2``). On top run 29
+the 8,894 input checks at each corner agree with the model within
+0.000 ps (``runs/top_29_chain_track.rst``, Hand-off views). The SDC bounds
+``mem_rst_n`` and ``fab_rst_n`` with ``set_max_delay``, so
+``view_patch.py`` shifts their derated rows by the model's offset from the
+analysis (``build/views_t29/hubli_scc/logs/hubli_scc_CORNER_patch.log``).
+The clock tree
+paths are derated by the level above as cell delays. The tile's
+clock-to-output arcs are not those of ``write_timing_model``, which gives
+each output one arc at or near its latest plain arrival:
+``scripts/view_arcs.tcl`` measures each output's earliest and latest
+derated arrival from ``clk`` at every load of the arc's table, with
+``scan_en`` free, and ``scripts/view_arcs.py`` sets the arc to their
+geometric mean. A parent that derates the tile instance late by r and
+early by 1/r, where r is the square root of the largest ratio of latest to
+earliest, gets back both ends, so it reads no path out of the tile later
+for hold or earlier for setup than the tile itself does. The top's SDCs
+do so (``constraints/hubli_scc_tile_derate.sdc``, made by ``make
+tile-derate`` from the tile's views, 0.914 early and 1.094 late on tile
+run 22; ``doc/tile_budgets.rst``, Clock-to-output arcs), and the top's flow
+stops when that file is not the one that the tile's views give (``make
+tile-derate-check``). A parent that times the tile with its global derates
+alone reads an output up to the window's half-width later for hold and
+earlier for setup than the tile does. The top's clock ports stay at a zero transition in the
 top's views.
 
 Constraints
@@ -154,7 +168,8 @@ top    shift  ``u_stim_split.spine_data_inverted[187]$_DFF_P_/CLK``
 
 The tile's registers are those of tile run 20 in views run 3 and in
 ``build/views_t26g/scc_tile``. The top's are those of top run 26g
-(``build/views_t26g/hubli_scc/logs/sdc_MODE.log``).
+(``build/views_t26g/hubli_scc/logs/sdc_MODE.log``). They were not read
+from the views of run 29 (``build/views_t29/hubli_scc/logs/sdc_MODE.log``).
 
 In ``shift`` the SDC holds ``scan_en`` at 1, and OpenSTA passes no clock
 through a clock gate whose test enable is held at 1. The mean in ``shift``
@@ -175,7 +190,8 @@ The tile
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The tile is 120.528 x 60.480 um (tile run 20). In its own frame the north
+The tile is 120.528 x 60.480 um (tile run 20), and tile run 21's sign-off
+reads the same die area, 7,289.5 um2. In its own frame the north
 edge faces the cluster and the south edge faces the spine. The pins are
 0.2 um deep. The placement below was read from ``build/scc_tile20/final.odb``
 with a read-only OpenDB script:
@@ -236,11 +252,8 @@ and ``u_xmask.group[1].shadow[11]`` at FF. The last column is the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in the
 Liberty views, rising edge, which is what the top's tree sees of the tile.
 It has neither the driver nor the derates, so at SS it lies 33 to 47 ps
-below the reports.
-
-In place under top run 26g, the tiles' registers arrive at 654.1 to
-730.1 ps at SS and 372.8 to 411.2 ps at FF (``make skew``, hierarchy run
-16, ``build/hier26g/run.log``).
+below the reports. The arrivals in place under the top are given under
+The top, Clocks and modes.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -251,8 +264,8 @@ early budgets in its section Clock window at the chain ports), and the SDCs
 are the reference. All delays count from the mean clock arrival at the tile's
 registers. ``constraints/scc_tile_func.sdc`` and
 ``constraints/scc_tile_shift.sdc`` set the following. They are unchanged
-since commit 5e99b4a, and tile run 20 signs off with them (setup +0.5 ps
-at SS, hold +1.2 ps):
+since commit 5e99b4a, and tile run 21 signs off with them (setup
++0.491 ps at SS, hold +1.208 ps, ``runs/scc_tile_signoff.txt``):
 
 ==========================================  =========  =========  ==========  ==========
 ports                                       input max  input min  output max  output min
@@ -298,12 +311,10 @@ enable of every clock gate, 341 of them (the ICG cells in
 ``build/scc_tile20/final.odb``). Hold it high for the whole shift, and
 change it only while the clock is stopped.
 
-``make scan-check`` shifted through the eight chains of tile run 20 (35 s,
-``runs/scan_shift.rst``). ``make scan-check-top`` on top run 26g with tile
-run 20's netlist passed every chain with 34,849 flops in all
-(``runs/top_26e_slvt_pairs.rst``, Scan shift on run 26g). That is the total
-that a trace of the top's ``final.odb`` gives when each tile chain is
-counted at the lengths above (The top, Scan).
+``make scan-check`` passes the eight chains of tile run 21, 467 to 472
+flops and 3,771 in all (44 s, ``runs/top_28_clean_build.rst``, Tile run
+21). ``make scan-check-top`` on top run 29 with tile run 21's netlist
+passes every chain, 34,849 flops in all (hierarchy run 19).
 
 Power
 ~~~~~
@@ -315,11 +326,10 @@ Its supply pins are the 13 VDD and 13 VSS straps on M6. The top joins them
 from M7. The tile's share of the static IR drop limit is 0.6% of the supply
 at power-virus power. Tile run 20 drops 0.340% on VDD and 0.450% on VSS
 at sign-off, both at the east end of the band, about (118.8, 51.4) um in
-the tile.
+the tile. On tile run 21 sign-off's IR check passes.
 
-In place under top run 26g the tile drops 0.424 to 0.425% on VDD and
-0.537 to 0.538% on VSS in every instance (``make ir-maps``, hierarchy run
-16, ``build/hier26g/run.log``).
+In place under top run 29 the tile drops 0.424% on VDD and 0.538% on VSS
+in every instance (``make ir-maps``, hierarchy run 19).
 
 Vt mix
 ~~~~~~
@@ -333,18 +343,16 @@ Known limits of the tile's views
 
 * The Liberty views cover ``func`` only. Shift timing across the boundary
   needs the netlist and SPEF in a flat session.
-* The output arcs carry only the load that their tables index. The views
-  of views run 3, copied from views run 2, are identical, line for line,
-  to the tile flow's own views of run 20, on which top runs 20 and 21 were
-  built. Top run 26g was built and signed off on the tile views of
-  ``build/tile20_views5``, with the abstract of commit d97609f.
+* The output arcs carry only the load that their tables index. Top run 29
+  was built and signed off on tile run 21's own views
+  (``build/scc_tile21/views``).
 
 * The views' setup and hold checks are tables over the data transition at
   the tile's clock pin transition of ``flow/scc_tile/clock_pin.tcl``; a
   clock pin driven more slowly than that delays the tile's insertion beyond
-  the view's (on top run 23, 67 and 69 ps at ``u_tile0`` and ``u_tile4`` at
-  SS, and 66 to 67 ps at seven pins on top run 25b, whose ECO trim has no
-  limit on it).
+  the view's. The transition at the tile clock pins was not read on run 29
+  (it reached 66 to 69 ps at SS on top runs 23 and 25b, whose ECO trim has
+  no limit on it).
   Figures in this document that name views run 3 or earlier come from the
   views without derates.
 
@@ -367,25 +375,24 @@ Known limits of the tile's views
   top applies over the whole insertion of both the reference register and
   the tile, so it is too narrow for the top's insertion of about 700 ps at
   SS and 400 ps at FF (*Tile port budgets*, Clock window at the chain
-  ports). On top run 27 the chain balance and pair stages centre each
+  ports). On top run 29 the chain balance and pair stages centre each
   ``chain_so`` input in that window with its port buffer, and the top's
-  sign-off meets setup and hold there (``runs/top_27_flat_balance.rst``).
-  Flat timing still misses on three inputs, and ``flat-timing`` stays open
-  in ``signoff/pending``.
+  sign-off meets setup and hold there. Flat timing still misses setup on
+  two inputs (hierarchy run 19), and ``flat-timing`` stays open in
+  ``signoff/pending``.
 
 * A path inside the tile does not appear in its Liberty view, so the top's
   slack leaves it out. The view also takes its pins as lumped
   capacitances, where the tile's nets behind them are resistive (576 ohm
-  between ``clk`` and the root buffer): on top run 26g sign-off through
-  the view read every ``chain_so`` input's setup at SS 0.64 to 3.38 ps
-  better than flat timing (median 3.01 ps) and hold at FF 1.43 ps worse to
-  1.26 ps better (*Tile port budgets*, Views against flat timing). Top run
-  27 is padded to both; flat timing of hierarchy run 17 reads three inputs
-  0.47 to 0.98 ps short of setup at SS and meets hold (+0.5 ps at FF in
-  ``func``, +2.9 ps at FF in ``shift``), where sign-off reads +0.563 ps of
-  setup and +0.246 ps of hold (``runs/top_27_flat_balance.rst``). A parent
-  that times the tile by these views should allow for that difference or
-  time the tile flat.
+  between ``clk`` and the root buffer; *Tile port budgets*, Views against
+  flat timing, traced on top run 26g). On top run 29, in the flat analyses
+  of stage 8_14, the flow's view read the ``chain_so`` inputs' setup at SS
+  3.21 to 7.60 ps better than flat timing and their hold at FF 1.75 ps
+  worse to 1.17 ps better. That gap was not traced. The stages pad to both, and flat timing of hierarchy run 19 still
+  reads two inputs 1.7 and 0.2 ps short of setup at SS, where sign-off
+  reads +3.0 and +2.9 ps (``runs/top_29_chain_track.rst``). A parent that
+  times the tile by these views should allow for that difference or time
+  the tile flat.
 
 * The abstract has no antenna data.
 * The netlist has no fill, tap or decap cells. Use the GDS for LVS.
@@ -400,10 +407,12 @@ The top
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The top is 528.12 x 140.94 um (top run 26g). Tiles 0 to 3 form the north
-row and tiles 4 to 7 the south row, mirrored, with the head at the west
-end. The pins are 0.2 um deep. The placement below was read from
-``build/hubli_scc26g/final.odb`` with a read-only OpenDB script:
+The top is 528.12 x 140.94 um (top run 26g), and run 29's sign-off reads
+the same die area, 74,433 um2. Tiles 0 to 3 form the north row and tiles 4
+to 7 the south row, mirrored, with the head at the west end. The pins are
+0.2 um deep. The placement below was read from
+``build/hubli_scc26g/final.odb`` with a read-only OpenDB script, and was
+not read on run 29:
 
 =================================  ======  ======  ===========================================
 pins                               edge    layer   placement
@@ -445,19 +454,19 @@ ports                                       count  buffer on top run 27
 ``mem_rst_n``, ``fab_rst_n``                2      BUFx2, RVT
 ==========================================  =====  ===========================================
 
-On 49 ``chain_so`` inputs the pair stage (13) and the balance stage 8_13
-(36) put a second ladder buffer between the port and its pad (top run 27,
-read from its ``final.odb``; run 26g had the 13). The table
-counts that buffer there, and the pad follows it. The buffers
-sit a median 2.2 um from their pins, and 62 of the 73 ``scan_in`` buffers
-5 to 13 um. The 40 AHB inputs that no logic reads (``ahb_haddr[1:0]``,
-``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hwdata[31:2]``)
-have no buffer. ``mem_clk`` has none either and drives two buffers of its
+The buffers were not read on run 29, whose pad stages chose the
+``chain_so`` masters again (its Vt counts are under Vt mix). Where a pair
+or balance stage put a second ladder buffer between the port and its pad
+(49 inputs on top run 27), the table counts that buffer, and the pad
+follows it. On top run 26g the buffers sit a median 2.2 um from their
+pins, and 62 of the 73 ``scan_in`` buffers 5 to 13 um. The 40 AHB inputs
+that no logic reads (``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+``ahb_hburst``, ``ahb_hprot`` and ``ahb_hwdata[31:2]``) have no buffer. ``mem_clk`` has none either and drives two buffers of its
 tree directly. The abstract blocks M1 to M9 over the whole top, except a
 0.3 um strip along the north and south edges on M3 and M5, a 0.3 um strip
 along the west edge on M4 and M6, and the 75 bump pad pins on M9. Inside
 the strips the top's own wires are pin pieces or obstructions as in the
-tile's abstract (``build/views_t26g/hubli_scc/logs/abstract.log``). Nothing
+tile's abstract (``build/views_t29/hubli_scc/logs/abstract.log``). Nothing
 of yours may route over the top.
 
 Clocks and modes
@@ -476,7 +485,9 @@ the shift clock reaches both domains together.
 The insertion below is the arrival at the top's own registers, midway
 between early and late with the 5% derates, with the SDC's BUFx2 driver on
 each clock port, as sign-off times the top (``reports/hubli_scc_MODE_CORNER.tsv``,
-top run 26g on the tile views of tile run 20, ``build/views_t26g``). For the
+top run 26g on the tile views of tile run 20, ``build/views_t26g``). It was
+not read on run 29, whose views hold reports of their own
+(``build/views_t29/hubli_scc/reports``). For the
 eight tile ``clk`` pins the table gives the lowest and the highest midway
 arrival of the eight. In ``shift`` the one shift clock reaches both ports,
 and the ``fab_clk`` registers are counted with the ``mem_clk`` ones.
@@ -509,17 +520,19 @@ pipeline flop ``scan_pipe_scan_in_32`` at TT and FF. The ``fab_clk`` mean
 lies 29.0 ps after the ``mem_clk`` mean at SS, 11.1 ps after it at TT and
 0.4 ps after it at FF.
 
-In place under top run 26g, with the tiles' own trees, the tiles'
-registers lie at 654.1 to 730.1 ps at SS and 372.8 to 411.2 ps at FF, and
+Across the hierarchy on top run 29, the tiles' registers included,
+``mem_clk`` spreads over 77.8 ps at SS and 55.1 ps at FF over 34,787
+registers, and the shift clock the same over 34,849, within the 100 ps skew
+limit. The ``fab_clk`` registers spread over 2.2 ps at SS and 2.9 ps at FF
+(``make skew``, hierarchy run 19). The arrivals themselves were not read on
+run 29. In place under top run 26g, with the tiles' own trees, the tiles'
+registers lay at 654.1 to 730.1 ps at SS and 372.8 to 411.2 ps at FF, and
 the top's own ``mem_clk`` registers at 635.1 to 707.7 ps and 368.0 to
 429.6 ps (``make skew``, hierarchy run 16, ``build/hier26g/run.log``).
-Across the hierarchy, the tiles' registers included, ``mem_clk`` and the
-shift clock of top run 26g both spread over 95.0 ps at SS and 61.5 ps at
-FF, within the 100 ps skew limit, and the 62 ``fab_clk`` registers over
-6.8 ps (hierarchy run 16).
 
 The Liberty views of top run 26g (``build/views_t26g``) give these clock
-tree paths, rising edge, without the driver and the derates:
+tree paths, rising edge, without the driver and the derates. They were not
+read on the views of run 29:
 
 ======  ===============  ===============  ===============  ===============
 corner  ``mem_clk`` min  ``mem_clk`` max  ``fab_clk`` min  ``fab_clk`` max
@@ -613,13 +626,14 @@ format.
 Scan
 ~~~~
 
-The top has 73 chains, ``scan_in[N]`` to ``scan_out[N]``. On top run 26g
-with tile run 20 they hold 62 to 562 flops, 34,849 in all. These figures
-come from a read-only trace of each chain through the SI pins and the tile
-pins of ``build/hubli_scc26g/final.odb``, with each tile chain counted at
-its length in tile run 20. The scan stage's own log was not compared,
-because run 26g's build folder holds only the stages from the pair stage
-on.
+The top has 73 chains, ``scan_in[N]`` to ``scan_out[N]``. On top run 29
+with tile run 21 they hold 62 to 563 flops, 34,849 in all, and ``make
+scan-check-top`` shifts through every one of them (441 s, hierarchy run
+19). The lengths of single chains below are those of top run 26g with tile
+run 20 (62 to 562 flops), from a read-only trace of each chain through the
+SI pins and the tile pins of ``build/hubli_scc26g/final.odb``, with each
+tile chain counted at its length in tile run 20. They were not read on run
+29.
 
 =============  ========  ============  ==========================================
 chains         clock     flops         contents
@@ -636,19 +650,17 @@ chains         clock     flops         contents
 
 No chain has an inverter on its scan path, so each inverts once for each
 flop. ``scan_en`` selects the scan input of every scan flop and opens the
-test enable of every clock gate, 2,743 of them on top run 26g, of which 15
-are the top's own ICGx1 cells and 2,728 the tiles' (341 in each). Drive the
+test enable of every clock gate, 2,743 of them on top run 29 (hierarchy
+run 19), of which 15 are the top's own ICGx1 cells and 2,728 the tiles'
+(341 in each). Drive the
 same shift clock onto ``mem_clk`` and ``fab_clk``, hold ``scan_en`` high
 for the whole shift, and change it only while the clocks are stopped.
 
-``make scan-check-top`` shifted through every chain of top run 26g with
-tile run 20, 73 chains of 62 to 562 flops, 34,849 in all (413 s,
-``runs/top_26e_slvt_pairs.rst``, Scan shift on run 26g), with each flop
-output delayed by one time unit in the simulation. Without that delay the
-check's zero-delay simulation lost bits in the eight head chains of top
-run 21 in the release run (``runs/scan_shift.rst``), where neighbouring
-flops' clocks pass different numbers of buffers. Hold in shift is judged
-by sign-off.
+``make scan-check-top`` delays each flop output by one time unit in its
+simulation. Without that delay the check's zero-delay simulation lost bits
+in the eight head chains of top run 21 in the release run
+(``runs/scan_shift.rst``), where neighbouring flops' clocks pass different
+numbers of buffers. Hold in shift is judged by sign-off.
 
 Power
 ~~~~~
@@ -657,38 +669,40 @@ VDD and VSS bumps alternate in both directions at a 50 um pitch: 10
 columns and 3 rows, 15 bumps of each supply (top run 26g, read from its
 ``final.odb``). Each bump is a 16 um pad on M9. In the abstract it is one
 supply pin on each M9 strap of its net under the pad, three for a VDD bump
-and two for a VSS bump, 45 VDD and 30 VSS pins in all
-(``build/views_t26g/hubli_scc/hubli_scc.lef``). The bump rows are centred
-at y = 20.47, 70.47 and 120.47 um, and the first VDD bump covers x = 31.9
-to 46.0 um in the south row. *Top floorplan*, Power, gives the top's
-straps from M5 to M9.
+and two for a VSS bump, 45 VDD and 30 VSS pins in all, the pin shapes on
+M9 that run 29's sign-off also reads. The bump rows are centred at y =
+20.47, 70.47 and 120.47 um, and the first VDD bump covers x = 31.9 to 46.0
+um in the south row (top run 26g, not read on run 29). *Top floorplan*,
+Power, gives the top's straps from M5 to M9.
 
 The static IR drop limit, 3% of the supply at 1.25 times power-virus power,
 is shared between the levels, because their drops add: 0.6% in the tile
-and 1.8% in the top at power-virus power. On top run 26g with tile run 20
-the top's share at the tiles is 0.734% to 1.393% on VDD and 0.878% to
-1.524% on VSS, and the sum of both shares at 1.25 times is 1.148% to
-2.094% on VDD and 1.346% to 2.221% on VSS, so every instance meets its
-split. The top's own cells reach 1.653% on VDD (``clock_feed_2`` at
-220.1, 74.8 um) and 1.671% on VSS (``clkbuf_0_mem_clk`` at 208.8,
-75.6 um), the latter 0.129 point under its 1.8%. These are ``make
-ir-maps`` of hierarchy run 16 (``build/hier26g/run.log``,
-``runs/top_26e_slvt_pairs.rst``), whose maps of each instance are in
-``runs/ir_after_routed``. The same top with its grid as before the IR
-fixes gives the top 2.152% to 3.935% at the tiles
-(``runs/ir_before_routed``, ``make ir-maps-before`` of hierarchy run 16,
-``build/hier26g/before.log``). The top's sign-off on run 26g reads 1.31%
-on VDD (``clock_feed_2``) and 1.42% on VSS (``clock_delay_791`` at 3.7,
-138.8 um) (``build/signoff26g/hubli_scc/report.json``).
+and 1.8% in the top at power-virus power. On top run 29 with tile run 21
+the top's share at the tiles is 0.727% to 1.522%, and every sum of both
+shares at 1.25 times is within 2.218%, so every instance meets its split.
+The top's own cells do not meet theirs. They reach 1.805% on VSS at
+``clkbuf_0_mem_clk`` (209.0, 75.1 um) and 1.554% on VDD (``wire19913``),
+in a row of clock buffers and clock delay cells about 27 um from the
+nearest VSS feed of the bump array. These are ``make ir-maps`` of
+hierarchy run 19 (``runs/top_29_chain_track.rst``), whose maps were not
+committed. The miss is a row of ``signoff/pending``, and the design is not
+signed off while it stands. Sign-off's own IR check passes on run 29.
+
+The maps of each instance before and after the IR fixes are those of top
+run 26g (``runs/ir_before_routed``, ``runs/ir_after_routed``; ``make
+ir-maps`` and ``make ir-maps-before`` of hierarchy run 16,
+``runs/top_26e_slvt_pairs.rst``). With its grid as before the fixes, that
+top gives the top's share at the tiles as 2.152% to 3.935%, against 0.734%
+to 1.524% after them. ``make ir-maps-before`` was not run on run 29.
 
 Vt mix
 ~~~~~~
 
 On top run 29 the top's own cells are 23,593: 19,423 RVT, 1,669 LVT and
 2,501 SLVT (10.60%). The SLVT cells are ``chain_so`` pads of the pad
-ladder and buffers that the pair and balance stages put before a pad (top
-run 27: 430 SLVT of 23,614). Their delay grows least from FF to SS, and
-so widens those inputs' window between setup at SS and hold at FF. SLVT
+ladder and buffers that the pair and balance stages put before a pad.
+Their delay grows least from FF to SS, and so widens those inputs' window
+between setup at SS and hold at FF. SLVT
 is on the top flow's dont-use list for every other cell. With the eight
 tiles of run 21 the partition has 210,025 cells, 2,133 of them LVT (58 in
 each tile) and 2,501 SLVT (1.19%), against the limit of 35% SLVT (``make
@@ -707,7 +721,9 @@ Known limits of the top's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Top run 29 gives SIGNOFF PASS with 29 checks passed
-  (``runs/hubli_scc_signoff.txt``, ``build/signoff29/hubli_scc/report.json``).
+  (``runs/hubli_scc_signoff_29.txt``, ``build/signoff29/hubli_scc/report.json``),
+  but the design is not signed off, because the project's own flat timing
+  (next item) and IR maps (Power) fail on it.
   The worst setup is +2.88 ps at SS (``chain_so_3[479]`` into
   ``u_tile3``), and the worst hold +1.50 ps at FF in ``func``
   (``chain_so_4[2]`` into ``u_tile4``) and +1.7 ps in ``shift``. No pin is
@@ -732,7 +748,8 @@ Known limits of the top's views
 * In the Liberty views of top run 26g the ``mem_clk`` clock tree path at
   SS is not the top's insertion. Its max (492.0 ps) is the latest tile
   ``clk`` pin and lies below its min (586.5 ps), as described under Clocks
-  and modes. Take the insertion from ``reports/hubli_scc_func_CORNER.tsv``.
+  and modes. This path was not read in the views of run 29. Take the
+  insertion from ``reports/hubli_scc_func_CORNER.tsv``.
 * The Liberty views cover ``func`` only and time the tiles by their own
   Liberty views, so no path inside a tile appears. Their output arcs
   include the SDC's 4 fF load, which the tile's no longer do.
@@ -742,8 +759,7 @@ Known limits of the top's views
   and M5 north and south, M4 and M6 west). Since commit d97609f the top's
   own wires inside those strips are in it as the tile's are: the pieces of
   a pin's own wire join the pin and the other shapes are blocked (on top
-  run 26g 8,928 pieces and 1,815 shapes, ``build/views_t26g``; top run
-  27 8,928 and 1,807, ``build/views_t27g``). Views written
+  run 29 8,928 pieces and 1,836 shapes, ``build/views_t29``). Views written
   before that commit leave them out, and a router could run a wire over a
   jog there, as the top's router did over the tile's on runs 24 and 25.
 * The netlist has no fill, tap or decap cells, and instantiates

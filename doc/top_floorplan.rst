@@ -322,7 +322,7 @@ route, so the detailed router sees their buffers.
 The global route stage then pads the tiles' ``chain_so`` inputs
 (``chain_pad.tcl``, section Chain inputs below).
 
-Detailed routing runs on eight threads until no router marker is left. In
+Detailed routing runs on twelve threads until no router marker is left. In
 runs 13 and 16 the router came down to about ten markers within seven
 passes, all beside the head's M5 supply pairs, where the stacked vias to
 the rails take the M3 tracks, and then made no progress, so the route was
@@ -344,16 +344,14 @@ hold in shift is left after routing and routes its changes the same way
 Routing a long net again can make it longer: on run 21 the ECO's reroute
 lengthened three S2 spine stimulus nets by 11 to 26%
 (``tile_stim_data[156]`` from 16.5 to 20.8 fF), and sign-off read six
-pins over the 320 ps slew limit at SS that the ECO had left under it. A
-stage after the ECO (``eco_slew.tcl``) therefore extracts the rerouted
-wires, repairs slew and capacitance on them, and routes its changes and
-the nets of any marker the ECO left; with neither it passes the database
-on as it came. On run 22 its own reroute left two pins at 328.4 ps and
-five markers, so a last stage (``eco_final.tcl``) extracts its wires once
-more, pads the port buffers of every input short of hold that a port
-buffer drives (the scan inputs' first pipeline flops among them), repairs
-slew with a 15% margin, then hold and setup, and routes its changes until
-no marker is left.
+pins over the 320 ps slew limit at SS that the ECO had left under it. The
+last ECO stage (``eco_final.tcl``, stage 8_5) therefore extracts the first
+ECO's wires once more, pads the port buffers of every input short of hold
+that a port buffer drives (the scan inputs' first pipeline flops among
+them), repairs slew with a 15% margin, then hold and setup, and routes its
+changes until no marker is left. The chain track and the two balances to
+flat timing follow it (section Chain inputs below), and the output ECO
+(section Paths out of the tiles below) ends the chain.
 
 Chain inputs
 ~~~~~~~~~~~~
@@ -453,6 +451,35 @@ where the old ladder's balance stage met both on 1,026 and left -12.8 and
 -4.8 ps. Until run 24 the tile clock pins
 carried 5% of the tile's mean insertion while padding, which stood in for
 the derates that the tile views then left out.
+
+Paths out of the tiles
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's SDCs derate each tile instance late by 1.094 at every corner
+(``constraints/hubli_scc_tile_derate.sdc``; document Tile port budgets,
+section Clock-to-output arcs), so that the top times a path out of a tile
+from the tile's latest derated arrival, as flat timing does. The longest
+of these paths cross the die: a far tile's ``sig_misr`` word runs the
+length of the spine and the signature chain to the snapshot registers
+``sig_data`` in ``u_cdc``, and the ``chain_si`` outputs end at the die
+edge with their port's output delay of 650 ps. The chain track changes the
+tiles' clock branches and the two balances change only the ``chain_so``
+port buffers, so none of them repairs these paths. The output ECO
+(``eco_outputs.tcl``, stage 8_15) ends the chain: on 8_14's extracted
+wires, with the ``chain_so`` nets and port buffers kept, it repairs setup
+at SS to a 3 ps margin; it then gives the capture registers that are still
+short on a path from a tile a clock delay buffer in front of their clock
+pins, one for the short registers of each clock net, as long as their
+setup gains, the paths that they launch keep the margin, and their hold at
+FF on D and SI, with ``scan_en`` free as in shift, keeps 2 ps; it repairs
+hold in func to 2 ps and routes its changes until no marker is left. The
+snapshot registers launch only into ``fab_clk``, which the SDC bounds with
+``set_max_delay -ignore_clock_latency``, so a later clock at them costs
+no setup. In trials with nothing written (``OUTPUT_TRIAL=1``,
+``runs/top_31_outputs.rst``), on run 31's clock tree database one BUFx2
+gave a group of four such registers 21.6 ps of setup at SS for 13.3 ps of
+hold at FF, and on its detailed route (before the ECOs) the setup repair
+left no path from a tile short of zero.
 
 Checks
 ------
