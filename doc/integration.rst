@@ -9,15 +9,21 @@ hand-off views and what you need to place, clock, reset, test and power
 it. Behaviour at the ports is in *Hubli-SCC interface*, and the reasons
 behind the sizes are in *Hubli-SCC specification*.
 
-The latest finished top is run 29 (``runs/top_29_chain_track.rst``), the
-top that ``make`` builds at commit c34402e, on tile run 21. The flow at the
-current commit builds the top differently (README, Status) and has not yet
-finished a top, so no figure below comes from it. The sign-off command
-gives SIGNOFF PASS on both levels (``runs/hubli_scc_signoff_29.txt``,
-``runs/scc_tile_signoff.txt``), but the design is not signed off, because
-the project's own flat timing across the hierarchy and IR maps fail on run
-29 (hierarchy run 19, see Power and Known limits of the top's views). The
-views of run 29 were written by ``make views-top`` (``build/views_t29``).
+The design is not signed off. The latest finished top is run 31
+(``runs/top_31_outputs.rst``), the first that the flow at the current
+commit builds, on tile run 23, whose sign-off figures are tile run 21's to
+the last digit. The tile gives SIGNOFF PASS; the top fails the sign-off
+command's slack check (setup at SS on ``chain_so`` inputs, hold at FF on
+scan and ``chain_so`` inputs after the output ECO), and the project's flat
+timing across the hierarchy fails on the same paths (hierarchy run 20).
+Its IR maps, skew, scan shift, Vt mix and channels pass. No views were
+written from run 31. The figures below come from run 31 where they name it
+(Clocks and modes, Scan and Power of the top); the others come from top
+run 29 (``runs/top_29_chain_track.rst``, commit c34402e, tile run 21),
+whose sign-off gave SIGNOFF PASS on both levels
+(``runs/hubli_scc_signoff_29.txt``) but whose flat timing and IR maps
+failed (hierarchy run 19), or from earlier runs as named. The views of run
+29 were written by ``make views-top`` (``build/views_t29``).
 
 Every figure below names the run that made it. Tile run 21 is the routed
 tile in ``build/scc_tile21``, built from a clean checkout, whose sign-off
@@ -520,12 +526,13 @@ pipeline flop ``scan_pipe_scan_in_32`` at TT and FF. The ``fab_clk`` mean
 lies 29.0 ps after the ``mem_clk`` mean at SS, 11.1 ps after it at TT and
 0.4 ps after it at FF.
 
-Across the hierarchy on top run 29, the tiles' registers included,
-``mem_clk`` spreads over 77.8 ps at SS and 55.1 ps at FF over 34,787
-registers, and the shift clock the same over 34,849, within the 100 ps skew
-limit. The ``fab_clk`` registers spread over 2.2 ps at SS and 2.9 ps at FF
-(``make skew``, hierarchy run 19). The arrivals themselves were not read on
-run 29. In place under top run 26g, with the tiles' own trees, the tiles'
+Across the hierarchy on top run 31, the tiles' registers included,
+``mem_clk`` spreads over 89.9 ps at SS (614.7 to 704.6 ps) and 54.3 ps at
+FF (359.5 to 413.9 ps) over 34,787 registers, and the shift clock the same
+over 34,849, within the 100 ps skew limit. The ``fab_clk`` registers
+spread over 5.0 ps at SS and 4.8 ps at FF (``make skew``, hierarchy run
+20). On top run 29 the same spreads were 77.8 and 55.1 ps (hierarchy run
+19). In place under top run 26g, with the tiles' own trees, the tiles'
 registers lay at 654.1 to 730.1 ps at SS and 372.8 to 411.2 ps at FF, and
 the top's own ``mem_clk`` registers at 635.1 to 707.7 ps and 368.0 to
 429.6 ps (``make skew``, hierarchy run 16, ``build/hier26g/run.log``).
@@ -626,14 +633,14 @@ format.
 Scan
 ~~~~
 
-The top has 73 chains, ``scan_in[N]`` to ``scan_out[N]``. On top run 29
-with tile run 21 they hold 62 to 563 flops, 34,849 in all, and ``make
-scan-check-top`` shifts through every one of them (441 s, hierarchy run
-19). The lengths of single chains below are those of top run 26g with tile
+The top has 73 chains, ``scan_in[N]`` to ``scan_out[N]``. On top run 31
+with tile run 23 they hold 62 to 562 flops, 34,849 in all, and ``make
+scan-check-top`` shifts through every one of them (633 s, hierarchy run
+20). The lengths of single chains below are those of top run 26g with tile
 run 20 (62 to 562 flops), from a read-only trace of each chain through the
 SI pins and the tile pins of ``build/hubli_scc26g/final.odb``, with each
-tile chain counted at its length in tile run 20. They were not read on run
-29.
+tile chain counted at its length in tile run 20. They were not read on runs
+29 and 31.
 
 =============  ========  ============  ==========================================
 chains         clock     flops         contents
@@ -650,8 +657,8 @@ chains         clock     flops         contents
 
 No chain has an inverter on its scan path, so each inverts once for each
 flop. ``scan_en`` selects the scan input of every scan flop and opens the
-test enable of every clock gate, 2,743 of them on top run 29 (hierarchy
-run 19), of which 15 are the top's own ICGx1 cells and 2,728 the tiles'
+test enable of every clock gate, 2,743 of them on top run 31 (hierarchy
+run 20), of which 15 are the top's own ICGx1 cells and 2,728 the tiles'
 (341 in each). Drive the
 same shift clock onto ``mem_clk`` and ``fab_clk``, hold ``scan_en`` high
 for the whole shift, and change it only while the clocks are stopped.
@@ -677,16 +684,16 @@ Power, gives the top's straps from M5 to M9.
 
 The static IR drop limit, 3% of the supply at 1.25 times power-virus power,
 is shared between the levels, because their drops add: 0.6% in the tile
-and 1.8% in the top at power-virus power. On top run 29 with tile run 21
-the top's share at the tiles is 0.727% to 1.522%, and every sum of both
-shares at 1.25 times is within 2.218%, so every instance meets its split.
-The top's own cells do not meet theirs. They reach 1.805% on VSS at
-``clkbuf_0_mem_clk`` (209.0, 75.1 um) and 1.554% on VDD (``wire19913``),
-in a row of clock buffers and clock delay cells about 27 um from the
-nearest VSS feed of the bump array. These are ``make ir-maps`` of
-hierarchy run 19 (``runs/top_29_chain_track.rst``), whose maps were not
-committed. The miss is a row of ``signoff/pending``, and the design is not
-signed off while it stands. Sign-off's own IR check passes on run 29.
+and 1.8% in the top at power-virus power. On top run 31 with tile run 23
+the top's share at the tiles is 0.730% to 1.522%, the tiles' own 0.424 to
+0.425% on VDD and 0.537 to 0.538% on VSS, and every sum of both shares at
+1.25 times is within 2.219%, so every instance meets its split. The top's
+own cells reach 1.662% on VSS at ``hold22016`` (208.8, 75.6 um, beside the
+clock root buffer ``clkbuf_0_mem_clk``) and 1.525% on VDD, within their
+1.8%; they draw 16.273 mW. These are ``make ir-maps`` of hierarchy run 20
+(``runs/top_31_outputs.rst``, maps in ``runs/ir_maps_31``). On top run 29
+the same cells reached 1.805% on VSS at ``clkbuf_0_mem_clk``, over their
+share (hierarchy run 19). Sign-off's own IR check passes on both runs.
 
 The maps of each instance before and after the IR fixes are those of top
 run 26g (``runs/ir_before_routed``, ``runs/ir_after_routed``; ``make

@@ -481,6 +481,16 @@ gave a group of four such registers 21.6 ps of setup at SS for 13.3 ps of
 hold at FF, and on its detailed route (before the ECOs) the setup repair
 left no path from a tile short of zero.
 
+On top run 31, the first finished top with the stage
+(``runs/top_31_outputs.rst``), the snapshot path from ``u_tile7`` meets
+setup after one clock delay buffer, but the stage's setup repair resized
+45 of the pair buffers ahead of the ``chain_so`` port buffers and three
+hold buffers on scan input paths to faster masters, since it keeps only
+the ``chain_so`` nets and the port buffers themselves. Sign-off then
+misses hold at FF by up to 11.1 ps in func and 11.5 ps in shift on those
+inputs, which the stage's own hold analysis did not read in full. The
+stage does not yet keep the cells ahead of the port buffers.
+
 Checks
 ------
 

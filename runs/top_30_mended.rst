@@ -1,5 +1,5 @@
 Run 30: the top with the tile derate, spread clock cells and a shorter ECO chain
-==============================================================================
+================================================================================
 
 Why
 ---

@@ -12,53 +12,52 @@ port on the fabric clock for the MISR enables and the signatures.
 
 ![Routed scc_tile, cells by class (north edge: chain-side band)](runs/scc_tile_routed.png)
 
-**Status: the design is not signed off.** No top of the flow at HEAD has
-been finished, so no `make signoff` has passed on it. `make signoff` of
-commit 9c05871 from a clean checkout fails the top on setup at SS
-(-16.6 ps from `u_tile7/sig_misr[0]` into the snapshot register
-`sig_data[0]`, 19 endpoints), on output setup at SS (-2.7 ps from
-`u_tile0/chain_si[476]` to its port, 6 endpoints) and on the record's
-wire length (431.7 mm against the recorded 442.35 mm). Since commit
-aef1033 the top derates each tile instance late by 1.094, and no stage of
-that flow after the chain track repairs setup on the paths out of the
-tiles; stage 8_15 (commit a9fca4b, `doc/top_floorplan.rst`, Paths out of
-the tiles) repairs them, and has not yet run on a finished top. The three
-items are rows of `signoff/pending`.
+**Status: the design is not signed off.** Top run 31 is the first top
+of the flow at HEAD, built by `make` from a clean clone
+(`runs/top_31_outputs.rst`). The tile gives SIGNOFF PASS (27 passed).
+The top gives SIGNOFF FAIL (27 passed; failed: slack, record): its slack check fails at SS on setup
+(-15.6 ps, worst `chain_so_7[479]` into `u_tile7`; 18 `chain_so` inputs
+and `sig_data[12]` from `u_tile3/sig_misr[12]`, -3.6 ps) and output setup (-2.5 ps, `u_tile0/chain_si[476]` to its
+port, 6 endpoints), and at FF on hold in func and in shift (-11.1 and
+-11.5 ps, `scan_in[33]` into `scan_pipe_scan_in_33`, and the `chain_so`
+inputs of `u_tile3` and `u_tile4`, 32 and 33 endpoints). The hold misses
+come from the output ECO (stage 8_15): its setup repair sped up the pair
+buffers ahead of the `chain_so` port buffers and three hold buffers on
+scan inputs, which it does not keep as they are. The snapshot path that
+failed `make signoff` of commit 9c05871 (-16.6 ps from
+`u_tile7/sig_misr[0]` into `sig_data[0]`) meets on run 31. The project's
+own checks on run 31 (hierarchy run 20): flat timing fails (setup -21.5
+ps at SS on `chain_so_7[479]`, hold -11.1 ps at FF on `scan_in[33]`);
+skew, IR maps, scan shift at both levels, Vt mix, channels, utilization,
+the four-state reset run and latency pass. Every miss is a row of `signoff/pending`
+with its figure and cause; a pending row does not sign a miss off.
 
-The last finished top is run 29, built by the make files of commit
-c34402e on tile run 21 (`runs/top_29_chain_track.rst`). The sign-off
-command gives SIGNOFF PASS on both levels of run 29 (tile: 27 passed;
-top: 29 passed, setup +2.882 ps at SS and hold +1.496 ps at FF,
-`runs/hubli_scc_signoff_29.txt`), but two of the project's own checks
-across the hierarchy fail on it (hierarchy run 19). Flat timing misses
-hold at FF by 6.4 ps in func and in shift on `u_tile4/resp_data[12]` into
-`u_resp_merge.column_data[140]` (4.8 ps on `u_tile0/resp_data[19]` and
-`u_tile4/resp_data[17]`), and setup at SS by 1.7 ps on `chain_so_7[479]`
-and 0.2 ps on `chain_so_3[479]`. The IR maps put the top's own cells at
-1.805% on VSS at `clkbuf_0_mem_clk`, over the top's 1.8% share. Both are
-rows of `signoff/pending`.
-
-The flow at HEAD differs from run 29's. The tile's views carry each
-output's derated clock-to-output window and the top's SDCs derate the tile
-instances by its spread (commit aef1033), every legalization of the top
-pads its clock cells (b24572e), and the ECO chain after the route is the
-first ECO (8_2), the last ECO (8_5), the chain track (8_7), the two
-balances to flat timing (8_13, 8_14) and the output ECO (8_15; 693e529
-and a9fca4b). Tile run 23 is the tile of this flow, built from commit
-9c05871, whose tile stages are those of HEAD: SIGNOFF PASS with 28 passed
-and tile run 21's figures to the last digit (`runs/scc_tile_signoff.txt`,
-`runs/top_31_outputs.rst`).
+The last top that met the sign-off command's timing is run 29, built by
+the make files of commit c34402e on tile run 21
+(`runs/top_29_chain_track.rst`): SIGNOFF PASS on both levels, but flat
+timing across the hierarchy (hold -6.4 ps at FF on `resp_data` paths out
+of the tiles, setup -1.7 ps at SS on `chain_so_7[479]`) and the IR maps
+(1.805% on VSS at `clkbuf_0_mem_clk`, over the top's 1.8% share) failed on
+it (hierarchy run 19). The flow at HEAD differs from run 29's: the tile's
+views carry each output's derated clock-to-output window and the top's
+SDCs derate the tile instances by its spread (commit aef1033), every
+legalization of the top pads its clock cells (b24572e), and the ECO chain
+after the route is the first ECO (8_2), the last ECO (8_5), the chain
+track (8_7), the two balances to flat timing (8_13, 8_14) and the output
+ECO (8_15; 693e529 and a9fca4b). On run 31 no path out of a tile misses
+hold in flat timing, which run 29's `resp_data` misses did.
 
 ## Top runs of the flow at HEAD
 
 Top run 30 (`runs/top_30_mended.rst`), from a clean clone of commit
 693e529, reached the chain track stage and stopped there unfinished; its
 record keeps a study of the IR drop at the clock root on its databases.
-Top run 31 (`runs/top_31_outputs.rst`) builds both levels from a clean
+Top run 31 (`runs/top_31_outputs.rst`) built both levels from a clean
 clone of commit 9c05871 up to stage 8_5 and, pulled to commit a9fca4b,
-the stages from 8_7 on. Its stages up to 8_5 are recorded
-there. Its later stages, its sign-off and the hierarchy checks on it are
-not recorded at this commit, and no figure in this file comes from them.
+whose top stages differ from 9c05871's only by stage 8_15, the stages from
+8_7 to the GDS. Tile run 23 is its tile, with tile run 21's sign-off
+figures to the last digit. Run 31's sign-off and hierarchy checks ran in
+its clone as `make signoff` runs them, side by side rather than in turn.
 
 ## Targets and results
 
@@ -74,8 +73,14 @@ top_build=build/hubli_scc29 -D tile_views=build/scc_tile21/views -D
 tile_gds=build/scc_tile21/final.gds --record` (`--out
 build/signoff29/hubli_scc`) on top run 29 (`runs/hubli_scc_signoff_29.txt`),
 and hierarchy run 19 is the project's own checks on run 29 with tile run
-21 (`build/hier29`, `runs/top_29_chain_track.rst`). A figure that was not
-measured on these runs keeps the older run that measured it. Tile runs 22
+21 (`build/hier29`, `runs/top_29_chain_track.rst`). "Top-31 sign-off" is
+`signoff run signoff/hubli_scc.toml --out build/signoff/hubli_scc` in the
+clone of top run 31, and hierarchy run 20 is the project's own checks on
+run 31 with tile run 23, each as `make signoff` runs it
+(`runs/hubli_scc_signoff.txt`, `runs/top_31_outputs.rst`). The rows of
+the top's layout, timing, power and hierarchy checks give run 31's
+figures; a figure that was not measured on run 31 keeps the older run that
+measured it. Tile runs 22
 and 23 (`runs/top_30_mended.rst`, `runs/top_31_outputs.rst`), the tile of
 the flow at HEAD, give the tile rows the same figures as tile run 21. `.ci/run` passed on commit a9fca4b in the repository's CI (1,775 s),
 and on 9c05871 likewise (1,150 s).
@@ -84,7 +89,7 @@ and on 9c05871 likewise (1,150 s).
 |---|---|---|---|
 | throughput | 100% of cycles take a beat | 100% (`bench_stim_accept_pct`), both levels | tile sign-off; top-29 sign-off |
 | latency | 5 stim to scan-in, 6 scan-out to response, equal on all tiles | 5 and 6 on all eight tiles, on the RTL and on the tile's netlists after clock tree and global route | `make latency` in `make ci` (CI on c34402e) and in the release run on 4242b92; `make latency-netlist`, runs/latency.rst |
-| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on tile run 21 (44 s); 73 chains of 62 to 563 flops, 34,849 in all, on top-29 (441 s); flop outputs delayed by one time unit in the simulation | `make scan-check` (runs/top_28_clean_build.rst, Tile run 21); `make scan-check-top`, hierarchy run 19; runs/scan_shift.rst |
+| scan chains | a shift through every chain | 8 chains of 467 to 472 flops on tile run 21 (44 s); 73 chains of 62 to 562 flops, 34,849 in all, on top-31 (633 s); flop outputs delayed by one time unit in the simulation | `make scan-check` (runs/top_28_clean_build.rst, Tile run 21); `make scan-check-top`, hierarchy run 20; runs/scan_shift.rst |
 | reset | no unknown control output after reset | 5 tile and 28 top outputs known | `make xcheck` in `make ci` (CI on c34402e) and in the release run on 4242b92, runs/xcheck.rst |
 | tile size | about 20,000 cells | 20,315 cells at `MAPPINGS` = 10, buffers and ties aside (20,324 in all) | runs/mappings.rst; tile sign-off |
 | tile setup, SS, 5% OCV | 0 ps or better | +0.491 ps | tile sign-off |
@@ -97,19 +102,19 @@ and on 9c05871 likewise (1,150 s).
 | mutants | the sign-off tool's bars | pass, both levels; survivors tile 95 and top 102, each with a proof (Open items) | tile sign-off; top-29 sign-off |
 | top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,351 synthesized, with one tile reset register per column | top-29 sign-off; runs/top_cells.rst |
 | top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top-29 sign-off (area); views run 3 on top-21 (size), runs/views.rst |
-| top layout | routed, signals to M7 | no router marker after the last ECO stage and every stage after it (442.35 mm of wire), GDS written; routing check passes | top-29 sign-off; runs/top_28_clean_build.rst (stages to 8_6); runs/top_29_chain_track.rst |
-| top setup, SS | 0 ps or better | +2.882 ps (`u_tile3/chain_so[479]`), met at every corner | top-29 sign-off |
-| top hold, SS and FF | 0 ps or better | +1.496 ps in func at FF (`u_tile4/chain_so[2]`), +1.7 ps in shift at FF, met at SS and TT | top-29 sign-off |
-| top slew, SS | 320 ps | no pin over (electrical check) | top-29 sign-off |
-| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | fail: setup -1.7 ps at SS (`chain_so_7[479]`; `chain_so_3[479]` -0.2 ps), hold -6.4 ps at FF in func and in shift (`u_tile4/resp_data[12]` into `u_resp_merge.column_data[140]`; two more `resp_data` paths -4.8 ps); hold in shift at SS +3.5 ps | `make flat-timing`, hierarchy run 19 |
-| clock skew across the hierarchy | 100 ps | 77.8 ps at SS and 55.1 ps at FF in both modes, 2.2 ps within `fab_clk` at SS | `make skew`, hierarchy run 19 |
-| top port clock skew | 50 ps | within the limit (clocks check) | top-29 sign-off |
-| static IR drop, top share | 1.8% at power-virus power | fail on the top's own cells: 1.805% VSS at `clkbuf_0_mem_clk` (1.554% VDD). At every tile instance the top's share is 0.727 to 1.522%, and every sum at 1.25 times is within 2.218%. Before the IR fixes, on a copy of top-26g, the top's share at the tiles was 2.152 to 3.935%; this was not made on top-29 | `make ir-maps`, hierarchy run 19; `make ir-maps-before`, hierarchy run 16, runs/top_26e_slvt_pairs.rst, runs/ir_before_routed, runs/ir_after_routed |
-| top DRC, LVS | no error class beyond a stock block's | pass | top-29 sign-off |
-| Vt mix | SLVT at most 35% | 1.19% of 210,025 cells (2,501 SLVT in the top's own 23,593, 10.60% of them; 1,669 LVT) | `make vt-mix`, hierarchy run 19 |
-| top channels | at most 12 um | column channels 3.888 to 4.032 um on top-21, spine 11.88 um on top-17; pass on top-22; not run on top-29 | `make channels`: release run on 4242b92, runs/release_1_0.rst; runs/hier_layout_checks.rst; hierarchy run 8, runs/top_22_chain_pads.rst |
+| top layout | routed, signals to M7 | no router marker after every stage to the output ECO (8_15), 431.71 mm of wire, GDS written; routing check passes | top-31 sign-off; runs/top_31_outputs.rst |
+| top setup, SS | 0 ps or better | fail: -15.6 ps (`chain_so_7[479]` into `u_tile7`), 19 endpoints: 18 `chain_so` inputs and `sig_data[12]` (-3.6 ps); output setup -2.5 ps (`u_tile0/chain_si[476]`), 6 endpoints (top-29: +2.882 ps) | top-31 sign-off |
+| top hold, SS and FF | 0 ps or better | fail at FF: -11.1 ps in func and -11.5 ps in shift (`scan_in[33]` into `scan_pipe_scan_in_33`), -8.7 ps on `chain_so` inputs of `u_tile3`, from stage 8_15's resizes (top-29: +1.496 ps) | top-31 sign-off |
+| top slew, SS | 320 ps | no pin over (electrical check) | top-31 sign-off |
+| flat timing across the hierarchy | 0 ps or better, both modes, SS and FF | fail: setup at SS -21.5 ps (`chain_so_7[479]`), every tile's `chain_so` -1.6 to -4.9 ps besides; hold at FF in func -11.1 ps (`scan_in[33]`), -7.4 and -7.1 ps on `chain_so_3[13]` and `chain_so_4[13]`; hold at FF in shift -6.3 ps (`scan_in[33]`), -2.6 and -2.3 ps on `chain_so_3[13]` and `chain_so_4[13]`; hold at SS in shift +14.1 ps; no path out of a tile short of hold (top-29: -6.4 ps on `resp_data`) | `make flat-timing`, hierarchy run 20 |
+| clock skew across the hierarchy | 100 ps | 89.9 ps at SS and 54.3 ps at FF in both modes, 5.0 ps within `fab_clk` at SS (top-29: 77.8 ps at SS) | `make skew`, hierarchy run 20 |
+| top port clock skew | 50 ps | within the limit (clocks check) | top-31 sign-off |
+| static IR drop, top share | 1.8% at power-virus power | pass: the top's own cells 1.662% VSS at `hold22016` beside `clkbuf_0_mem_clk` and 1.525% VDD; the top's share at the tiles 0.730 to 1.522%, every sum at 1.25 times within 2.219% (top-29: 1.805% VSS, fail). Before the IR fixes, on a copy of top-26g, the top's share at the tiles was 2.152 to 3.935%; this was not made on top-31 | `make ir-maps`, hierarchy run 20; `make ir-maps-before`, hierarchy run 16, runs/top_26e_slvt_pairs.rst, runs/ir_before_routed, runs/ir_after_routed |
+| top DRC, LVS | no error class beyond a stock block's | pass (DRC in the deck's 159 sampled windows of 795) | top-31 sign-off |
+| Vt mix | SLVT at most 35% | 1.25% of 209,895 cells (2,615 SLVT in the top's own 23,463, 11.15% of them; 1,662 LVT) | `make vt-mix`, hierarchy run 20 |
+| top channels | at most 12 um | column channels 3.888 to 4.032 um, spine 11.88 um, bands 4.05 um, east margin 3.96 um | `make channels`, hierarchy run 20 |
 
-![Routed top, run top-29: head at the west, eight tiles, spine between the rows](runs/top_29_routed.png)
+![Routed top, run top-31: head at the west, eight tiles, spine between the rows](runs/top_31_routed.png)
 
 ## Release 1.0
 
@@ -154,56 +159,49 @@ it an RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-The figures are those of top run 29 with hierarchy run 19
-(`runs/top_29_chain_track.rst`) and of tile run 21
-(`runs/top_28_clean_build.rst`, Tile run 21). Earlier runs are described
-in their own records.
+The figures are those of top run 31 with hierarchy run 20 and tile run
+23 (`runs/top_31_outputs.rst`). Earlier runs are described in their own
+records.
 
-* Flat timing on `chain_so` setup. Sign-off meets setup and hold on every
-  `chain_so` input, but flat timing across the hierarchy misses setup at SS
-  by 1.7 ps on `chain_so_7[479]` and by 0.2 ps on `chain_so_3[479]`, which
-  sign-off reads at +3.0 and +2.9 ps. Both inputs already have the pad
-  ladder's fastest pad (`BUFx6f_ASAP7_75t_SL`), and no pair met them in the
-  balances to flat timing (stages 8_13 and 8_14). In stage 8_14 the tile's
-  views read the `chain_so` setup 3.21 to 7.60 ps better than flat timing.
-  The views load each tile pin as one capacitance where the tile's nets
-  behind the pins are resistive, which accounted for the gap where it was
-  traced on top run 26g (`doc/tile_budgets.rst`, Views against flat
-  timing). The gap on run 29 was not traced. The window that the tile's chain port budgets leave does not
-  allow for the top's 5% derates (`doc/tile_budgets.rst`, Clock window at
-  the chain ports), so the top pads each input's port buffer and centres
-  the pads on both analyses (`doc/top_floorplan.rst`, Chain inputs). It is
-  part of the `flat-timing` row of `signoff/pending`.
-* Flat timing on `resp_data` hold. On run 29 flat timing misses hold at
-  FF, in func and in shift, by 6.4 ps on `u_tile4/resp_data[12]` into
-  `u_resp_merge.column_data[140]`, and by 4.8 ps on `u_tile0/resp_data[19]`
-  and `u_tile4/resp_data[17]`; run 29's sign-off reads the same paths at
-  +5.0 to +6.4 ps. The views of tile run 21 gave each tile output one
-  clock-to-output arc at the tile's latest plain arrival, which the top
-  derated early for hold, where flat timing takes the tile's earliest
-  derated arrival (up to 12.6 ps earlier at FF, `runs/view_spread_21.txt`).
-  Since commit aef1033 the tile's views carry the geometric mean of the
-  tile's earliest and latest derated arrival, and the top's SDCs derate the
-  tile instances by 0.914 early and 1.094 late, made by `make tile-derate`
-  from the views of tile run 22 (`doc/tile_budgets.rst`, Clock-to-output
-  arcs). The top's repair and sign-off then read no path out of a tile
-  later for hold or earlier for setup than the tile does. Whether flat
-  hold is met on a top built with it is measured on run 31 (Top runs of
-  the flow at HEAD). It is part of the `flat-timing` row of
+* Setup on the `chain_so` inputs at SS: sign-off misses by 15.6 ps on
+  `chain_so_7[479]` into `u_tile7` (18 `chain_so` inputs, and the
+  snapshot register `sig_data[12]` from `u_tile3/sig_misr[12]` by 3.6 ps,
+  which stage 8_15 read as met), and
+  flat timing by 21.5 ps there and by 1.6 to 4.9 ps on every other tile.
+  Since commit aef1033 the top derates each tile instance late by 1.094
+  and early by 0.914, so that paths out of a tile are timed from the
+  tile's own derated window (`doc/tile_budgets.rst`, Clock-to-output
+  arcs); the derate also applies to the tile's clock insertion, which
+  narrows the window between setup at SS and hold at FF that the port
+  buffers of the `chain_so` inputs centre (`doc/top_floorplan.rst`, Chain
+  inputs). On `u_tile7` the chain track stage ended at -16.7 ps, and the
+  balances left 31 endpoints short. Not mended; the `setup/func/SS` and
+  `flat-timing` rows of `signoff/pending`.
+* Hold at FF after the output ECO: stage 8_15 (`eco_outputs.tcl`) keeps
+  the `chain_so` nets and port buffers as they are, but its setup repair
+  resized 45 of the pair buffers ahead of those port buffers and three
+  hold buffers on scan input paths to faster masters. Sign-off then misses
+  hold by 11.1 ps in func and 11.5 ps in shift (`scan_in[33]` into
+  `scan_pipe_scan_in_33`; `chain_so` inputs of `u_tile3` and `u_tile4` by
+  up to 8.7 ps), and flat timing by 11.1 and 6.3 ps. The stage's own hold
+  analysis read -3.3 ps and no miss on `scan_in[33]`; the second
+  difference was not traced. The mend is to keep every cell between an
+  input port and the cell it serves, and to check hold as sign-off does,
+  and then to run stage 8_15 again; it has not been made. The
+  `hold/func/FF`, `hold/shift/FF` and `flat-timing` rows of
   `signoff/pending`.
-* IR maps on the top's own cells: on run 29, 1.805% on VSS at the clock
-  root buffer `clkbuf_0_mem_clk` (209.0, 75.1 um) against the top's 1.8%
-  share, and 1.554% on VDD. Every tile instance and every sum is within its
-  limit, and sign-off's own IR check passes. The buffer stands among the
-  clock delay cells of the tiles' clock branches (BUFx12f), halfway
-  between a VDD bump (x = 189.06 um) and a VSS bump (x = 239.06 um). On a
-  copy of run 30's clock balance database, 109 of these cells in a 40 x 18
-  um box around the root draw 533 of the box's 987 uW, most of it the
-  cells' internal power (`runs/top_30_mended.rst`, IR at the clock root).
-  Commit b24572e pads each clock cell by nine sites on each side, which
-  spreads them but does not lower their power. On run 30's detailed route
-  the top's own cells read 1.682% there. It is the `ir-maps` row of
-  `signoff/pending` until a finished top of this flow passes the maps.
+* Output setup at SS: -2.5 ps on `u_tile0/chain_si[476]` to its port (6
+  endpoints), which stage 8_15 did not list as short; not traced. The
+  `output_setup/func/SS` row.
+* Record: run 31 routes 431.71 mm against run 29's recorded 442.35 mm;
+  `runs/signoff.csv` is renewed with `--record` on the first signed-off
+  top of the flow at HEAD. The `record:wire_length_um` row.
+* Mended on run 31: flat hold on the paths out of the tiles (run 29:
+  -6.4 ps on `u_tile4/resp_data[12]`; none short on run 31), by the tile
+  derate of commit aef1033; and the IR maps of the top's own cells (run
+  29: 1.805% on VSS at `clkbuf_0_mem_clk`; run 31: 1.662% VSS and 1.525%
+  VDD, every tile instance and sum within its limit), the first finished
+  top whose clock cells around the root are padded (commit b24572e).
 * One `make signoff` at HEAD: run 29 was built in two parts, run 28 from a
   clean clone up to the top's stage 8_6 (`runs/top_28_clean_build.rst`)
   and run 29 from stage 8_7, and the flow has changed since. `make
