@@ -176,6 +176,15 @@ difference was not traced. Sign-off's hold report at FF in func lists
 ``scan_pipe_scan_in_33`` at -11.1 and -7.1 ps, ``u_tile3`` at -8.7 ps and
 ``u_tile4`` at -8.1 and -7.9 ps.
 
+With the pending rows of the commit that records this run, ``signoff run
+signoff/hubli_scc.toml --only slack,record`` in the working tree on run
+31's database (``-D top_build``, ``tile_views`` and ``tile_gds`` set to
+the run's folders, ``--out build/signoff31_pending/hubli_scc``) reads the
+slack check as OPEN, each failing item under its row. With ``--only`` the
+record compares only the slack figures, so it reports the wire length row
+as having nothing under it; the full run above fails that item, so the
+row stays.
+
 Hierarchy checks on run 31
 --------------------------
 
