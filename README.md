@@ -87,7 +87,7 @@ and on 9c05871 likewise (1,150 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 100% of cycles take a beat | 100% (`bench_stim_accept_pct`), both levels | tile sign-off; top-29 sign-off |
+| throughput | 100% of cycles take a beat | 100% (`bench_stim_accept_pct`), both levels | tile sign-off; top-31 sign-off |
 | latency | 5 stim to scan-in, 6 scan-out to response, equal on all tiles | 5 and 6 on all eight tiles, on the RTL and on the tile's netlists after clock tree and global route | `make latency` in `make ci` (CI on c34402e) and in the release run on 4242b92; `make latency-netlist`, runs/latency.rst |
 | scan chains | a shift through every chain | 8 chains of 467 to 472 flops on tile run 21 (44 s); 73 chains of 62 to 562 flops, 34,849 in all, on top-31 (633 s); flop outputs delayed by one time unit in the simulation | `make scan-check` (runs/top_28_clean_build.rst, Tile run 21); `make scan-check-top`, hierarchy run 20; runs/scan_shift.rst |
 | reset | no unknown control output after reset | 5 tile and 28 top outputs known | `make xcheck` in `make ci` (CI on c34402e) and in the release run on 4242b92, runs/xcheck.rst |
@@ -96,12 +96,12 @@ and on 9c05871 likewise (1,150 s).
 | tile hold, SS and FF | 0 ps or better | +1.208 ps, with the chain inputs held to a -12 ps min budget | tile sign-off |
 | tile clock-pin slew | 60 ps | within the limit (clocks check) | tile sign-off |
 | tile outline | 2:1 at 52%, die 7,150 to 7,350 um2 | 120.53 x 60.48 um (7,289.5 um2), 51.83% after the scan swap | tile sign-off; `make utilization` on tile run 20 in the release run, runs/release_1_0.rst |
-| tile IR drop | 0.6% at power-virus power | sign-off's IR check passes; in place under top-29, 0.424% VDD and 0.538% VSS in every instance | tile sign-off; `make ir-maps`, hierarchy run 19 |
+| tile IR drop | 0.6% at power-virus power | sign-off's IR check passes; in place under top-31, 0.424 to 0.425% VDD and 0.537 to 0.538% VSS in every instance | tile sign-off; `make ir-maps`, hierarchy run 20 |
 | tile DRC, LVS | no error class beyond a stock block's | pass | tile sign-off |
-| coverage | 90% of lines and branches | pass, both levels (100% of lines and branches on both benches in runs/coverage.rst) | tile sign-off; top-29 sign-off |
-| mutants | the sign-off tool's bars | pass, both levels; survivors tile 95 and top 102, each with a proof (Open items) | tile sign-off; top-29 sign-off |
-| top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,351 synthesized, with one tile reset register per column | top-29 sign-off; runs/top_cells.rst |
-| top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top-29 sign-off (area); views run 3 on top-21 (size), runs/views.rst |
+| coverage | 90% of lines and branches | pass, both levels (100% of lines and branches on both benches in runs/coverage.rst) | tile sign-off; top-31 sign-off |
+| mutants | the sign-off tool's bars | pass, both levels; survivors tile 95 and top 102, each with a proof (Open items) | tile sign-off; top-31 sign-off |
+| top cells of its own | about 7,300 (planned 10,000; corrected to the synthesized count) | 7,351 synthesized, with one tile reset register per column | top-31 sign-off; runs/top_cells.rst |
+| top outline | die at most 76,000 um2 | 528.12 x 140.94 um (74,433 um2) | top-31 sign-off (area); views run 3 on top-21 (size), runs/views.rst |
 | top layout | routed, signals to M7 | no router marker after every stage to the output ECO (8_15), 431.71 mm of wire, GDS written; routing check passes | top-31 sign-off; runs/top_31_outputs.rst |
 | top setup, SS | 0 ps or better | fail: -15.6 ps (`chain_so_7[479]` into `u_tile7`), 19 endpoints: 18 `chain_so` inputs and `sig_data[12]` (-3.6 ps); output setup -2.5 ps (`u_tile0/chain_si[476]`), 6 endpoints (top-29: +2.882 ps) | top-31 sign-off |
 | top hold, SS and FF | 0 ps or better | fail at FF: -11.1 ps in func and -11.5 ps in shift (`scan_in[33]` into `scan_pipe_scan_in_33`), -8.7 ps on `chain_so` inputs of `u_tile3`, from stage 8_15's resizes (top-29: +1.496 ps) | top-31 sign-off |
@@ -202,12 +202,12 @@ records.
   29: 1.805% on VSS at `clkbuf_0_mem_clk`; run 31: 1.662% VSS and 1.525%
   VDD, every tile instance and sum within its limit), the first finished
   top whose clock cells around the root are padded (commit b24572e).
-* One `make signoff` at HEAD: run 29 was built in two parts, run 28 from a
-  clean clone up to the top's stage 8_6 (`runs/top_28_clean_build.rst`)
-  and run 29 from stage 8_7, and the flow has changed since. `make
-  signoff` of commit 9c05871 from a clean checkout fails (Status); no
-  `make signoff` from a clean checkout has passed since release 1.0
-  (4242b92), which failed on the top as well.
+* One `make signoff` at HEAD: run 31 made every step of `make signoff`
+  in its clean clone, the sign-off and hierarchy checks side by side
+  rather than in turn, and its top stages began at commit 9c05871 and
+  ended at a9fca4b (no input of the stages up to 8_5 differs). No single
+  `make signoff` invocation from a clean checkout has passed since release
+  1.0 (4242b92), which failed on the top as well.
 * Reference register of the shift port delays. The shift SDCs pick the
   register that the port delays count from as they are read, with
   `scan_en` held, so over the ungated registers only, where sign-off picks
@@ -271,7 +271,7 @@ records.
   slew stages 8_4 and 8_8 and the pair stage 8_11, which the make files of
   commit c34402e run, as run 29 was built).
 
-The other classes are met on run 29 and tile run 21, with their figures
+The other classes are met on run 31 and tile run 23, with their figures
 in the targets table. The flow keeps the measures that met them:
 
 * Tile reset: `flow/synth/synth.tcl` keeps the reset pipeline's two spine
@@ -295,7 +295,7 @@ in the targets table. The flow keeps the measures that met them:
 * Tile pin jogs: both abstracts read the wires in their pin strips as
   drawn (commit d97609f, `doc/integration.rst`).
 * FIFO gate enables: the gates sit high in the tree above 256 flops each,
-  and their enables meet setup in sign-off on run 29 as every path does. On
+  and their enables met setup in sign-off on run 29 as every path did there. On
   run 21 the `resp_ready` input reached the FIFO control through a buffer
   that the global route stage's hold repair inserted, and the ECO's
   resizing recovered the setup that it cost (`runs/top_21_head_bits.rst`).
