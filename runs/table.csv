@@ -147,3 +147,11 @@ top-29,hubli_scc,"sign-off (SIGNOFF PASS, 29 passed; func SS setup; worst hold o
 top-29,hubli_scc,"flat timing (hierarchy run 19; func SS setup; func FF hold)",-1.7,,-6.4,,,,netlist and SPEF of run tile-21,runs/top_29_chain_track.rst
 top-29,hubli_scc,"release sign-off without the tile's run beside it (SIGNOFF FAIL on levels and record: power 17.2 mW without the tiles)",2.882,0,1.496,,0,3844,views of run tile-21,runs/top_29_chain_track.rst
 top-29,hubli_scc,"release sign-off with tile run 21's sign-off beside it (SIGNOFF PASS, 30 passed; record equal on 19 items)",2.882,0,1.496,,0,3844,views of run tile-21,runs/top_29_chain_track.rst
+tile-22,scc_tile,sign-off (SIGNOFF PASS; the tile stages of tile run 21 with views carrying the derated clock-to-output window),0.491,0,1.208,,0,3946,,runs/top_30_mended.rst
+top-30,hubli_scc,chain track (stage 8_7; the flow's own func SS setup; stopped there unfinished),-16.7,,,,,,views of run tile-22,runs/top_30_mended.rst
+tile-23,scc_tile,sign-off (SIGNOFF PASS; tile run 22 rebuilt at 9c05871),0.491,0,1.208,,0,3946,,runs/top_31_outputs.rst
+top-31,hubli_scc,global route (stage 7_2; func setup and hold after repair),-23.1,-1683.5,3.0,,,62280,views of run tile-23,runs/top_31_outputs.rst
+top-31,hubli_scc,detailed route (no marker after seven passes; 431.46 mm),,,,,0,,views of run tile-23,runs/top_31_outputs.rst
+top-31,hubli_scc,output ECO 8_15 (own view after repair; chain_so kept),-22.3,-1187.9,-3.3,,0,,views of run tile-23,runs/top_31_outputs.rst
+top-31,hubli_scc,"sign-off (SIGNOFF FAIL, 27 passed, failed slack and record; func SS setup; worst hold of both modes)",-15.6,-105.7,-11.5,,0,3820,views of run tile-23,runs/top_31_outputs.rst
+top-31,hubli_scc,"flat timing (hierarchy run 20; func SS setup; func FF hold)",-21.5,,-11.1,,,,netlist and SPEF of run tile-23,runs/top_31_outputs.rst

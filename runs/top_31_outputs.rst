@@ -267,8 +267,9 @@ Open
 * Sign-off setup at SS on the ``chain_so`` inputs (-15.6 ps, 19
   endpoints, worst into ``u_tile7``) and flat setup at SS on every tile's
   ``chain_so`` (-21.5 ps on ``u_tile7``, -1.6 to -4.9 ps elsewhere): the
-  tile derate widens the tiles' clock insertion at SS and narrows the
-  window that the port buffers centre; not mended.
+  chain track ended ``u_tile7`` at -16.7 ps and the balances left 31
+  endpoints short; whether the tile derate narrows the window that the
+  port buffers centre was not traced; not mended.
 * Hold at FF in func and in shift after stage 8_15 (-11.1 and -11.5 ps in
   sign-off, -11.1 and -6.3 ps flat): the stage must keep every cell
   between an input port and the cell it serves, not only the port buffers

@@ -151,8 +151,8 @@ No release has been made since. `signoff run signoff/hubli_scc.toml
 compared with `runs/signoff.csv` on 19 items
 (`runs/hubli_scc_release_signoff.txt`). A first run without the tile's
 sign-off beside it failed levels and record (`runs/top_29_chain_track.rst`).
-This does not make run 29 a release, since the hierarchy checks above fail
-on it and no single `make signoff` has run at HEAD.
+This does not make run 29 a release, since its hierarchy checks failed
+(hierarchy run 19) and no single `make signoff` has passed at HEAD.
 
 ## RTL freeze
 
@@ -173,11 +173,11 @@ records.
   Since commit aef1033 the top derates each tile instance late by 1.094
   and early by 0.914, so that paths out of a tile are timed from the
   tile's own derated window (`doc/tile_budgets.rst`, Clock-to-output
-  arcs); the derate also applies to the tile's clock insertion, which
-  narrows the window between setup at SS and hold at FF that the port
-  buffers of the `chain_so` inputs centre (`doc/top_floorplan.rst`, Chain
-  inputs). On `u_tile7` the chain track stage ended at -16.7 ps, and the
-  balances left 31 endpoints short. Not mended; the `setup/func/SS` and
+  arcs). On `u_tile7` the chain track stage ended at -16.7 ps, and the
+  balances left 31 endpoints short. Whether the derate, which the
+  balances and sign-off read and flat timing does not, narrows the window
+  that the port buffers of the `chain_so` inputs centre
+  (`doc/top_floorplan.rst`, Chain inputs) was not traced. Not mended; the `setup/func/SS` and
   `flat-timing` rows of `signoff/pending`.
 * Hold at FF after the output ECO: stage 8_15 (`eco_outputs.tcl`) keeps
   the `chain_so` nets and port buffers as they are, but its setup repair
