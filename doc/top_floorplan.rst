@@ -300,7 +300,16 @@ The SDC's port budgets refer to the register nearest the mean clock
 arrival, which the SDC picks when it is read. Every stage after the tree
 therefore reads its SDC only once the wires are estimated or extracted.
 Read before, in run 18, it picked a register 28 ps before the mean at FF,
-and every ``chain_so`` input seemed to miss hold by that much.
+and every ``chain_so`` input seemed to miss hold by that much. The stages
+on routed wires read them through ``read_timing`` (``load.tcl``), as
+sign-off does: the wires for each corner, the SDC, and the wires once
+more, since a timer that has been asked for an arrival keeps each net's
+reduced model, which a later load does not reach. With both corners
+loaded the SDC picks the register whose latency lies nearest the mean at
+its worse corner, where sign-off, one corner a session, picks the one
+nearest that corner's mean; ``report_port_reference`` prints both offsets
+in the output ECO's log, and their difference is what that session's port
+slacks differ from sign-off's by.
 
 Routing and the timing ECO
 --------------------------
@@ -331,7 +340,10 @@ bounded to seven passes until the head pack kept each FIFO bit together
 extracts the routed wires with the kit's extraction rules, as sign-off
 does, and the ECO stage reads them for each corner by name, trims the
 tiles' clock buffers, pads the ``chain_so`` inputs again, and then repairs
-slew, hold and setup in func. Read once for all corners, the wires gave
+slew, hold and setup in func; its setup repair, like the last ECO's,
+keeps every buffer, inverter and delay cell between an input port and the
+cell that it serves (``keep_port_inputs``, ``load.tcl``), so that it does
+not size up the hold cells and pads set before it. Read once for all corners, the wires gave
 the FF corner delays about 3% short of a session that holds the FF corner
 alone, as sign-off does (-10.7 against -4.1 ps of hold on
 ``u_tile2/chain_so[292]`` on run 21's final database). The ECO routes
@@ -465,14 +477,26 @@ length of the spine and the signature chain to the snapshot registers
 edge with their port's output delay of 650 ps. The chain track changes the
 tiles' clock branches and the two balances change only the ``chain_so``
 port buffers, so none of them repairs these paths. The output ECO
-(``eco_outputs.tcl``, stage 8_15) ends the chain: on 8_14's extracted
-wires, with the ``chain_so`` nets and port buffers kept, it repairs setup
-at SS to a 3 ps margin; it then gives the capture registers that are still
-short on a path from a tile a clock delay buffer in front of their clock
-pins, one for the short registers of each clock net, as long as their
-setup gains, the paths that they launch keep the margin, and their hold at
-FF on D and SI, with ``scan_en`` free as in shift, keeps 2 ps; it repairs
-hold in func to 2 ps and routes its changes until no marker is left. The
+(``eco_outputs.tcl``, stage 8_15) ends the chain. It reads 8_14's
+extracted wires and the SDC through ``read_timing``, and keeps the
+``chain_so`` nets and every buffer, inverter or delay cell between an
+input port (other than a clock) and the cell that it serves: the
+``chain_so`` port buffers and the pair buffers before them, which the
+balances set between setup at SS and hold at FF, and the hold cells on the
+other inputs, such as the scan inputs' pipeline flops. On top run 31,
+where the stage kept only the ``chain_so`` nets and port buffers and read
+the SDC before the wires, its setup repair sized 45 pair buffers and three
+scan input hold cells up and sign-off missed hold at FF by 11.1 ps
+(``runs/top_31_outputs.rst``). With those kept, it repairs setup at SS to
+a 3 ps margin; it then gives the capture registers that are still short on
+a path from a tile a clock delay buffer in front of their clock pins, one
+for the short registers of each clock net, as long as their setup gains,
+the paths that they launch keep the margin, and their hold at FF on D and
+SI, with ``scan_en`` free as in shift, keeps 2 ps; it repairs hold at FF
+to 2 ps with ``scan_en`` free, so that the data inputs that func times and
+the scan inputs that shift times are repaired together, and routes its
+changes until no marker is left. Hold in shift between the two clock
+domains, which only the shift clock times, is not repaired there. The
 snapshot registers launch only into ``fab_clk``, which the SDC bounds with
 ``set_max_delay -ignore_clock_latency``, so a later clock at them costs
 no setup. In trials with nothing written (``OUTPUT_TRIAL=1``,
@@ -480,16 +504,6 @@ no setup. In trials with nothing written (``OUTPUT_TRIAL=1``,
 gave a group of four such registers 21.6 ps of setup at SS for 13.3 ps of
 hold at FF, and on its detailed route (before the ECOs) the setup repair
 left no path from a tile short of zero.
-
-On top run 31, the first finished top with the stage
-(``runs/top_31_outputs.rst``), the snapshot path from ``u_tile7`` meets
-setup after one clock delay buffer, but the stage's setup repair resized
-45 of the pair buffers ahead of the ``chain_so`` port buffers and three
-hold buffers on scan input paths to faster masters, since it keeps only
-the ``chain_so`` nets and the port buffers themselves. Sign-off then
-misses hold at FF by up to 11.1 ps in func and 11.5 ps in shift on those
-inputs, which the stage's own hold analysis did not read in full. The
-stage does not yet keep the cells ahead of the port buffers.
 
 Checks
 ------

@@ -38,11 +38,7 @@ if {[info exists ::env(BALANCE_MARGIN)]} {
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set ::clock_tree_built 1
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/${balance_stage}_parasitics.spef
-}
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_timing $func_sdc $build_dir/${balance_stage}_parasitics.spef
 puts "chain balance: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -33,11 +33,7 @@
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set ::clock_tree_built 1
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_7_parasitics.spef
-}
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_timing $func_sdc $build_dir/8_7_parasitics.spef
 set hold_margin 2
 set pad_ss_ff 2.1
 set track_slew_limit 60.0

@@ -3,16 +3,7 @@
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set ::clock_tree_built 1
-# Read the wires for each corner by name
-# Read once without a corner, they gave the FF corner delays about 3% short:
-# -10.7 ps of hold at FF on u_tile2/chain_so[292] on top run 21's final
-# database, against -4.6 ps in a session that holds the FF corner alone and
-# -4.1 ps in sign-off. Read for each corner, they give -4.1 ps.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_1_parasitics.spef
-}
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_timing $func_sdc $build_dir/8_1_parasitics.spef
 
 set hold_margin 5
 puts "eco: before repair"
@@ -80,7 +71,11 @@ report_worst_slack -min -digits 1
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+# The setup repair keeps the cells on the input paths that the hold
+# repair and the pads set (keep_port_inputs, load.tcl)
+set input_cells [keep_port_inputs "eco"]
 repair_clearing repair_timing -setup -skip_gate_cloning -skip_buffer_removal -setup_margin 5
+release_port_inputs $input_cells
 unset_dont_touch $chain_buffers
 puts "eco: after repair"
 report_worst_slack -max -digits 1

@@ -15,11 +15,7 @@
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set ::clock_tree_built 1
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_5_parasitics.spef
-}
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
+read_timing $func_sdc $build_dir/8_5_parasitics.spef
 set hold_margin 5
 puts "eco final: before repair"
 report_worst_slack -max -digits 1
@@ -58,7 +54,11 @@ set_case_analysis 0 [get_ports scan_en]
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
 set_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+# The setup repair keeps the cells on the input paths that the hold
+# repair and the pads set (keep_port_inputs, load.tcl)
+set input_cells [keep_port_inputs "eco final"]
 repair_clearing repair_timing -setup -skip_gate_cloning -skip_buffer_removal -setup_margin 5
+release_port_inputs $input_cells
 unset_dont_touch $kept
 puts "eco final: after repair"
 report_worst_slack -max -digits 1

@@ -10,8 +10,10 @@
 # the chain_so port buffers and leave these paths as the ECOs before them
 # left them.
 #
-# This stage reads the balanced database's extracted wires and, with the
-# chain_so nets and their port buffers kept as the balances left them:
+# This stage reads the balanced database's extracted wires and the SDC as
+# sign-off reads them (read_timing, load.tcl) and, with the chain_so nets
+# and every cell between an input port and the cell that it serves kept as
+# the stages before left them:
 #  1. repairs setup at SS to output_setup_margin;
 #  2. delays the clock of a register that is still short on a path from a
 #     tile, where its own paths leave room (useful skew): the short
@@ -21,7 +23,7 @@
 #     free, as in shift) keeps output_hold_margin. The snapshot registers
 #     launch only into the fabric clock, which the SDC bounds by a maximum
 #     delay without clock latency, so a later clock costs them no setup;
-#  3. repairs hold at FF to output_hold_margin;
+#  3. repairs hold at FF to output_hold_margin, with scan_en free;
 # and routes the changes until no router marker is left.
 #
 # OUTPUT_TRIAL=1 reports what the repair and the clock delays would give
@@ -34,17 +36,16 @@ set spef $build_dir/8_15_parasitics.spef
 if {[info exists ::env(OUTPUT_SPEF)]} {
     set spef $::env(OUTPUT_SPEF)
 }
-read_sdc $func_sdc
 # A trial on an unrouted database (OUTPUT_SPEF=placement) takes placement
 # estimates of the wires
 if {$spef eq "placement"} {
     estimate_parasitics -placement
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
 } else {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+    read_timing $func_sdc $spef
 }
-set_propagated_clock [all_clocks]
+report_port_reference "output eco"
 set output_setup_margin 3.0
 set output_hold_margin 2.0
 set trial [expr {[info exists ::env(OUTPUT_TRIAL)] && $::env(OUTPUT_TRIAL)}]
@@ -85,11 +86,14 @@ if {[info exists ::env(OUTPUT_LOG)]} {
 }
 source flow/hubli_scc/eco_snapshot.tcl
 
-# Keep the chain_so nets and their port buffers as the balances left them
+# Keep the chain_so nets and port buffers, and every cell between an input
+# port and the cell that it serves (keep_port_inputs, load.tcl), as the
+# stages before left them
 set chain_nets [concat [get_nets -of_objects [get_pins u_tile*/chain_so*]] [get_nets {chain_so_*}]]
 set kept [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins u_tile*/chain_so*]] -filter "direction==output"]]
 set_dont_touch $kept
 set_dont_touch $chain_nets
+set input_cells [keep_port_inputs "output eco"]
 
 # 1. Setup repair
 global_route -start_incremental
@@ -246,12 +250,26 @@ dict for {net_name insts} $groups {
 puts "output eco: $delayed clock delay buffers added"
 report_state "after the clock delays"
 
-# 3. Hold repair
+# 3. Hold repair at FF with scan_en free
+# Sign-off times hold at FF in func, with scan_en held at 0, and in shift,
+# with it held at 1; with it free the repair times the data and the scan
+# inputs of every register at once.
+proc report_hold_free {label} {
+    unset_case_analysis [get_ports scan_en]
+    puts "output eco: $label, hold at FF with scan_en free"
+    report_worst_slack -min -digits 1
+    set_case_analysis 0 [get_ports scan_en]
+}
+report_hold_free "before the hold repair"
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $output_hold_margin -max_buffer_percent 1
+set_case_analysis 0 [get_ports scan_en]
 set_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+report_hold_free "after the hold repair"
 unset_dont_touch $kept
 unset_dont_touch $chain_nets
+release_port_inputs $input_cells
 report_state "after the hold repair"
 if {$trial} {
     report_checks -path_delay max -corner slow -group_path_count 3 -format end -digits 1

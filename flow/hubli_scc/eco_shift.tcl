@@ -3,16 +3,7 @@
 source flow/hubli_scc/load.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set ::clock_tree_built 1
-# Read the wires for each corner by name
-# Read once without a corner, they gave the FF corner delays about 3% short:
-# -10.7 ps of hold at FF on u_tile2/chain_so[292] on top run 21's final
-# database, against -4.6 ps in a session that holds the FF corner alone and
-# -4.1 ps in sign-off. Read for each corner, they give -4.1 ps.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/8_1_parasitics.spef
-}
-read_sdc $shift_sdc
-set_propagated_clock [all_clocks]
+read_timing $shift_sdc $build_dir/8_1_parasitics.spef
 
 source flow/hubli_scc/eco_snapshot.tcl
 

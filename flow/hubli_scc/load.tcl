@@ -97,3 +97,112 @@ proc legalize {} {
     }
     return [llength $port_buffers]
 }
+
+# Read a routed stage's wires and a mode's constraints as sign-off reads them
+# The wires are read for each corner by name: read once without a corner,
+# they gave the FF corner's delays about 3% short (-10.7 ps of hold at FF on
+# a chain_so input, against -4.6 ps in a session that holds the FF corner
+# alone and -4.1 ps in sign-off; -4.1 ps when read for each corner). The
+# wires come before the SDC, because the SDC picks the reference register of
+# each port budget from the clock arrivals that it measures: without wires
+# it picks a register that the wires then move away from the mean, and every
+# port path's slack moves by that offset. After the SDC they are read again,
+# as sign-off does, because a timer that has been asked for an arrival keeps
+# each net's reduced model, which a later load does not reach.
+proc read_timing {sdc spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    read_sdc $sdc
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    set_propagated_clock [all_clocks]
+}
+
+# Report where each port budget's reference register stands
+# The SDC picks one register for both corners, the one whose latency lies
+# nearest the mean at its worse corner; sign-off holds one corner a session
+# and picks the register nearest that corner's mean. The figures are the
+# picked register's offset from each corner's mean and the nearest
+# register's offset at that corner alone, in ps; their difference is what
+# the session's port slacks differ from sign-off's by.
+proc report_port_reference {label} {
+    foreach clock [all_clocks] {
+        if {[$clock is_virtual]} continue
+        set clock_name [get_name $clock]
+        lassign [::clock_arrival::measure $clock_name] name pins means
+        if {![dict size $means]} {
+            puts "$label: port reference of $clock_name: no propagated latency"
+            continue
+        }
+        set picked [lindex [at_mean_arrival $clock_name] 3]
+        set line "$label: port reference of $clock_name at [get_full_name $picked]"
+        dict for {corner mean} $means {
+            set nearest 1e9
+            dict for {pin corners} $pins {
+                if {[dict exists $corners $corner]} {
+                    set off [expr {[dict get $corners $corner] - $mean}]
+                    if {abs($off) < abs($nearest)} {
+                        set nearest $off
+                    }
+                }
+            }
+            set own [expr {[dict get [dict get $pins $picked] $corner] - $mean}]
+            append line [format ", %s %+.2f ps from the mean (nearest register %+.2f)" $corner \
+                             [sta::time_sta_ui $own] [sta::time_sta_ui $nearest]]
+        }
+        puts $line
+    }
+}
+
+# Keep every cell between an input port and the cell that it serves
+# The chain pads and balances set the chain_so port buffers and the pair
+# buffers in front of them, and the hold repairs the buffers on the other
+# input paths, to the window between setup at SS and hold at FF; a setup
+# repair after them would size them up and spend their hold. A kept cell is
+# a buffer, inverter or delay cell on the way from an input port, other
+# than a clock port, to the first cell of any other kind. Returns the cells
+# that were not kept before, for release_port_inputs.
+proc keep_port_inputs {label} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        if {[$bterm getName] in {mem_clk fab_clk}} continue
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|HB|INV)[^_]*_ASAP7_75t_} [[$inst getMaster] getName]] || [dict exists $cells $inst]} continue
+                dict set cells $inst 1
+                foreach out [$inst getITerms] {
+                    if {[$out getIoType] eq "OUTPUT"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {![dict size $cells]} {
+        error "$label: no cell found between an input port and the cell that it serves"
+    }
+    set kept {}
+    foreach inst [dict keys $cells] {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+    }
+    puts "$label: [dict size $cells] cells between input ports and the cells that they serve kept, [llength $kept] of them newly"
+    return $kept
+}
+proc release_port_inputs {kept} {
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
+}
