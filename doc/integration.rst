@@ -10,12 +10,15 @@ it. Behaviour at the ports is in *Hubli-SCC interface*, and the reasons
 behind the sizes are in *Hubli-SCC specification*.
 
 The design is not signed off. The latest finished top is run 31
-(``runs/top_31_outputs.rst``), the first that the flow at the current
-commit builds, on tile run 23, whose sign-off figures are tile run 21's to
-the last digit. The tile gives SIGNOFF PASS; the top fails the sign-off
-command's slack check (setup at SS on ``chain_so`` inputs, hold at FF on
-scan and ``chain_so`` inputs after the output ECO), and the project's flat
-timing across the hierarchy fails on the same paths (hierarchy run 20).
+(``runs/top_31_outputs.rst``, commit a9fca4b), on tile run 23, whose
+sign-off figures are tile run 21's to the last digit. The tile gives
+SIGNOFF PASS; the top fails the sign-off command's slack check (setup at
+SS on ``chain_so`` inputs, hold at FF on scan and ``chain_so`` inputs
+after the output ECO), and the project's flat timing across the hierarchy
+fails on the same paths (hierarchy run 20). The layout of the flow that
+mends the output ECO's hold misses (top run 32, commit 1cb68e9,
+``runs/top_32_read_order.rst``) did not finish, so no hand-off view or
+figure below comes from it.
 Its IR maps, skew, scan shift, Vt mix and channels pass. No views were
 written from run 31. The figures below come from run 31 where they name it
 (Clocks and modes, Scan and Power of the top); the others come from top

@@ -155,3 +155,7 @@ top-31,hubli_scc,detailed route (no marker after seven passes; 431.46 mm),,,,,0,
 top-31,hubli_scc,output ECO 8_15 (own view after repair; chain_so kept),-22.3,-1187.9,-3.3,,0,,views of run tile-23,runs/top_31_outputs.rst
 top-31,hubli_scc,"sign-off (SIGNOFF FAIL, 27 passed, failed slack and record; func SS setup; worst hold of both modes)",-15.6,-105.7,-11.5,,0,3820,views of run tile-23,runs/top_31_outputs.rst
 top-31,hubli_scc,"flat timing (hierarchy run 20; func SS setup; func FF hold)",-21.5,,-11.1,,,,netlist and SPEF of run tile-23,runs/top_31_outputs.rst
+tile-24,scc_tile,sign-off (SIGNOFF PASS; built at 17f9282),0.491,0,1.208,,0,3946,,runs/top_32_read_order.rst
+top-32,hubli_scc,global route (stage 7_2; func setup and hold after repair),-23.1,-1683.5,3.0,,,62280,views of run tile-24,runs/top_32_read_order.rst
+top-32,hubli_scc,detailed route (no marker; 431.46 mm),,,,,0,,views of run tile-24,runs/top_32_read_order.rst
+top-32,hubli_scc,"detailed route, sign-off slack check alone (func SS setup; worst hold of both modes)",-32.0,,-7.8,,,,views of run tile-24,runs/top_32_read_order.rst

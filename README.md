@@ -12,8 +12,13 @@ port on the fabric clock for the MISR enables and the signatures.
 
 ![Routed scc_tile, cells by class (north edge: chain-side band)](runs/scc_tile_routed.png)
 
-**Status: the design is not signed off.** Top run 31 is the first top
-of the flow at HEAD, built by `make` from a clean clone
+**Status: the design is not signed off.** The layout of the mending
+commit 1cb68e9 (top run 32, `runs/top_32_read_order.rst`) did not finish:
+it was built by `make` from a clean clone on tile run 24 (SIGNOFF PASS,
+28 passed) and ran from the floorplan into the ECO stages; no final
+database, sign-off or hierarchy check of it exists. The last finished top
+is run 31, of commit a9fca4b; the last signed-off top is run 29, of commit
+c34402e. Run 31 was built by `make` from a clean clone
 (`runs/top_31_outputs.rst`). The tile gives SIGNOFF PASS (27 passed).
 The top gives SIGNOFF FAIL (27 passed; failed: slack, record): its slack check fails at SS on setup
 (-15.6 ps, worst `chain_so_7[479]` into `u_tile7`; 18 `chain_so` inputs
@@ -21,9 +26,16 @@ and `sig_data[12]` from `u_tile3/sig_misr[12]`, -3.6 ps) and output setup (-2.5 
 port, 6 endpoints), and at FF on hold in func and in shift (-11.1 and
 -11.5 ps, `scan_in[33]` into `scan_pipe_scan_in_33`, and the `chain_so`
 inputs of `u_tile3` and `u_tile4`, 32 and 33 endpoints). The hold misses
-come from the output ECO (stage 8_15): its setup repair sped up the pair
-buffers ahead of the `chain_so` port buffers and three hold buffers on
-scan inputs, which it does not keep as they are. The snapshot path that
+come from the output ECO (stage 8_15) of commit a9fca4b, which read the
+SDC before the extracted wires: the SDC then picked the port budgets'
+reference register without wires, the stage read every port path about 7
+ps off sign-off (hold better, input setup worse, output setup better),
+and its setup repair sped up the pair buffers ahead of the `chain_so`
+port buffers and three hold buffers on scan inputs. Commit 1cb68e9 reads
+wires, SDC and wires again in every routed stage, as sign-off does, and
+keeps the input paths through the setup repairs; on run 32's detailed
+route the stage's reading then lies within 0.35 ps of sign-off's on the
+port paths, where the old order was 6.7 to 7.1 ps off. The snapshot path that
 failed `make signoff` of commit 9c05871 (-16.6 ps from
 `u_tile7/sig_misr[0]` into `sig_data[0]`) meets on run 31. The project's
 own checks on run 31 (hierarchy run 20): flat timing fails (setup -21.5
@@ -44,10 +56,20 @@ SDCs derate the tile instances by its spread (commit aef1033), every
 legalization of the top pads its clock cells (b24572e), and the ECO chain
 after the route is the first ECO (8_2), the last ECO (8_5), the chain
 track (8_7), the two balances to flat timing (8_13, 8_14) and the output
-ECO (8_15; 693e529 and a9fca4b). On run 31 no path out of a tile misses
-hold in flat timing, which run 29's `resp_data` misses did.
+ECO (8_15; 693e529 and a9fca4b); since commit 1cb68e9 every routed
+stage reads its wires, SDC and wires again, and the setup repairs keep the
+input paths. On run 31 no path out of a tile misses hold in flat timing,
+which run 29's `resp_data` misses did.
 
-## Top runs of the flow at HEAD
+## Top runs since run 29
+
+Top run 32 (`runs/top_32_read_order.rst`) is the layout of commit 1cb68e9,
+built by `make -j3 top-final` from a clean clone on tile run 24, which
+`make tile-final tile-views` built afresh in the working tree (tile run
+23's figures to the last digit). It did not finish; its record says how
+far it ran and what each stage read. On its detailed route, sign-off's
+slack check alone (`--only slack`) and the output ECO's reading in both
+orders were compared on the same database.
 
 Top run 30 (`runs/top_30_mended.rst`), from a clean clone of commit
 693e529, reached the chain track stage and stopped there unfinished; its
@@ -162,7 +184,8 @@ it an RTL change needs a reason from a report, a review or a failing test.
 ## Open items
 
 The figures are those of top run 31 with hierarchy run 20 and tile run
-23 (`runs/top_31_outputs.rst`). Earlier runs are described in their own
+23 (`runs/top_31_outputs.rst`), and of the stages that top run 32 made
+(`runs/top_32_read_order.rst`). Earlier runs are described in their own
 records.
 
 * Setup on the `chain_so` inputs at SS: sign-off misses by 15.6 ps on
@@ -177,24 +200,42 @@ records.
   balances left 31 endpoints short. Whether the derate, which the
   balances and sign-off read and flat timing does not, narrows the window
   that the port buffers of the `chain_so` inputs centre
-  (`doc/top_floorplan.rst`, Chain inputs) was not traced. Not mended; the `setup/func/SS` and
+  (`doc/top_floorplan.rst`, Chain inputs) was not traced. On run 32 the
+  detailed route, read as sign-off reads it, already misses `chain_so`
+  setup at SS by 17.8 ps in sign-off (`u_tile4/chain_so[479]`), before
+  any ECO stage. Not mended; the `setup/func/SS` and
   `flat-timing` rows of `signoff/pending`.
-* Hold at FF after the output ECO: stage 8_15 (`eco_outputs.tcl`) keeps
-  the `chain_so` nets and port buffers as they are, but its setup repair
-  resized 45 of the pair buffers ahead of those port buffers and three
-  hold buffers on scan input paths to faster masters. Sign-off then misses
-  hold by 11.1 ps in func and 11.5 ps in shift (`scan_in[33]` into
+* Hold at FF after the output ECO: on run 31 sign-off misses hold by 11.1
+  ps in func and 11.5 ps in shift (`scan_in[33]` into
   `scan_pipe_scan_in_33`; `chain_so` inputs of `u_tile3` and `u_tile4` by
-  up to 8.7 ps), and flat timing by 11.1 and 6.3 ps. The stage's own hold
-  analysis read -3.3 ps and no miss on `scan_in[33]`; the second
-  difference was not traced. The mend is to keep every cell between an
-  input port and the cell it serves, and to check hold as sign-off does,
-  and then to run stage 8_15 again; it has not been made. The
+  up to 8.7 ps), and flat timing by 11.1 and 6.3 ps. Cause: stage 8_15
+  (`eco_outputs.tcl`) of commit a9fca4b read the SDC before the extracted
+  wires, so the SDC picked the port budgets' reference register without
+  wires (on run 32's detailed route, `fifo_word_inverted[517]`, which the
+  wires put about 7 ps after the mean). The stage read every input's hold
+  about 7 ps better and its setup about 7 ps worse than sign-off, sized 45
+  pair buffers before the `chain_so` port buffers and three scan input
+  hold cells up for that setup, and did not see `scan_in[33]` short.
+  Mend, commit 1cb68e9: every routed stage reads wires, SDC and wires
+  again (`read_timing`); the setup repairs of 8_2, 8_5 and 8_15 keep every
+  buffer, inverter and delay cell between an input port and the cell that
+  it serves (`keep_port_inputs`); stage 8_15 repairs hold with `scan_en`
+  free. On run 32's detailed route the new order reads hold at FF from
+  `chain_so` at -7.96 ps and from `scan_in` at +9.33 ps, sign-off -7.62
+  and +9.67 ps, the old order -1.29 and +16.00 ps
+  (`runs/top_32_read_order.rst`). Not yet shown on a finished top: the
   `hold/func/FF`, `hold/shift/FF` and `flat-timing` rows of
-  `signoff/pending`.
-* Output setup at SS: -2.5 ps on `u_tile0/chain_si[476]` to its port (6
-  endpoints), which stage 8_15 did not list as short; not traced. The
-  `output_setup/func/SS` row.
+  `signoff/pending` stay. Hold in shift between the two clock domains is
+  not repaired by stage 8_15.
+* Output setup at SS: -2.5 ps on run 31 (`u_tile0/chain_si[476]` to its
+  port, 6 endpoints), which stage 8_15 read as met. Same cause as the hold
+  misses: on run 32's detailed route the old order reads the worst
+  `chain_si` output at +8.31 ps, the new order at +1.46 ps and sign-off at
+  +1.18 ps. The `output_setup/func/SS` row stays until a finished top
+  shows the mend.
+* Top run 32 did not finish: it has no final database, so no sign-off,
+  flat timing, IR maps, skew, scan shift or Vt mix of the mending commit
+  exists. Its record gives each stage's figures as far as it ran.
 * Record: run 31 routes 431.71 mm against run 29's recorded 442.35 mm;
   `runs/signoff.csv` is renewed with `--record` on the first signed-off
   top of the flow at HEAD. The `record:wire_length_um` row.
