@@ -420,7 +420,15 @@ after the chain balance stage, ``runs/top_26c_track.rst``) gives each cell
 of a tile's delay chain the master, no wider than its own, that raises the
 tile's worst input and output, counting each padded input at the value
 its pad can centre it at; the masters it takes are weaker buffers, whose
-delay grows more from FF to SS at the chain's loads. It runs on the last
+delay grows more from FF to SS at the chain's loads. Since the value also
+counts the paths that the tile's outputs start, one long path out of a
+tile holds its clock early: on top run 31 the trim ended ``u_tile7`` with
+-16.7 ps of ``chain_so`` setup at SS and +3.6 ps of hold to spare, level
+with its ``sig_misr[0]`` path into the snapshot register ``sig_data[0]``
+(-16.6 ps in sign-off), which the output ECO mended later with a clock
+delay buffer. The stage therefore first gives the registers short on a
+path from a tile that clock delay buffer, where their own paths leave room
+(``capture_delay.tcl``, the output ECO's step below), and then trims. It runs on the last
 ECO stage's route, then centres the pads again, repairs the hold that no
 pad reaches and slew, and routes its changes without a pass bound.
 
@@ -476,7 +484,9 @@ length of the spine and the signature chain to the snapshot registers
 ``sig_data`` in ``u_cdc``, and the ``chain_si`` outputs end at the die
 edge with their port's output delay of 650 ps. The chain track changes the
 tiles' clock branches and the two balances change only the ``chain_so``
-port buffers, so none of them repairs these paths. The output ECO
+port buffers, so none of them repairs these paths, but for the clock
+delay buffers that the chain track puts in front of the registers short
+on a path from a tile before its trim. The output ECO
 (``eco_outputs.tcl``, stage 8_15) ends the chain. It reads 8_14's
 extracted wires and the SDC through ``read_timing``, and keeps the
 ``chain_so`` nets and every buffer, inverter or delay cell between an

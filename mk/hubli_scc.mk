@@ -145,11 +145,12 @@ $(TOP_BUILD)/8_5_final_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco_final.tcl $(TOP
 	$(call top_stage,env ECO_DRC=$(TOP_ECO_DRC) $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_final.tcl,$(TOP_ECO_OUT))
 
 # Give each tile's clock branch the corner tracking that widens its window,
-# centre the pads again and repair what they leave (chain_track.tcl)
+# after clock delays in front of the registers short on a path from a
+# tile, centre the pads again and repair what they leave (chain_track.tcl)
 $(TOP_BUILD)/8_7_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_SETUP))
 	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_5_final_eco.odb)
 
-$(TOP_BUILD)/8_7_chain_track.odb: $(call top_stamp,$(TOP_FLOW)/chain_track.tcl $(TOP_FLOW)/clock_slack.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_7_parasitics.spef $(TOP_TIMING))
+$(TOP_BUILD)/8_7_chain_track.odb: $(call top_stamp,$(TOP_FLOW)/chain_track.tcl $(TOP_FLOW)/capture_delay.tcl $(TOP_FLOW)/clock_slack.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/chain_pad.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_5_final_eco.odb $(TOP_BUILD)/8_7_parasitics.spef $(TOP_TIMING))
 	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_5_final_eco_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/chain_track.tcl,$(TOP_BUILD)/8_5_final_eco.odb)
 
 # Balance to flat timing as well: the tile's views read the chain_so
@@ -197,7 +198,7 @@ $(eval $(call top_flat_balance,8_14,$(TOP_BUILD)/8_13_chain_balance.odb,0))
 $(TOP_BUILD)/8_15_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_SETUP))
 	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_14_chain_balance.odb)
 
-$(TOP_BUILD)/8_15_tile_outputs.odb: $(call top_stamp,$(TOP_FLOW)/eco_outputs.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_BUILD)/8_15_parasitics.spef $(TOP_TIMING))
+$(TOP_BUILD)/8_15_tile_outputs.odb: $(call top_stamp,$(TOP_FLOW)/eco_outputs.tcl $(TOP_FLOW)/capture_delay.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_BUILD)/8_15_parasitics.spef $(TOP_TIMING))
 	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_14_chain_balance_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_outputs.tcl,$(TOP_BUILD)/8_14_chain_balance.odb)
 
 $(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_15_tile_outputs.odb $(TOP_SETUP))

@@ -86,7 +86,15 @@ stage                figures (the flow's own, at SS for setup and FF for hold in
                      ``chain_so`` setup at SS -3.2 (``u_tile7``) to -18.0 ps
                      (``u_tile4``) and hold at FF -8.0 (``u_tile7``) to +2.4 ps
                      (``u_tile1``), trimmed to -7.7 to +3.1 ps of setup and -7.2 to
-                     -4.3 ps of hold; from 09:52
+                     -4.3 ps of hold; 5,349 cells between input ports and the cells
+                     that they serve kept through the setup repair (1,253 of them
+                     not kept before); after repair worst setup -14.4 ps and hold
+                     +1.6 ps (run 31: -7.7 and -5.2 ps); 3,774 new or resized cells,
+                     no marker, 431,620 um (09:52 to 11:40)
+8_5_final_eco        on 8_2's extraction worst setup -19.0 ps and hold +1.7 ps before
+                     (run 31: -19.1 and -8.1 ps); 73 endpoints short of hold, 4 port
+                     buffers padded; after repair -14.4 ps and +1.7 ps (run 31: -7.9
+                     and +1.7 ps); routing from about 11:55
 ===================  =====================================================================
 
 Every figure up to the detailed route is run 31's to the last digit, the
@@ -161,6 +169,52 @@ misses setup (-32.0 ps, 110 endpoints) and hold (-7.6 ps in func, -7.8 ps
 in shift) on the detailed route, before the ECO stages, as the ECO stage
 itself reads (``eco: before repair``).
 
+The chain track against the tiles' outputs
+------------------------------------------
+
+The chain track (stage 8_7, ``chain_track.tcl``) trims each tile's clock
+delay chain to raise the tile's value: the worse of its inputs (each
+``chain_so`` input at the value that its pad can centre it at) and of the
+paths that its outputs start. On run 31 it ended ``u_tile7`` with -16.7 ps
+of ``chain_so`` setup at SS and +3.6 ps of hold unused, level with the
+path from ``u_tile7/sig_misr[0]`` into ``sig_data[0]`` (-16.6 ps in
+sign-off of commit 9c05871, whose flow is run 31's to stage 8_14): that
+path, which the tile derate of commit aef1033 made longer, held the
+tile's clock early. The output ECO mended it after the trim with a clock
+delay buffer in front of ``sig_data[0]``, but the tile's clock had been
+set by then.
+
+The flow now moves that step ahead of the trim (commit after 1cb68e9): the chain
+track first gives the registers short on a path from a tile a clock delay
+buffer where their own paths leave room (``capture_delay.tcl``, shared
+with the output ECO), and then trims. Both versions ran as trials
+(``TRACK_TRIAL=1``, nothing written) on run 32's detailed route with 8_1's
+extraction standing in for 8_7's, in scratch build folders, on four
+threads each, while stage 8_2 ran:
+
+==================  ==========================================  ==========================================
+tile                stage at 1cb68e9: value before to after     clock delays first: value before to after
+                    (setup at SS, hold at FF after)             (setup at SS, hold at FF after)
+==================  ==========================================  ==========================================
+``u_tile3``         -32.0 to -19.7 (-19.7, -5.0)                -13.2 to -11.3 (-11.3, -8.1)
+``u_tile7``         -23.4 to -13.0 (-13.0, -5.2)                -3.2 to -2.1 (-2.0, -12.4)
+other six tiles     the same figures in both                    the same figures in both
+worst after trim    setup -19.7 ps, hold -10.4 ps               setup -14.4 ps, hold -10.4 ps
+==================  ==========================================  ==========================================
+
+The clock delays went in front of five capture groups: the one register
+of ``clknet_leaf_55_mem_clk_regs`` (from ``u_tile3/resp_data[0]``) from
+-32.0 to -13.2 ps of setup with one BUFx2, its hold from 13.7 to 3.7 ps;
+groups on ``clknet_leaf_58``, ``_64``, ``_48`` and ``_49`` from -23.4,
+-21.1, -19.5 and -8.8 ps to +17.0, +21.5, -1.3 and +11.7 ps; seven
+buffers in all. With the outputs no longer binding, ``u_tile7``'s trim
+ends on its ``chain_so`` inputs (setup -2.0 ps, 11.0 ps better) and
+leaves hold to the pads, which centre each input between the two; the
+other six tiles were not bound by an output. The stage at 1cb68e9 ended
+its trial at -19.7 ps of setup and -1.6 ps of hold after its pads and
+repairs; the trial of the new stage was stopped after the trim. What the
+pads, the balances and sign-off then read on a finished top is not known.
+
 Open
 ----
 
@@ -171,9 +225,14 @@ Open
   on a finished top. A later session goes on from the last stage whose
   database was written, if the clone's build folder is still there.
 * Setup at SS on the ``chain_so`` inputs: the detailed route, before any
-  ECO stage, misses by 17.8 ps in sign-off (``u_tile4/chain_so[479]``);
-  on run 31 the ECO stages ended ``u_tile7`` at -16.7 ps and the balances
-  left 31 endpoints short. Which stage loses the window is not traced.
+  ECO stage, misses by 17.8 ps in sign-off (``u_tile4/chain_so[479]``).
+  The cause of run 31's ``u_tile7`` miss is traced to the chain track's
+  trim (section above) and the mend is in the flow, tried only as the
+  trial above; no finished top shows it.
+* Stages 8_2 and 8_5 end with setup 6.5 to 6.7 ps worse than on run 31
+  (-14.4 ps, their own view), since their setup repair now keeps the
+  input paths, and hold met where run 31's 8_2 left -5.2 ps. Which paths
+  hold the -14.4 ps was not read.
 * Stage 8_15 reads ``sig_data[12]``, a path between registers, as met
   where sign-off read -3.6 ps on run 31; not traced.
 * Hold in shift between the two clock domains is not repaired by stage

@@ -27,6 +27,10 @@
 # slew is repaired, then hold where no pad reaches, and the changes are
 # routed without a pass bound.
 #
+# Before the trim, the registers short on a path from a tile get a clock
+# delay buffer where their own paths leave room (capture_delay.tcl), so that
+# such a path no longer holds the tile's clock early.
+#
 # TRACK_TRIAL=1 reports what the trim and the pads would give and writes
 # nothing.
 
@@ -140,6 +144,24 @@ proc chain_slew {chain clock_pin} {
     return $slew
 }
 
+# Delay the capture clock of the registers short on a path from a tile
+# The trim below raises the worse of a tile's inputs and of the paths that
+# its outputs start, so one long path out of a tile holds the tile's clock
+# early and leaves its chain_so inputs short: on top run 31 the trim ended
+# u_tile7 with -16.7 ps of chain_so setup and +3.6 ps of hold to spare,
+# level with its sig_misr[0] path into sig_data[0] (-16.6 ps in sign-off).
+# A clock delay buffer in front of such a register, where its own paths
+# leave room (capture_delay.tcl), mends that path first, so that the trim
+# can serve the tile's inputs. The incremental global route starts here,
+# so that it routes the buffers' nets with the rest.
+set capture_margin 3.0
+global_route -start_incremental
+source flow/hubli_scc/capture_delay.tcl
+set captures [delay_tile_captures "chain track" $capture_margin $hold_margin]
+puts "chain track: after the clock delays"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 set changed_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -217,7 +239,6 @@ foreach name $padded {
     lappend kept [get_cells $name]
 }
 set_dont_touch $kept
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $max_fanout [current_design]
 repair_clearing repair_design -slew_margin 15

@@ -35,7 +35,12 @@ port buffers and three hold buffers on scan inputs. Commit 1cb68e9 reads
 wires, SDC and wires again in every routed stage, as sign-off does, and
 keeps the input paths through the setup repairs; on run 32's detailed
 route the stage's reading then lies within 0.35 ps of sign-off's on the
-port paths, where the old order was 6.7 to 7.1 ps off. The snapshot path that
+port paths, where the old order was 6.7 to 7.1 ps off. The `chain_so`
+setup miss comes from the chain track's trim, which stopped `u_tile7`'s
+clock level with a long path out of the tile; the chain track now mends
+such paths with clock delay buffers at their capture registers first, and
+in a trial on run 32's detailed route `u_tile7`'s trim then ends at -2.0
+ps of `chain_so` setup instead of -13.0 ps. The snapshot path that
 failed `make signoff` of commit 9c05871 (-16.6 ps from
 `u_tile7/sig_misr[0]` into `sig_data[0]`) meets on run 31. The project's
 own checks on run 31 (hierarchy run 20): flat timing fails (setup -21.5
@@ -189,22 +194,22 @@ The figures are those of top run 31 with hierarchy run 20 and tile run
 records.
 
 * Setup on the `chain_so` inputs at SS: sign-off misses by 15.6 ps on
-  `chain_so_7[479]` into `u_tile7` (18 `chain_so` inputs, and the
-  snapshot register `sig_data[12]` from `u_tile3/sig_misr[12]` by 3.6 ps,
-  which stage 8_15 read as met), and
-  flat timing by 21.5 ps there and by 1.6 to 4.9 ps on every other tile.
-  Since commit aef1033 the top derates each tile instance late by 1.094
-  and early by 0.914, so that paths out of a tile are timed from the
-  tile's own derated window (`doc/tile_budgets.rst`, Clock-to-output
-  arcs). On `u_tile7` the chain track stage ended at -16.7 ps, and the
-  balances left 31 endpoints short. Whether the derate, which the
-  balances and sign-off read and flat timing does not, narrows the window
-  that the port buffers of the `chain_so` inputs centre
-  (`doc/top_floorplan.rst`, Chain inputs) was not traced. On run 32 the
-  detailed route, read as sign-off reads it, already misses `chain_so`
-  setup at SS by 17.8 ps in sign-off (`u_tile4/chain_so[479]`), before
-  any ECO stage. Not mended; the `setup/func/SS` and
-  `flat-timing` rows of `signoff/pending`.
+  run 31 on `chain_so_7[479]` into `u_tile7` (18 `chain_so` inputs, and
+  the snapshot register `sig_data[12]` from `u_tile3/sig_misr[12]` by 3.6
+  ps, which stage 8_15 read as met; not traced), and flat timing by 21.5
+  ps there and by 1.6 to 4.9 ps on every other tile. Cause, traced: the
+  chain track's trim (8_7) raises the worse of a tile's inputs and of the
+  paths that its outputs start. The tile derate of commit aef1033 made
+  `u_tile7`'s `sig_misr[0]` path into `sig_data[0]` 16.6 ps short, and the
+  trim stopped `u_tile7` level with it, at -16.7 ps of `chain_so` setup
+  with +3.6 ps of hold unused; the output ECO mended `sig_data[0]` with a
+  clock delay buffer only after the trim. Mend: the chain track now puts
+  those clock delay buffers first (`capture_delay.tcl`) and then trims.
+  In trials on run 32's detailed route (nothing written), `u_tile7`'s
+  trim ends at -2.0 ps of `chain_so` setup instead of -13.0 ps and
+  `u_tile3`'s at -11.3 instead of -19.7 ps (`runs/top_32_read_order.rst`).
+  Not shown on a finished top; the `setup/func/SS` and `flat-timing` rows
+  of `signoff/pending` stay.
 * Hold at FF after the output ECO: on run 31 sign-off misses hold by 11.1
   ps in func and 11.5 ps in shift (`scan_in[33]` into
   `scan_pipe_scan_in_33`; `chain_so` inputs of `u_tile3` and `u_tile4` by
