@@ -184,7 +184,7 @@ tile's clock early. The output ECO mended it after the trim with a clock
 delay buffer in front of ``sig_data[0]``, but the tile's clock had been
 set by then.
 
-The flow now moves that step ahead of the trim (commit after 1cb68e9): the chain
+The flow now moves that step ahead of the trim (commit ca64f45): the chain
 track first gives the registers short on a path from a tile a clock delay
 buffer where their own paths leave room (``capture_delay.tcl``, shared
 with the output ECO), and then trims. Both versions ran as trials

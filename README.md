@@ -109,9 +109,9 @@ the top's layout, timing, power and hierarchy checks give run 31's
 figures; a figure that was not measured on run 31 keeps the older run that
 measured it. Tile runs 22
 and 23 (`runs/top_30_mended.rst`, `runs/top_31_outputs.rst`), the tile of
-the flow at HEAD, give the tile rows the same figures as tile run 21. `.ci/run` passed on commit cc7482f in a clean clone with an empty `build/`
-and an empty `HOME` (27 min 21 s; the commits after it change records and
-the README only), on commit a9fca4b in the repository's CI (1,775 s), and
+the flow at HEAD, give the tile rows the same figures as tile run 21. `.ci/run` passed on commit 829d8ff in a clean clone with an empty `build/`
+and an empty `HOME` (about 34 min, beside top run 32's stage 8_2), on
+cc7482f likewise (27 min 21 s), on commit a9fca4b in the repository's CI (1,775 s), and
 on 9c05871 likewise (1,150 s).
 
 | target | specification | measured | run |
