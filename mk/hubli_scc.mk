@@ -198,7 +198,7 @@ $(eval $(call top_flat_balance,8_14,$(TOP_BUILD)/8_13_chain_balance.odb,0))
 $(TOP_BUILD)/8_15_parasitics.spef: $(call top_stamp,$(TOP_FLOW)/eco_extract.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_SETUP))
 	$(call top_stage,env SPEF_OUT=$@ $(TOP_TCL) $(TOP_FLOW)/eco_extract.tcl,$(TOP_BUILD)/8_14_chain_balance.odb)
 
-$(TOP_BUILD)/8_15_tile_outputs.odb: $(call top_stamp,$(TOP_FLOW)/eco_outputs.tcl $(TOP_FLOW)/capture_delay.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_BUILD)/8_15_parasitics.spef $(TOP_TIMING))
+$(TOP_BUILD)/8_15_tile_outputs.odb: $(call top_stamp,$(TOP_FLOW)/eco_outputs.tcl $(TOP_FLOW)/capture_delay.tcl $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/eco_snapshot.tcl $(TOP_FLOW)/eco_route.tcl $(TOP_BUILD)/8_14_chain_balance.odb $(TOP_BUILD)/8_15_parasitics.spef $(TOP_TIMING))
 	$(call top_stage,env ECO_DRC=$(TOP_BUILD)/8_14_chain_balance_drc.rpt $(TOP_ROUTE_TCL) $(TOP_FLOW)/eco_outputs.tcl,$(TOP_BUILD)/8_14_chain_balance.odb)
 
 $(TOP_BUILD)/final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl $(TOP_BUILD)/8_15_tile_outputs.odb $(TOP_SETUP))

@@ -4,7 +4,10 @@
 # (eco_outputs.tcl) after the SDC and wires are read. The snapshot
 # registers sig_data launch only into the fabric clock, which the SDC
 # bounds by a maximum delay without clock latency, so a later clock costs
-# them no setup.
+# them no setup. A buffer that is tried and not kept is taken out again with
+# the clock chains' remove_delay (clock_trim.tcl).
+
+source flow/hubli_scc/clock_trim.tcl
 
 # The endpoints short of setup at SS, with the start of their worst path
 proc short_of_setup {margin} {
@@ -79,21 +82,6 @@ proc capture_delay {iterms master} {
     $buffer setPlacementStatus PLACED
     return $buffer
 }
-# Take the last buffer out again, its pins back on its input net
-proc remove_capture_delay {buffer} {
-    set source [[$buffer findITerm A] getNet]
-    set driven [[$buffer findITerm Y] getNet]
-    foreach iterm [$driven getITerms] {
-        if {[$iterm getInst] eq $buffer} continue
-        $iterm disconnect
-        $iterm connect $source
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm Y] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $driven
-}
-
 # An instance by the name that the timer gives it
 proc odb_inst {name} {
     global block
@@ -165,7 +153,7 @@ proc delay_tile_captures {label margin hold_margin} {
                     set placed 1
                     break
                 }
-                remove_capture_delay $buffer
+                remove_delay $buffer
             }
             if {!$placed} break
         }

@@ -157,7 +157,7 @@ proc chain_slew {chain clock_pin} {
 set capture_margin 3.0
 global_route -start_incremental
 source flow/hubli_scc/capture_delay.tcl
-set captures [delay_tile_captures "chain track" $capture_margin $hold_margin]
+delay_tile_captures "chain track" $capture_margin $hold_margin
 puts "chain track: after the clock delays"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
