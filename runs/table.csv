@@ -159,3 +159,5 @@ tile-24,scc_tile,sign-off (SIGNOFF PASS; built at 17f9282),0.491,0,1.208,,0,3946
 top-32,hubli_scc,global route (stage 7_2; func setup and hold after repair),-23.1,-1683.5,3.0,,,62280,views of run tile-24,runs/top_32_read_order.rst
 top-32,hubli_scc,detailed route (no marker; 431.46 mm),,,,,0,,views of run tile-24,runs/top_32_read_order.rst
 top-32,hubli_scc,"detailed route, sign-off slack check alone (func SS setup; worst hold of both modes)",-32.0,,-7.8,,,,views of run tile-24,runs/top_32_read_order.rst
+top-32,hubli_scc,first ECO 8_2 (own view after repair; input paths kept),-14.4,,1.6,,0,,views of run tile-24,runs/top_32_read_order.rst
+top-32,hubli_scc,last ECO 8_5 (own view after repair; no marker; 431.67 mm),-14.4,,1.7,,0,,views of run tile-24,runs/top_32_read_order.rst

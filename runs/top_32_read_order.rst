@@ -68,7 +68,12 @@ A fresh clone of commit 17f9282 (``/var/cache/hubli_run32``, ``build/``
 linked to an empty folder, ``build/scc_tile`` linked to tile run 24), in
 which ``make synth-top`` ran at 06:29 (7,359 cells); pulled to commit
 1cb68e9, whose changes reach no synthesis input, ``make -j3 top-final``
-from 07:42 UTC, every stage at its make file's pinned thread count.
+from 07:42 UTC, every stage at its make file's pinned thread count. At
+12:13, during stage 8_5, the clone was pulled to commit ca64f45, which
+changes no input of the stages up to 8_5 (the chain track, the output
+ECO and the make rules of their stages); stage 8_7 then started from the
+pulled scripts at 12:47 with the stamps that make had taken at 07:42, so
+a later ``make`` runs it again.
 
 ===================  =====================================================================
 stage                figures (the flow's own, at SS for setup and FF for hold in func)
@@ -94,8 +99,24 @@ stage                figures (the flow's own, at SS for setup and FF for hold in
 8_5_final_eco        on 8_2's extraction worst setup -19.0 ps and hold +1.7 ps before
                      (run 31: -19.1 and -8.1 ps); 73 endpoints short of hold, 4 port
                      buffers padded; after repair -14.4 ps and +1.7 ps (run 31: -7.9
-                     and +1.7 ps); routing from about 11:55
+                     and +1.7 ps); 34 new or resized cells, no marker, 431,673 um
+                     (11:41 to 12:47)
+8_7_chain_track      from 12:47, with commit ca64f45's script (see above): on 8_7's
+                     extraction worst setup -29.3 ps and hold +1.7 ps before (run 31:
+                     -25.8 and +1.8 ps); one capture group short on a path from a
+                     tile (``clknet_leaf_62_mem_clk_regs``, one register, -29.3 ps),
+                     two BUFx2 in front of it: setup +10.1 ps, hold 38.3 to 15.6 ps;
+                     the trim then ended every tile's ``chain_so`` setup at SS
+                     between -2.9 and +0.3 ps (``u_tile7`` -7.9 to -2.2 ps, hold
+                     +0.5 to -4.4 ps; run 31: -25.8 to -16.7 ps), 17 delay buffers
+                     changed; worst setup -13.7 ps and hold -3.5 ps after the trim,
+                     before the pads and repairs; running when this record was
+                     written
 ===================  =====================================================================
+
+The picture ``runs/top_32_8_5.png`` is stage 8_5's database, drawn by
+``openroad -python -no_splash -threads 4 -exit flow/hubli_scc/picture.py
+build/hubli_scc/8_5_final_eco.odb PNG``; the run has no final layout.
 
 Every figure up to the detailed route is run 31's to the last digit, the
 wire length too: no input of those stages differs between the two
@@ -215,6 +236,15 @@ its trial at -19.7 ps of setup and -1.6 ps of hold after its pads and
 repairs; the trial of the new stage was stopped after the trim. What the
 pads, the balances and sign-off then read on a finished top is not known.
 
+Commit 2b18199 then has ``capture_delay.tcl`` take a tried buffer out with
+``clock_trim.tcl``'s ``remove_delay``, which its own procedure repeated
+line for line. The step ran again on the same database, once as the
+output ECO sources it and once after ``clock_slack.tcl`` as the chain
+track does, and tried and kept the same buffers on the first three groups
+(``capture_delay_1``, ``_5`` and ``_6``, the tried ones between taken out)
+before both sessions were stopped. Stage 8_7 of this run uses commit
+ca64f45's script.
+
 Open
 ----
 
@@ -227,8 +257,9 @@ Open
 * Setup at SS on the ``chain_so`` inputs: the detailed route, before any
   ECO stage, misses by 17.8 ps in sign-off (``u_tile4/chain_so[479]``).
   The cause of run 31's ``u_tile7`` miss is traced to the chain track's
-  trim (section above) and the mend is in the flow, tried only as the
-  trial above; no finished top shows it.
+  trim (section above); with the mend, stage 8_7 of this run ended every
+  tile's trim between -2.9 and +0.3 ps of ``chain_so`` setup, before its
+  pads. No finished top shows what the pads, balances and sign-off read.
 * Stages 8_2 and 8_5 end with setup 6.5 to 6.7 ps worse than on run 31
   (-14.4 ps, their own view), since their setup repair now keeps the
   input paths, and hold met where run 31's 8_2 left -5.2 ps. Which paths

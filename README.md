@@ -12,10 +12,11 @@ port on the fabric clock for the MISR enables and the signatures.
 
 ![Routed scc_tile, cells by class (north edge: chain-side band)](runs/scc_tile_routed.png)
 
-**Status: the design is not signed off.** The layout of the mending
-commit 1cb68e9 (top run 32, `runs/top_32_read_order.rst`) did not finish:
-it was built by `make` from a clean clone on tile run 24 (SIGNOFF PASS,
-28 passed) and ran from the floorplan into the ECO stages; no final
+**Status: the design is not signed off.** The flow at HEAD mends the
+causes of run 31's misses (Open items), but its layout, top run 32
+(`runs/top_32_read_order.rst`, a clean clone of commit 1cb68e9, pulled to
+ca64f45 during stage 8_5), did not finish: it ran from the floorplan into
+the ECO stages on tile run 24 (SIGNOFF PASS, 28 passed), and no final
 database, sign-off or hierarchy check of it exists. The last finished top
 is run 31, of commit a9fca4b; the last signed-off top is run 29, of commit
 c34402e. Run 31 was built by `make` from a clean clone
@@ -25,22 +26,7 @@ The top gives SIGNOFF FAIL (27 passed; failed: slack, record): its slack check f
 and `sig_data[12]` from `u_tile3/sig_misr[12]`, -3.6 ps) and output setup (-2.5 ps, `u_tile0/chain_si[476]` to its
 port, 6 endpoints), and at FF on hold in func and in shift (-11.1 and
 -11.5 ps, `scan_in[33]` into `scan_pipe_scan_in_33`, and the `chain_so`
-inputs of `u_tile3` and `u_tile4`, 32 and 33 endpoints). The hold misses
-come from the output ECO (stage 8_15) of commit a9fca4b, which read the
-SDC before the extracted wires: the SDC then picked the port budgets'
-reference register without wires, the stage read every port path about 7
-ps off sign-off (hold better, input setup worse, output setup better),
-and its setup repair sped up the pair buffers ahead of the `chain_so`
-port buffers and three hold buffers on scan inputs. Commit 1cb68e9 reads
-wires, SDC and wires again in every routed stage, as sign-off does, and
-keeps the input paths through the setup repairs; on run 32's detailed
-route the stage's reading then lies within 0.35 ps of sign-off's on the
-port paths, where the old order was 6.7 to 7.1 ps off. The `chain_so`
-setup miss comes from the chain track's trim, which stopped `u_tile7`'s
-clock level with a long path out of the tile; the chain track now mends
-such paths with clock delay buffers at their capture registers first, and
-in a trial on run 32's detailed route `u_tile7`'s trim then ends at -2.0
-ps of `chain_so` setup instead of -13.0 ps. The snapshot path that
+inputs of `u_tile3` and `u_tile4`, 32 and 33 endpoints). The snapshot path that
 failed `make signoff` of commit 9c05871 (-16.6 ps from
 `u_tile7/sig_misr[0]` into `sig_data[0]`) meets on run 31. The project's
 own checks on run 31 (hierarchy run 20): flat timing fails (setup -21.5
@@ -68,7 +54,8 @@ which run 29's `resp_data` misses did.
 
 ## Top runs since run 29
 
-Top run 32 (`runs/top_32_read_order.rst`) is the layout of commit 1cb68e9,
+Top run 32 (`runs/top_32_read_order.rst`) is the layout of commit 1cb68e9
+(pulled to ca64f45 during stage 8_5, whose inputs that does not change),
 built by `make -j3 top-final` from a clean clone on tile run 24, which
 `make tile-final tile-views` built afresh in the working tree (tile run
 23's figures to the last digit). It did not finish; its record says how
@@ -107,9 +94,10 @@ run 31 with tile run 23, each as `make signoff` runs it
 (`runs/hubli_scc_signoff.txt`, `runs/top_31_outputs.rst`). The rows of
 the top's layout, timing, power and hierarchy checks give run 31's
 figures; a figure that was not measured on run 31 keeps the older run that
-measured it. Tile runs 22
-and 23 (`runs/top_30_mended.rst`, `runs/top_31_outputs.rst`), the tile of
-the flow at HEAD, give the tile rows the same figures as tile run 21. `.ci/run` passed on commit 829d8ff in a clean clone with an empty `build/`
+measured it. Tile runs 22,
+23 and 24 (`runs/top_30_mended.rst`, `runs/top_31_outputs.rst`,
+`runs/top_32_read_order.rst`), the tile of the flow at HEAD, give the tile
+rows the same figures as tile run 21. `.ci/run` passed on commit 829d8ff in a clean clone with an empty `build/`
 and an empty `HOME` (about 34 min, beside top run 32's stage 8_2), on
 cc7482f likewise (27 min 21 s), on commit a9fca4b in the repository's CI (1,775 s), and
 on 9c05871 likewise (1,150 s).
@@ -207,8 +195,10 @@ records.
   those clock delay buffers first (`capture_delay.tcl`) and then trims.
   In trials on run 32's detailed route (nothing written), `u_tile7`'s
   trim ends at -2.0 ps of `chain_so` setup instead of -13.0 ps and
-  `u_tile3`'s at -11.3 instead of -19.7 ps (`runs/top_32_read_order.rst`).
-  Not shown on a finished top; the `setup/func/SS` and `flat-timing` rows
+  `u_tile3`'s at -11.3 instead of -19.7 ps; in run 32's own stage 8_7 it
+  ended every tile between -2.9 and +0.3 ps (`u_tile7` -2.2 ps; run 31:
+  -16.7 ps), before the pads (`runs/top_32_read_order.rst`). Not shown on
+  a finished top; the `setup/func/SS` and `flat-timing` rows
   of `signoff/pending` stay.
 * Hold at FF after the output ECO: on run 31 sign-off misses hold by 11.1
   ps in func and 11.5 ps in shift (`scan_in[33]` into
